@@ -17,7 +17,7 @@ PART := build/dsk_part
 TOP  := build/dsk_top
 
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
-	function early early-fault check-floorplan check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures
+	function early early-fault check-floorplan check-util check-util-fault check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures
 
 all: part top
 part: place-part
@@ -280,7 +280,7 @@ signoff:
 	signoff run signoff/dsk_part.toml --out build/signoff/dsk_part
 	signoff run signoff/dsk_top.toml --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat equiv check-scan check-x
+	$(MAKE) check-flow check-flat check-util check-vt equiv check-scan check-x
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
@@ -332,6 +332,17 @@ check-flow:
 mutants:
 	signoff run signoff/dsk_top.toml --only mutants --out $(SIGNOFF_OUT)/dsk_top.mutants
 
+# The routed partition's logic cells at 61 to 63% of its core, and the same check failing on a band
+# that no routed partition of this outline can meet
+check-util: $(PART)/final.odb
+	ODB=$(PART)/final.odb $(PNR) -exit checks/utilization.tcl > $(PART)/utilization.log 2>&1; status=$$?; \
+	    tail -2 $(PART)/utilization.log; exit $$status
+
+check-util-fault: $(PART)/final.odb
+	! ODB=$(PART)/final.odb UTIL_MIN=63.5 UTIL_MAX=65.5 $(PNR) -exit checks/utilization.tcl > $(PART)/fault_util.log 2>&1
+	grep -q "UTILIZATION FAIL" $(PART)/fault_util.log
+	@echo "utilization fault caught"
+
 check-vt: $(PART)/final.odb $(TOP)/final.odb
 	LEVEL=dsk_part ODB=$(PART)/final.odb $(PNR) -exit checks/vt_share.tcl
 	LEVEL=dsk_top ODB=$(TOP)/final.odb $(PNR) -exit checks/vt_share.tcl
@@ -339,8 +350,8 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 ci: function mutants
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-flat-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
-	    check-scan-fault check-x early early-fault
+	$(MAKE) check-flow check-flat check-flat-fault check-util check-util-fault equiv equiv-fault check-floorplan check-vt \
+	    check-faults check-scan check-scan-fault check-x early early-fault
 
 clean:
 	rm -rf build/dsk_part build/dsk_top

@@ -38,3 +38,8 @@ uncertainty_ns = [0.008, 0.30]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.0215]   # any other clock: the tightest of the above
+
+# Outline at RTL freeze: 62% utilization of the routed cells (8,049 um2) in a 3:2 core with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 13500

@@ -78,3 +78,9 @@ max = 622592
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: the row of partitions at their 62% outline, plain channels and the SRAM
+# centre as placed
+[[goal]]
+figure = "die_area_um2"
+max = 173500

@@ -5,12 +5,15 @@ read_verilog $build/synth/dsk_part.v
 link_design dsk_part
 read_constraints
 
-# Outline: 3:2 with the long side on the PHY, sized for 62% utilization of the routed cells
-# (doc/spec.rst, "Partition floorplan"). Core edges fall on the site and row grid.
+# Outline: 3:2 with the long side on the PHY, at 62% utilization of the routed cells (doc/spec.rst,
+# "Partition floorplan"). Rows round down, so that the die stays inside the specification's outline.
 set site_width 0.054
 set row_height 0.270
-set core_sites 2630
-set core_rows 352
+set routed_cell_area 8049.0
+set utilization 0.62
+set core_area [expr {$routed_cell_area / $utilization}]
+set core_rows [expr {int(sqrt($core_area / 1.5) / $row_height)}]
+set core_sites [expr {int(round(1.5 * $core_rows * $row_height / $site_width))}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
