@@ -268,6 +268,17 @@ engine can accept, it captures ``fl_data`` and advances the read pointer, at mos
 ``ctl_clk`` cycle. Because a word is read only after its pointer has crossed three stages, the word
 is stable by then, and the path from the storage to ``fl_data`` is bounded rather than timed.
 
+The storage slot and the Gray write pointer change at the same lane clock edge. The first
+synchronizer stage takes the new pointer at the next ``ctl_clk`` edge at the earliest, the third
+stage shows it two cycles later, and the word register loads the word at the edge after that, so no
+earlier than three ``ctl_clk`` cycles (2,856 ps) after the write. A Gray pointer changes one bit per
+word, so a stage that goes metastable only delays the word by a cycle and never shows a pointer past
+it. Less the lane tree's insertion (at most 380 ps) and the register's setup time, about 2,400 ps
+remain for the path from the slot through the read mux and ``fl_data`` to the word register. The
+partition bounds its share, from the lane clock to ``fl_data``, at 900 ps, and the top bounds the
+whole path at 1,800 ps, two ``ctl_clk`` cycles less a margin. The top's bound ends at the receivers'
+word registers, not at the partition's ``fl_data`` pins, so that every timer binds the same paths.
+
 The two ends share their reset state. ``fl_lrst`` carries the lane reset of the partition to the top
 and ``fl_crst`` carries the ``ctl_clk`` reset of the top to the partition, each synchronized on the
 far side. The link in the partition is in reset while its lane reset is asserted or the synchronized
@@ -666,19 +677,27 @@ ends.
 Partition floorplan
 ===================
 
-The outline is sized for the routed design, because scan, the clock tree, hold repair and timing
-repair add 8 to 24% to the synthesized area on this kit. About 8,300 um\ :sup:`2` of cells (estimate)
-at 62% utilization need 13,400 um\ :sup:`2`. At 3:2 with the long side on the PHY that is about
-142 x 95 um, and the core is 2,630 sites (142.02 um) by 352 rows (95.04 um). The outline is set from
-the first synthesis and corrected after the first full pass. If the width must stay and the area
-grows, ``MON_SLICES`` goes down within its range.
+The outline is sized from the routed design, because scan, the clock tree, hold repair and timing
+repair add 8 to 24% to the synthesized area on this kit. At the RTL freeze the routed partition held
+8,049 um\ :sup:`2` of logic cells (fill, decap and well taps not counted), as its sign-off run
+recorded. At 62% utilization these need a core of 8,049 / 0.62 = 12,982 um\ :sup:`2`. At 3:2 with
+the long side on the PHY, the core is then sqrt(12,982 / 1.5) = 93.03 um high, or 344.6 rows of
+0.27 um. The floorplan rounds down to 344 rows (92.88 um) and makes the width 1.5 times that,
+139.32 um or 2,580 sites of 0.054 um, which gives a core of 12,940 um\ :sup:`2`. A margin of 1.08 um
+(20 sites, 4 rows) on each side brings the die to 141.48 x 95.04 um, or 13,446 um\ :sup:`2`, inside
+the specification's outline of 13,500 um\ :sup:`2`. Rounding the rows up instead would give
+13,526 um\ :sup:`2`. The floorplan script computes these numbers from the cell area and the
+utilization.
+
+The routed partition must keep its logic cells at 61 to 63% of the core. ``make check-util`` holds
+the final database to that band, because repair that grows the design would otherwise go unseen.
 
 Pins are on M5 at two tracks (0.096 um) apart.
 
 * The south edge carries the 1,216 sample pins in PHY pin order, each pin's four main bits and then
   its four shadow bits. Channel 0 lies west of the centre and channel 1 east of it. The lane clocks,
   ``lane_rst_n``, ``phy_vld``, ``phy_wperr`` and ``phy_halted`` sit at the centre, and the ``cu_``
-  port at the west end. The row takes about 126 um of the 142 um edge.
+  port at the west end. The row takes about 126 um of the 141.5 um edge.
 * The north edge carries each ``dq_data`` lane above the column of its source pin, so the data runs
   straight north. ``dq_vld``, ``st_``, ``rate_hi``, ``fl_``, ``ring_`` and the scan ports sit at the
   centre, between the two channels' lanes.

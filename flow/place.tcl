@@ -126,8 +126,17 @@ scan_stitch $chains
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
 # The scan clock reaches the test muxes untimed in the functional modes, where repair would otherwise
-# buffer it as data and skew shift between the trees
+# buffer it as data and skew shift between the trees. Port buffering skips it as a held input, so
+# it gets its port buffer here, beside the pin.
 set scan_clock_net [[$block findBTerm scan_clk] getNet]
+if {[llength [$scan_clock_net getITerms]] > 1} {
+    set pin_box [[$block findBTerm scan_clk] getBBox]
+    set core [$block getCoreArea]
+    set pin_y [expr {[$pin_box yCenter] < [$core yMin] ? [$core yMin] : [$core yMax] - 4 * 270}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$scan_clock_net getName] -buffer_name scan_clk_buf \
+        -net_name scan_clk_buffered -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set scan_clock_net [[$block findBTerm scan_clk] getNet]
+}
 $scan_clock_net setDoNotTouch 1
 foreach iterm [$scan_clock_net getITerms] {
     [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1

@@ -6,9 +6,10 @@ create_clock -name lclk_hi -period 714 [get_ports lclk_hi]
 create_clock -name lclk_lo -period 1428 [get_ports lclk_lo]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
-# Test logic off in functional modes
+# Test logic off in functional modes, scan_clk held low by the tester
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
 
 # Lane mux: the other leg's clock gate is closed in this mode, so its output is held low
 # and only the selected leg reaches the lane domain.
@@ -99,3 +100,9 @@ set_input_delay {*}$scan_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan inputs of the flip-flops: scan_en holds every scan mux on its functional input, but the kit's
+# scan flip-flop keeps an unconditional setup and hold check on SI, which would time each chain hop
+# between the ring and lane domains as a crossing. The equivalence check of the final netlist with
+# scan_en held low shows that no SI can change a register in these modes.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]

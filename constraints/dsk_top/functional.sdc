@@ -12,9 +12,10 @@ foreach n $partitions {
 create_clock -name ctl_clk -period 952 [get_ports ctl_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
-# Test logic off in functional modes
+# Test logic off in functional modes, scan_clk held low by the tester
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
 
 # Uncertainty: 3% of each period for setup, 8 ps for hold
 set_clock_uncertainty -setup 21.5 [get_clocks lclk_hi_p*]
@@ -81,8 +82,10 @@ if {![info exists ::flat_hierarchy]} {
 }
 # Flush words: a word is read only after its Gray write pointer has passed the three-stage
 # synchronizer, at least two ctl_clk cycles after it was written, so the word's path from the
-# partition's FIFO to the receiver is bounded by those two cycles less a margin, not by one
-set_max_delay 1800 -ignore_clock_latency -from $lane_clocks -through [get_pins {u_part*/fl_data[*]}]
+# partition's FIFO to the receiver's word register is bounded by those two cycles less a margin, not
+# by one. The bound ends at the word registers, since a -through at a view's pin binds no path in
+# every timer.
+set_max_delay 1800 -ignore_clock_latency -from $lane_clocks -to [get_pins {u_rx*.word[*/D}]
 
 # Lane legs of one partition: its mux switches between them behind synchronized enables, so
 # their crossings are bounded without hold
@@ -109,3 +112,10 @@ set_max_delay 1000 -ignore_clock_latency -from $lane_clocks -to [get_ports {scan
 # The partitions' scan inputs likewise reach a lane register's scan input, which flat timing showed
 # 20 ps over the crossing bound at SS; the tester holds them still in these modes.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in_p*}] -to $lane_clocks
+
+# Scan inputs of the flip-flops: scan_en holds every scan mux on its functional input, but the kit's
+# scan flip-flop keeps an unconditional setup and hold check on SI. A chain hop between two domains
+# would then be timed as a crossing, and shift-mode hold buffers on it would cost setup here. The
+# equivalence check of the final netlist with scan_en held low shows that no SI can change a register
+# in these modes.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]

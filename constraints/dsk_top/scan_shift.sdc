@@ -5,9 +5,19 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Shift: test muxes pass scan_clk, clock gates held open, reset synchronizers bypassed
+# Shift: test muxes pass scan_clk, clock gates held open, reset synchronizers bypassed, and the
+# tester holds the lane clocks and ring_clk low
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports {lclk_hi_p* lclk_lo_p* ring_clk}]
+
+# Data inputs of the flip-flops: scan_en holds every scan mux on its scan input, but the kit's scan
+# flip-flop keeps an unconditional setup and hold check on D. Functional paths between the domains
+# would then be timed here against scan_clk, whose trees differ by up to 180 ps, and the hold buffers
+# they drew would slow the same paths in the functional modes. The scan flip-flop loads SI whenever
+# SE is high, and the scan shift simulation, which redraws every functional input each cycle, sees
+# every chain shift unchanged.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 
 # Derates: 5% on cells and nets; 10% on the SRAMs, whose only view is typical
 set_timing_derate -early 0.95
