@@ -1,0 +1,34 @@
+# Clock targets of the specification on the final databases, flat across the levels: lane insertion
+# and skew of each partition in each leg's own mode, and ctl_clk skew at the top, at SS and FF, one
+# corner a session (checks/clock_targets.tcl). Every session runs; then any miss or error fails.
+CLOCK_RUNS := func_hi:SS func_hi:FF func_lo:SS func_lo:FF
+CLOCK_LINES := '^lane p0 [a-z]* [A-Z]*: \|^ctl_clk top [A-Z]*: \|^lane p[0-7] [a-z]* [A-Z]* \(insertion\|skew\) \|^ctl_clk top [A-Z]* skew \|^lane skew across\|^clocks \|^CLOCK TARGETS'
+
+.PHONY: check-clocks check-clocks-fault
+
+check-clocks: $(PART)/final.spef $(TOP)/final.spef
+	@mkdir -p $(TOP)/clocks
+	@failed=0; for run in $(CLOCK_RUNS); do \
+	    IFS=: read -r mode corner <<< "$$run"; log=$(TOP)/clocks/$${mode}_$$corner.log; \
+	    $(FLAT_INPUTS) SIGNOFF_MODE=$$mode CORNER=$$corner \
+	        $(call pnr,checks/clock_targets.tcl,$$log); status=$$?; \
+	    grep -q "^CLOCK TARGETS PASS $$mode $$corner" $$log || [ $$status -ne 0 ] || status=1; \
+	    grep -h $(CLOCK_LINES) $$log || tail -3 $$log; \
+	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "CHECK CLOCKS FAIL: $$failed of 4 sessions"; exit 1; fi; \
+	echo "CHECK CLOCKS PASS: 4 sessions"
+
+# The check must miss on a slow leaf of partition 3's lane tree, and stop with an error, not a
+# verdict, when a partition's lane clock is held off
+check-clocks-fault: $(PART)/final.spef $(TOP)/final.spef
+	@mkdir -p $(TOP)/clocks
+	$(FLAT_INPUTS) CLOCK_SDC=tests/cases/clock_slow_leaf.sdc SIGNOFF_MODE=func_hi CORNER=SS \
+	    $(call pnr,checks/clock_targets.tcl,$(TOP)/clocks/fault_slow_leaf.log); [ $$? -eq 1 ]
+	grep -q '^lane p3 hi SS skew .* MISS$$' $(TOP)/clocks/fault_slow_leaf.log
+	grep -q '^lane p2 hi SS skew .* PASS$$' $(TOP)/clocks/fault_slow_leaf.log
+	grep -q '^CLOCK TARGETS MISS func_hi SS' $(TOP)/clocks/fault_slow_leaf.log
+	$(FLAT_INPUTS) CLOCK_SDC=tests/cases/clock_held_lane.sdc SIGNOFF_MODE=func_hi CORNER=SS \
+	    $(call pnr,checks/clock_targets.tcl,$(TOP)/clocks/fault_held_lane.log); [ $$? -eq 2 ]
+	grep -q '^CLOCK TARGETS ERROR func_hi SS: .*u_part5' $(TOP)/clocks/fault_held_lane.log
+	@echo "clock faults caught"
