@@ -107,3 +107,8 @@ reason = "four-phase ring handshake between the ring and lane domains, and the l
 scheme = "qualified"
 from = ["u_ring_node.u_port.addr", "u_ring_node.u_port.wdata", "u_ring_node.u_port.we", "u_ring_node.u_far.rdata"]
 reason = "held address, data and read result of the ring handshake, taken only after the synchronized request or acknowledge"
+
+# Pin orders, committed for chip integration, against their copies made from this layout
+[[rebuilt]]
+committed = "doc/pins/dsk_part_pins.csv"
+built = "build/pins/dsk_part_pins.csv"

@@ -98,6 +98,16 @@ scheme = "static"
 from = ["scan_in_p*", "u_part*.scan_out"]
 reason = "scan ports, held still by the tester outside shift, where nothing samples a chain's output"
 
+
+# Pin orders and the PHY's black-box view, committed for chip integration, against their copies made from this layout
+[[rebuilt]]
+committed = "doc/pins/dsk_top_pins.csv"
+built = "build/pins/dsk_top_pins.csv"
+
+[[rebuilt]]
+committed = "doc/phy/dsk_phy_bb*"
+built = "build/phy/view/dsk_phy_bb*"
+
 # Supply bumps, written by flow/bumps.py from the top's final DEF
 [power]
 sources.VDD = [["M9", 12.860, 8.0], ["M9", 12.860, 37.0], ["M9", 12.860, 66.0], ["M9", 12.860, 95.0], ["M9", 41.860, 8.0], ["M9", 41.860, 37.0], ["M9", 41.860, 66.0], ["M9", 41.860, 95.0], ["M9", 70.860, 8.0], ["M9", 70.860, 37.0], ["M9", 70.860, 66.0], ["M9", 70.860, 95.0], ["M9", 99.860, 8.0], ["M9", 99.860, 37.0], ["M9", 99.860, 66.0], ["M9", 99.860, 95.0], ["M9", 128.860, 8.0], ["M9", 128.860, 37.0], ["M9", 128.860, 66.0], ["M9", 128.860, 95.0], ["M9", 157.860, 8.0], ["M9", 157.860, 37.0], ["M9", 157.860, 66.0], ["M9", 157.860, 95.0], ["M9", 186.860, 8.0], ["M9", 186.860, 37.0], ["M9", 186.860, 66.0], ["M9", 186.860, 95.0], ["M9", 215.860, 8.0], ["M9", 215.860, 37.0], ["M9", 215.860, 66.0], ["M9", 215.860, 95.0], ["M9", 244.860, 8.0], ["M9", 244.860, 37.0], ["M9", 244.860, 66.0], ["M9", 244.860, 95.0], ["M9", 273.860, 8.0], ["M9", 273.860, 37.0], ["M9", 273.860, 66.0], ["M9", 273.860, 95.0], ["M9", 302.860, 8.0], ["M9", 302.860, 37.0], ["M9", 302.860, 66.0], ["M9", 302.860, 95.0], ["M9", 331.860, 8.0], ["M9", 331.860, 37.0], ["M9", 331.860, 66.0], ["M9", 331.860, 95.0], ["M9", 360.860, 8.0], ["M9", 360.860, 37.0], ["M9", 360.860, 66.0], ["M9", 360.860, 95.0], ["M9", 389.860, 8.0], ["M9", 389.860, 37.0], ["M9", 389.860, 66.0], ["M9", 389.860, 95.0], ["M9", 418.860, 8.0], ["M9", 418.860, 37.0], ["M9", 418.860, 66.0], ["M9", 418.860, 95.0], ["M9", 447.860, 8.0], ["M9", 447.860, 37.0], ["M9", 447.860, 66.0], ["M9", 447.860, 95.0], ["M9", 476.860, 8.0], ["M9", 476.860, 37.0], ["M9", 476.860, 66.0], ["M9", 476.860, 95.0], ["M9", 505.860, 8.0], ["M9", 505.860, 37.0], ["M9", 505.860, 66.0], ["M9", 505.860, 95.0], ["M9", 534.860, 8.0], ["M9", 534.860, 37.0], ["M9", 534.860, 66.0], ["M9", 534.860, 95.0], ["M9", 563.860, 8.0], ["M9", 563.860, 37.0], ["M9", 563.860, 66.0], ["M9", 563.860, 95.0], ["M9", 592.860, 8.0], ["M9", 592.860, 37.0], ["M9", 592.860, 66.0], ["M9", 592.860, 95.0], ["M9", 621.860, 8.0], ["M9", 621.860, 37.0], ["M9", 621.860, 66.0], ["M9", 621.860, 95.0], ["M9", 650.860, 8.0], ["M9", 650.860, 37.0], ["M9", 650.860, 66.0], ["M9", 650.860, 95.0], ["M9", 679.860, 8.0], ["M9", 679.860, 37.0], ["M9", 679.860, 66.0], ["M9", 679.860, 95.0], ["M9", 708.860, 8.0], ["M9", 708.860, 37.0], ["M9", 708.860, 66.0], ["M9", 708.860, 95.0], ["M9", 737.860, 8.0], ["M9", 737.860, 37.0], ["M9", 737.860, 66.0], ["M9", 737.860, 95.0], ["M9", 766.860, 8.0], ["M9", 766.860, 37.0], ["M9", 766.860, 66.0], ["M9", 766.860, 95.0], ["M9", 795.860, 8.0], ["M9", 795.860, 37.0], ["M9", 795.860, 66.0], ["M9", 795.860, 95.0], ["M9", 824.860, 8.0], ["M9", 824.860, 37.0], ["M9", 824.860, 66.0], ["M9", 824.860, 95.0], ["M9", 853.860, 8.0], ["M9", 853.860, 37.0], ["M9", 853.860, 66.0], ["M9", 853.860, 95.0], ["M9", 882.860, 8.0], ["M9", 882.860, 37.0], ["M9", 882.860, 66.0], ["M9", 882.860, 95.0], ["M9", 911.860, 8.0], ["M9", 911.860, 37.0], ["M9", 911.860, 66.0], ["M9", 911.860, 95.0], ["M9", 940.860, 8.0], ["M9", 940.860, 37.0], ["M9", 940.860, 66.0], ["M9", 940.860, 95.0], ["M9", 969.860, 8.0], ["M9", 969.860, 37.0], ["M9", 969.860, 66.0], ["M9", 969.860, 95.0], ["M9", 998.860, 8.0], ["M9", 998.860, 37.0], ["M9", 998.860, 66.0], ["M9", 998.860, 95.0], ["M9", 1027.860, 8.0], ["M9", 1027.860, 37.0], ["M9", 1027.860, 66.0], ["M9", 1027.860, 95.0], ["M9", 1056.860, 8.0], ["M9", 1056.860, 37.0], ["M9", 1056.860, 66.0], ["M9", 1056.860, 95.0], ["M9", 1085.860, 8.0], ["M9", 1085.860, 37.0], ["M9", 1085.860, 66.0], ["M9", 1085.860, 95.0], ["M9", 1114.860, 8.0], ["M9", 1114.860, 37.0], ["M9", 1114.860, 66.0], ["M9", 1114.860, 95.0], ["M9", 1143.860, 8.0], ["M9", 1143.860, 37.0], ["M9", 1143.860, 66.0], ["M9", 1143.860, 95.0], ["M9", 1172.860, 8.0], ["M9", 1172.860, 37.0], ["M9", 1172.860, 66.0], ["M9", 1172.860, 95.0], ["M9", 1201.860, 8.0], ["M9", 1201.860, 37.0], ["M9", 1201.860, 66.0], ["M9", 1201.860, 95.0], ["M9", 1230.860, 8.0], ["M9", 1230.860, 37.0], ["M9", 1230.860, 66.0], ["M9", 1230.860, 95.0], ["M9", 1259.860, 8.0], ["M9", 1259.860, 37.0], ["M9", 1259.860, 66.0], ["M9", 1259.860, 95.0], ["M9", 1288.860, 8.0], ["M9", 1288.860, 37.0], ["M9", 1288.860, 66.0], ["M9", 1288.860, 95.0], ["M9", 1317.860, 8.0], ["M9", 1317.860, 37.0], ["M9", 1317.860, 66.0], ["M9", 1317.860, 95.0], ["M9", 1346.860, 8.0], ["M9", 1346.860, 37.0], ["M9", 1346.860, 66.0], ["M9", 1346.860, 95.0], ["M9", 1375.860, 8.0], ["M9", 1375.860, 37.0], ["M9", 1375.860, 66.0], ["M9", 1375.860, 95.0], ["M9", 1404.860, 8.0], ["M9", 1404.860, 37.0], ["M9", 1404.860, 66.0], ["M9", 1404.860, 95.0], ["M9", 1433.860, 8.0], ["M9", 1433.860, 37.0], ["M9", 1433.860, 66.0], ["M9", 1433.860, 95.0], ["M9", 1462.860, 8.0], ["M9", 1462.860, 37.0], ["M9", 1462.860, 66.0], ["M9", 1462.860, 95.0], ["M9", 1491.860, 8.0], ["M9", 1491.860, 37.0], ["M9", 1491.860, 66.0], ["M9", 1491.860, 95.0]]
