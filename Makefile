@@ -16,6 +16,9 @@ TOP_RTL  := $(call json_files,design.json)
 PART := build/dsk_part
 TOP  := build/dsk_top
 
+# The top's mode constraints; its views file serves only the hand-off and rebuilds nothing
+TOP_SDC := $(filter-out constraints/dsk_top/views.sdc,$(wildcard constraints/dsk_top/*.sdc))
+
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
 	function early early-fault check-floorplan check-util check-util-fault check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures
 
@@ -141,7 +144,7 @@ final-part: $(PART)/final.gds
 
 # Top: synthesis with the partition as a black box
 $(TOP)/synth.stamp: FORCE
-	$(call stamp,$(TOP_RTL) constraints/dsk_top/*.sdc tools/synth.tcl)
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl)
 
 $(TOP)/synth/dsk_top.v: $(TOP)/synth.stamp
 	@mkdir -p $(@D)
@@ -161,7 +164,7 @@ $(PART_VIEWS) &: $(PART)/eco.odb flow/abstract.tcl constraints/dsk_part/views.sd
 
 # Top: floorplan and placement
 $(TOP)/floorplan.stamp: FORCE $(TOP)/synth/dsk_top.v $(PART_VIEWS)
-	$(call stamp,$(TOP)/synth/dsk_top.v $(PART_VIEWS) flow/common.tcl flow/dsk_top/floorplan.tcl flow/dsk_top/pins.tcl flow/dsk_top/grid.tcl constraints/dsk_top/*.sdc)
+	$(call stamp,$(TOP)/synth/dsk_top.v $(PART_VIEWS) flow/common.tcl flow/dsk_top/floorplan.tcl flow/dsk_top/pins.tcl flow/dsk_top/grid.tcl $(TOP_SDC))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth/dsk_top.v $(PART_VIEWS)
 	LEVEL=dsk_top $(call pnr,flow/dsk_top/floorplan.tcl,$(TOP)/floorplan.log)
@@ -242,9 +245,10 @@ doc/pictures/dsk_part_units.png: $(PART)/final.def flow/unit_map.py
 	@mkdir -p $(@D)
 	python3 flow/unit_map.py $< $@ 4
 
-# Simulations of the netlist and the four-state check
+# Simulations of the netlist and the four-state check, equivalence, hand-off views
 include checks/sim.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 # Flat timing of the paths between the levels, each mode at SS and FF, on the final databases
 $(PART)/final.spef: $(PART)/final.def flow/spef.tcl
@@ -255,6 +259,10 @@ $(TOP)/final.spef: $(TOP)/final.def flow/spef.tcl
 
 FLAT_INPUTS = PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v PART_SPEF=$(PART)/final.spef \
 	TOP_SPEF=$(TOP)/final.spef
+
+# Clock insertion and skew, pin orders and the PHY's black-box view, hand-off views
+include checks/clocks.mk
+include flow/pins.mk
 
 check-flat: $(PART)/final.spef $(TOP)/final.spef
 	@mkdir -p $(TOP)/flat
@@ -277,10 +285,11 @@ check-flat-fault: $(PART)/final.spef $(TOP)/final.spef
 signoff:
 	$(MAKE) clean
 	$(MAKE) final-part final-top
+	$(MAKE) handoff-pins
 	signoff run signoff/dsk_part.toml --out build/signoff/dsk_part
 	signoff run signoff/dsk_top.toml --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-util check-vt equiv check-scan check-x
+	$(MAKE) check-flow check-flat check-clocks check-util check-vt check-phy-view equiv check-scan check-x
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
@@ -350,8 +359,9 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 ci: function mutants
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-flat-fault check-util check-util-fault equiv equiv-fault check-floorplan check-vt \
-	    check-faults check-scan check-scan-fault check-x early early-fault
+	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault \
+	    check-phy-view check-phy-view-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
+	    check-scan-fault check-x early early-fault
 
 clean:
-	rm -rf build/dsk_part build/dsk_top
+	rm -rf build/dsk_part build/dsk_top build/pins build/phy
