@@ -88,9 +88,11 @@ define repair_steps
 	done; cp $$in $(5)
 endef
 
-# ECO rounds on the routed database, one mode each, each routing what it changed:
+# ECO rounds on the routed database, one mode each, each routing what it changed. The design round
+# buffers scan_en, which case analysis hides from the earlier repairs, so that its slew at the port
+# registers' SE pins stays within the limit.
 # $(call eco_steps,LEVEL,FIRST_DB,LAST_DB)
-ECO_STEPS_dsk_part := hold:FF:scan_shift hold:SS:scan_shift hold:FF:func_hi hold:FF:func_lo setup:SS:func_hi
+ECO_STEPS_dsk_part := design:SS:func_hi hold:FF:scan_shift hold:SS:scan_shift hold:FF:func_hi hold:FF:func_lo setup:SS:func_hi
 # A step may end in a hold margin for the scan inputs in ps (default 8). The top's last shift round
 # takes 20 there: chain hops from the ring's scan tree to the controller's cross 180 ps of skew behind
 # a dozen hold buffers, and the sign-off's extraction read one of them 11.5 ps worse than ours. Other
