@@ -20,7 +20,7 @@ TOP  := build/dsk_top
 TOP_SDC := $(filter-out constraints/dsk_top/views.sdc,$(wildcard constraints/dsk_top/*.sdc))
 
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
-	function early early-fault check-floorplan check-util check-util-fault check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures
+	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures
 
 all: part top
 part: place-part
@@ -265,6 +265,7 @@ FLAT_INPUTS = PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v PART_SPEF=
 # Clock insertion and skew, pin orders and the PHY's black-box view, hand-off views
 include checks/clocks.mk
 include flow/pins.mk
+include checks/docs.mk
 
 check-flat: $(PART)/final.spef $(TOP)/final.spef
 	@mkdir -p $(TOP)/flat
@@ -291,7 +292,8 @@ signoff:
 	signoff run signoff/dsk_part.toml --out build/signoff/dsk_part
 	signoff run signoff/dsk_top.toml --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-clocks check-util check-vt check-phy-view equiv check-scan check-x
+	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
+	    check-scan check-x
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
@@ -343,6 +345,14 @@ check-flow:
 mutants:
 	signoff run signoff/dsk_top.toml --only mutants --out $(SIGNOFF_OUT)/dsk_top.mutants
 
+# The bump sites in the top's sign-off configuration against those of its final DEF, since the
+# outline moves them
+check-bumps: $(TOP)/final.def
+	python3 flow/bumps.py $< > $(TOP)/bumps.toml
+	sed -n '/^# Supply bumps, written by flow\/bumps.py/,/^sources.VSS/p' signoff/dsk_top.toml | diff -q - $(TOP)/bumps.toml \
+	    || { echo "MISS bump sites in signoff/dsk_top.toml differ from flow/bumps.py on $<"; exit 1; }
+	@echo "bump sites match the final DEF"
+
 # The routed partition's logic cells at 61 to 63% of its core, and the same check failing on a band
 # that no routed partition of this outline can meet
 check-util: $(PART)/final.odb
@@ -361,8 +371,8 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 ci: function mutants
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault \
-	    check-phy-view check-phy-view-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
+	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
+	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
 	    check-scan-fault check-x early early-fault
 
 clean:

@@ -114,3 +114,323 @@ SS library in a cell name and are read at FF.
 
 The other views are not checked by ``make handoff`` beyond their writing sessions ending without an
 error. The GDS and netlist are copies of the layout's final files.
+
+
+Outline and orientation
+=======================
+
+The top is a rectangle of 1,492.452 x 115.560 um (172,468 um\ :sup:`2`), and the partition inside it
+is 141.480 x 95.040 um. Both are the die lines given at the head of the pin orders, which are written
+from the final layouts. The long south edge faces the PHY and the north edge faces the memory
+controller. The chip places the top in R0 with its south edge against the PHY's beachfront, and the
+PHY black-box view shares the top's origin in x.
+
+The eight partitions stand in one row, all in R0 and with their lower edge at y = 6.210 um, above a
+strip for the port buffers. Partitions 0 to 3 lie west of the centre and 4 to 7 east of it, at the x
+positions below, which follow from the pin orders. The centre holds the 24 SRAMs, the bin engines,
+the top ring node and the ``ctl_clk`` root, between x = 608.5 and 885.1 um.
+
+============ ================== ============ ==================
+Instance     Lower-left x (um)  Instance     Lower-left x (um)
+============ ================== ============ ==================
+``u_part0``  2.160              ``u_part4``  895.104
+``u_part1``  153.792            ``u_part5``  1,046.736
+``u_part2``  305.424            ``u_part6``  1,198.368
+``u_part3``  457.056            ``u_part7``  1,350.000
+============ ================== ============ ==================
+
+Every measured figure in this document comes from the whole sign-off runs recorded in commits
+``1a44921`` (partition) and ``d09a33a`` (top), or from the project's checks in the CI run of commit
+``c0d86d0``. Those ran before the partition took its present outline, on a partition of 144.18 x
+97.20 um (layout of commit ``b567f92``) and a top of 1,514.052 x 117.720 um (layout of commit
+``c0d86d0``), and before the constraints took their present form.
+
+
+Pins
+====
+
+Every signal pin of both levels is an M5 shape on the M5 track grid, 0.024 um along the edge and
+0.240 um into the die. Neither level has pins on its west or east edge. Each partition port appears
+at the top with the suffix ``_pN`` and sits straight below or above the partition's own pin, so a top
+pin lies at the partition's lower-left x plus the pin's position in the partition. Neighbouring pins
+of one group are 0.096 um (two tracks) apart. The pin orders list all 14,937 pins of the top (9,952
+south, 4,985 north) and the 1,919 of the partition with their positions.
+
+In the table a position such as +10.6 um is measured from the partition's lower-left x, and times are
+at the top's pins from the lane clock edge of the same partition at the rate in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 22 40
+
+   * - Ports
+     - Edge
+     - Position
+     - Timing at the top's pins
+   * - ``phy_main_pN``, ``phy_shdw_pN`` (608 each)
+     - south
+     - +10.6 to +133.6 um, in PHY pin order, channel 0 west of channel 1
+     - Valid from 464 ps after the edge to 400 ps after the next, at both rates
+   * - ``phy_vld_pN``, ``phy_wperr_pN``, ``phy_halted_pN``
+     - south
+     - +70.4 to +72.1 um
+     - As the samples
+   * - ``lane_rst_n_pN``, ``lclk_hi_pN``, ``lclk_lo_pN``
+     - south
+     - +72.7 to +73.8 um
+     - See `Clocks`_ and `Resets`_
+   * - ``cu_vld_pN``, ``cu_pin_pN``, ``cu_code_pN``, ``cu_shoff_pN``, ``cu_rate_pN``
+     - south
+     - +7.9 to +9.8 um
+     - Valid 250 ps before the next edge, held for no time after it
+   * - ``dq_data_pN`` (576)
+     - north
+     - +10.8 to +130.4 um, each lane above its source pin
+     - As ``cu_``
+   * - ``dq_vld_pN``, ``st_rate_pN``, ``st_perr_pN``, ``st_hold_pN``, ``st_busy_pN``
+     - north
+     - +65.8 to +66.6 um
+     - As ``cu_``
+   * - ``rate_hi_pN``
+     - north
+     - +66.7 um
+     - Asynchronous, bounded to 700 ps inside the block
+   * - ``scan_in_pN``, ``scan_out_pN`` (16 each)
+     - north
+     - +72.3 to +75.2 um
+     - See `Scan`_
+   * - ``ctl_clk``, ``ctl_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_din_frm``,
+       ``ring_dout_frm``, ``scan_clk``, ``scan_en``, ``test_mode``, ``ring_din``, ``ring_dout``,
+       ``scan_in``, ``scan_out``
+     - north
+     - x = 754.668 to 758.508 um, in this order
+     - See `Clocks`_, `Resets`_, `Register ring`_ and `Scan`_
+
+The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF, and
+every switching data port has a port buffer at each level. The interface specification (Top ports)
+gives each port with its width and meaning.
+
+Signals inside the top route on M2 to M7, and the supply grid takes M1, M2 and M5 to M9. The
+hand-off abstract blocks M1 to M9 over the whole outline, so the chip routes nothing across the
+block and reaches every pin from outside the edge.
+
+
+Supply and bumps
+================
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power switches. The partition's supply
+pins are its M6 straps, which the top's M7 straps cross. The top's grid has M5 and M6 straps every
+5.4 um, M7 straps of 0.544 um every 5.4 um, and M8 and M9 straps of 1.9 um every 5.8 um, and the
+abstract gives ``VDD`` and ``VSS`` as pins on that grid.
+
+The chip feeds the block through bumps on the top's M9 straps. The block expects them in a
+checkerboard with 29 um between bumps of one rail in both directions, ``VDD`` in rows at y = 8, 37,
+66 and 95 um and ``VSS`` 14.5 um away in both directions, in rows at y = 22.5, 51.5, 80.5 and 109.5
+um. Each bump sits on the M9 strap of its rail nearest its site. The chip's bump map must keep these
+sites or closer ones (the specification, Top floorplan).
+
+The specification (Budgets, Power, cells and latency) allows a static drop of 3% per rail at TT,
+shared as 0.5% in the partition (3.5 mV at 0.7 V) and 2.5% at the top (17.5 mV). The drops of the
+two levels add, and the top's share counts 6 mW per SRAM. The sign-off measured 0.23% in the
+partition and 0.87% at the top, 1.10% in all (the whole runs of each level, recorded in commits
+``1a44921`` and ``d09a33a``). Those runs feed the grid at the bump sites, so whatever the chip's
+bumps and package drop comes on top of these figures.
+
+The bump sites in the top's sign-off configuration were written from the top's earlier layout of
+1,514.052 um. Their last ``VSS`` column, at x = 1,506.36 um, lies beyond the present east edge, so
+the sites must be written again from the present layout before the chip's bump map follows them.
+
+
+Clocks
+======
+
+Every clock enters at its own pin, and the block treats all of them as asynchronous to one another,
+the two lane clocks of one partition and the lane clocks of different partitions included. The two
+lane clocks of a partition come from one source in the PHY and must both run at all times, because
+the glitch-free mux that picks one of them waits for each leg's enable to pass a synchronizer on that
+leg's own clock (the specification, Lane clock mux).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Clock
+     - Period
+     - Pins
+     - Limits and use
+   * - ``lclk_hi_pN``
+     - 714 ps (1.40 GHz)
+     - south, per partition
+     - High rate. Insertion from the top's pin at most 380 ps in both legs at SS and FF, planned and
+       measured at 260 ps at SS (partition sign-off). Skew at most 60 ps.
+   * - ``lclk_lo_pN``
+     - 1428 ps (700 MHz)
+     - south, per partition
+     - Low rate, from the same source as ``lclk_hi_pN``, with the same limits.
+   * - ``ctl_clk``
+     - 952 ps (1.05 GHz)
+     - north centre
+     - Bin engines, flush receivers and the top ring node's far side. Skew at most 60 ps.
+   * - ``ring_clk``
+     - 4000 ps (250 MHz)
+     - north centre
+     - The register ring at both levels.
+   * - ``scan_clk``
+     - 10,000 ps (100 MHz)
+     - north centre
+     - Scan shift only. Held low in the functional modes.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+
+Resets
+======
+
+Each clock domain has one active-low reset input. A reset is asserted asynchronously into a
+synchronizer on its domain's clock and released through it, so the logic takes it two to three
+cycles after the pin falls and leaves it four cycles after the pin rises. The inputs are bounded to
+700 ps inside the block and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 14 24
+
+   * - Reset
+     - Domain
+     - Low for at least
+     - After the release
+   * - ``lane_rst_n_pN``
+     - One partition's lane domain, its clock mux and flush link
+     - 40 ns
+     - The lane domain runs again within 20 ns, at the high rate.
+   * - ``ctl_rst_n``
+     - The ``ctl_clk`` domain: bin engines, flush receivers, the top ring node's far side
+     - 20 ns
+     - Histogram contents are kept.
+   * - ``ring_rst_n``
+     - The ring side of all nine ring nodes
+     - 40 ns
+     - No register changes.
+
+The minimum lengths count cycles of the domains' clocks (the specification, Minimum reset lengths),
+so every clock must run while a reset that it serves is asserted. The specification sets no order
+among the three resets, and they may overlap. The bench asserts them at these lengths alone,
+together, and in random order and overlap. The PHY must keep ``phy_vld_pN`` low while
+``lane_rst_n_pN`` is low and for 20 ns after it rises.
+
+After a lane or ``ctl_clk`` reset, every register of that domain holds its reset value and software
+writes the configuration again. The histogram SRAMs have no reset, so software clears them with
+``HCLEAR`` after power-up. While ``test_mode`` is high the reset synchronizers are bypassed.
+
+
+Rate change
+===========
+
+Each partition changes rate on its own, at the request of the controller on ``rate_hi_pN`` (1 for
+the high rate), which the PHY sees as well. The exchange runs as follows.
+
+#. The block synchronizes the request, holds its code updates and waits for ``phy_halted_pN``.
+#. The PHY delivers every outstanding sample, stops and raises ``phy_halted_pN``, which has the
+   timing of ``phy_vld_pN``.
+#. The block waits for eight quiet lane cycles, switches its clock mux to the other leg and sends
+   the new rate's 152 delay codes on ``cu_``.
+#. The block shows the new rate on ``cu_rate_pN`` and ``st_rate_pN``.
+#. The PHY, seeing ``cu_rate_pN`` equal to its request, lowers ``phy_halted_pN`` and resumes at the
+   new rate.
+
+A change from the high to the low rate takes about 230 ns without the PHY's own part. A request
+that returns to the rate in use before the switch ends the change, ``cu_rate_pN`` stays, and the PHY
+resumes at the old rate. The reset state is the high rate with ``cu_rate_pN`` at 1. A sweep that a
+change interrupts repeats its window at the new rate, but the histograms do not record the rate, so
+software that wants the eye of one rate clears them with ``HCLEAR`` after a change. The
+specification (Rate changes, PHY black-box view) gives the sequence in full.
+
+
+Scan
+====
+
+Every functional flip-flop is on a scan chain except the first two of each reset synchronizer, and
+every chain shifts on ``scan_clk``. Each partition has 16 chains from ``scan_in_pN`` to
+``scan_out_pN``, and the top has 8 of its own from ``scan_in`` to ``scan_out``, 136 in all. Each
+partition chain holds 691 flip-flops and its ``scan_out`` shows the inverse of what entered, because
+a scan flip-flop drives only ``QN`` and the chain length is odd (scan shift simulation in the CI run
+of commit ``c0d86d0``, on the partition's layout of commit ``b567f92``). The top's own final netlist
+on the layout of commit ``c0d86d0`` holds 2,607 scan flip-flops. No simulation has shifted the top's
+chains, so their lengths and polarity have not been checked.
+
+``test_mode`` high selects ``scan_clk`` at every clock root, holds the lane legs' clock gates open
+and bypasses the reset synchronizers. ``scan_en`` high makes every flip-flop take its scan input.
+Both are static in each mode and carry no timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Mode
+     - Held by the tester
+     - Port timing
+   * - ``func_hi``, ``func_lo``
+     - ``scan_clk``, ``test_mode`` and ``scan_en`` low
+     - ``scan_in`` and ``scan_in_pN`` are held still and nothing samples ``scan_out`` or
+       ``scan_out_pN``. The constraints give them a token budget of 0.1 ns so that they stay timed.
+   * - ``scan_shift``
+     - ``test_mode`` and ``scan_en`` high, every ``lclk_hi_pN``, ``lclk_lo_pN`` and ``ring_clk``
+       low
+     - ``scan_clk`` at 10 ns. The tester drives the scan inputs and strobes the scan outputs at
+       mid-cycle, 5 ns after the edge. Every other input is driven 2 ns after the edge and every
+       other output strobed 2 ns before the next.
+
+The scan budgets count from the mean clock arrival at the registers, not from the clock pin. The
+hand-off SDC writes them against the register whose arrival is nearest that mean (Hand-off views,
+Constraints). The shift constraints neither define nor hold ``ctl_clk``, whose test mux at the top
+passes ``scan_clk`` while ``test_mode`` is high. No mode constrains the capture cycle (``test_mode``
+high, ``scan_en`` low), so capture timing on ``scan_clk`` is unchecked.
+
+
+Register ring
+=============
+
+The ring configures the block and reads its histograms. It is a byte-wide daisy chain on
+``ring_clk``, from ``ring_din`` and ``ring_din_frm`` through the top node (position 0) and partitions
+0 to 7 (positions 1 to 8) to ``ring_dout`` and ``ring_dout_frm``. A byte leaves nine ``ring_clk``
+cycles after it enters. The ports are timed with 2.0 ns outside the top's pins each way.
+
+A packet has five bytes, with the frame bit high on the first. The target node sets the acknowledge
+bit when it takes the operation, and the host sends a refused packet again. A read leaves its result
+in the node, and a later fetch packet collects it. The interface specification (Register ring) gives
+the packet and both register maps.
+
+
+What the views leave out
+========================
+
+* The timing models carry no case analysis and no exception. The chip's constraints hold
+  ``test_mode``, ``scan_en`` and the idle clocks of each mode as `Scan`_ gives them, cut each
+  partition's idle lane leg from its ``cu_``, ``dq_`` and ``st_`` ports, and bound the asynchronous
+  inputs without hold. The timing constraints (Exceptions) list what the block's own modes do.
+* The block's internal crossings and synchronizers are inside the models and do not show at their
+  pins.
+* The models and the PHY black-box view carry no derate. The chip derates the models as any cell,
+  and the PHY's arcs not at all (the PHY black-box view, Using the view).
+* The SRAMs are empty cells in the GDS, because the kit gives only their abstract and a typical
+  Liberty view.
+* The netlists have no supply connections, and their fill, decap and tap cells have no Liberty cell.
+* The three SPEF files of a level hold the same values from one extraction.
+* No view gives the bump sites. They are in `Supply and bumps`_.
+* No power intent file is handed over, since the block has a single supply pair and no switches.
+* No constraint covers scan capture.
+
+
+Estimates
+=========
+
+The kit has only a typical Liberty view of ``fakeram_256x64``. The SRAMs are timed from it at every
+corner with a 10% derate, and their power is an estimate, so the following figures are estimates
+too.
+
+* Every timing figure on a path through an SRAM, at SS and at FF. The top's slack on record (setup
+  +16.7 ps at SS, hold +9.3 ps, whole top run recorded in commit ``d09a33a``) covers the SRAM read
+  paths into the bin engines, one of which set the worst setup slack in a trial run of the top.
+* The SRAMs' 144 mW (6 mW each) and their 4.8 W/mm\ :sup:`2` in the centre, which the specification
+  gives as estimates, and from the same run the top's 356.5 mW with the SRAMs and its static IR drop
+  of 0.87%.

@@ -22,6 +22,7 @@ module scan_shift_tb;
   logic               phy_halted;
   logic               rate_hi;
   logic [3:0]         fl_rptr;
+  logic               fl_crst;
   logic [7:0]         ring_din;
   logic               ring_din_frm;
 
@@ -61,7 +62,7 @@ module scan_shift_tb;
     .fl_wptr       (),
     .fl_lrst       (),
     .fl_rptr       (fl_rptr),
-    .fl_crst       (1'b0),
+    .fl_crst       (fl_crst),
     .ring_clk      (1'b0),
     .ring_rst_n    (1'b1),
     .ring_din      (ring_din),
@@ -91,6 +92,7 @@ module scan_shift_tb;
     phy_halted   = 1'($urandom);
     rate_hi      = 1'($urandom);
     fl_rptr      = 4'($urandom);
+    fl_crst      = 1'($urandom);
     ring_din     = 8'($urandom);
     ring_din_frm = 1'($urandom);
   endtask

@@ -1,0 +1,556 @@
+==================================================
+Read deskew and margin monitor, timing constraints
+==================================================
+
+Both levels of the block, the lane partition ``dsk_part`` and the top ``dsk_top``, are timed on one
+layout in three modes: ``func_hi``, ``func_lo`` and ``scan_shift``. Each level keeps its SDC in
+``constraints/LEVEL/``, one file per mode plus a shared functional file and a views file, in ps and
+fF. The sign-off configuration of each level names the three mode files, and the layout's repair
+sessions time one mode each. This document describes how each mode is set up and lists every timing
+exception with its reason, and for an exception inside one clock, the proof or bench assertion that
+holds it.
+
+
+Modes
+=====
+
+The two functional modes share one file. ``func_hi.sdc`` sets the Tcl variable ``lane_leg`` to
+``hi`` and sources ``functional.sdc``, and ``func_lo.sdc`` does the same with ``lo``. Everything that
+differs between the rates follows from that variable: which lane leg is held off, the name of the
+lane domain's clock and the clock that the port delays refer to. ``scan_shift.sdc`` stands alone.
+
+In the partition the lane clock mux is visible, so the functional file holds the output of the
+closed leg's clock gate at 0 by case analysis and defines the lane domain's clock as a generated
+clock on the merge gate's output (``u_clk_mux.u_merge.u_or/Y``), named after its leg
+(``lclk_hi_mux`` or ``lclk_lo_mux``). At the top each partition is a timing model, with its mux
+inside, so nothing can be held there. Instead the top defines both legs of all eight partitions and
+cuts the closed leg's paths to the output ports with a false path per partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 24 24
+
+   * - Level
+     - Mode
+     - Clocks defined
+     - Held by case analysis
+     - Port timing
+   * - ``dsk_part``
+     - ``func_hi``
+     - ``lclk_hi`` (714 ps), ``lclk_lo`` (1428 ps), ``ring_clk`` (4000 ps) and ``lclk_hi_mux`` on
+       the merge gate
+     - ``test_mode``, ``scan_en`` and ``scan_clk`` at 0, and the low leg's gate output at 0
+     - Against ``lclk_hi_mux``
+   * - ``dsk_part``
+     - ``func_lo``
+     - As ``func_hi``, with ``lclk_lo_mux`` on the merge gate
+     - As ``func_hi``, with the high leg's gate output at 0
+     - Against ``lclk_lo_mux``
+   * - ``dsk_part``
+     - ``scan_shift``
+     - ``scan_clk`` (10,000 ps) only
+     - ``test_mode`` and ``scan_en`` at 1, ``lclk_hi``, ``lclk_lo`` and ``ring_clk`` at 0
+     - Against ``scan_clk``
+   * - ``dsk_top``
+     - ``func_hi``, ``func_lo``
+     - ``lclk_hi_p0`` to ``lclk_hi_p7``, ``lclk_lo_p0`` to ``lclk_lo_p7``, ``ctl_clk`` (952 ps) and
+       ``ring_clk``
+     - ``test_mode``, ``scan_en`` and ``scan_clk`` at 0
+     - Against each partition's leg in use
+   * - ``dsk_top``
+     - ``scan_shift``
+     - ``scan_clk`` only
+     - ``test_mode`` and ``scan_en`` at 1, every ``lclk_hi_pN`` and ``lclk_lo_pN`` and ``ring_clk``
+       at 0
+     - Against ``scan_clk``
+
+``ctl_clk`` is neither defined nor held in the top's shift mode. It passes a test mux at the top,
+which hands its root to ``scan_clk`` while ``test_mode`` is high.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Cells and nets take a 5% derate
+each way, and the top derates the SRAMs by 10%, because the kit has only a typical view of them.
+Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF at the partition and
+5 fF at the top. The port budgets of the scan ports, and in shift those of every port, are counted
+from the mean clock arrival at the registers rather than from the clock pin, by a helper that the
+sign-off command installs (``at_mean_arrival``). The budgets themselves are those of the interface
+specification (Partition ports, Top ports).
+
+Views
+-----
+
+``views.sdc`` is not a mode. The Liberty models of each level are written from it, and it defines
+every clock at once so that one model serves all three modes. The partition's views file has one
+exception, the clock groups of its lane legs and ``scan_clk``. The top's views file has none. It
+holds no case analysis, derate or driving cell either, because case analysis would drop the arcs of
+the clocks that a mode holds and the model would count a derate and a driving cell into every arc.
+The chip's own constraints must therefore add the case analysis and the exceptions of the mode they
+time (the chip integration document, What the views leave out).
+
+
+Exceptions
+==========
+
+Every path between two clocks in this block either enters a synchronizer or carries data that is
+held behind a synchronized request or pointer. Such a path is bounded with ``set_max_delay
+-ignore_clock_latency``, mostly to 700 ps, about one lane period, and its hold check is cut with
+``set_false_path -hold``. The asynchronous inputs (resets and rate requests, and the flush pointer
+and reset into a partition) are bounded the same way from their ports. The sign-off configuration
+of each level lists the synchronizers and the held data behind these bounds.
+
+Only a few exceptions lie inside one clock, where a false path or a disabled check could hide a real
+failure:
+
+* the scan flip-flops' ``CLK`` to ``SI`` checks, disabled in the functional modes at both levels,
+* their ``CLK`` to ``D`` checks, disabled in shift at both levels,
+* the top's cut of shift hold into the partitions' flush and ring inputs, all on ``scan_clk``,
+* the clock groups of the partition's views file.
+
+The last column of the tables names the proof or the bench assertion for each of these. For the other
+rows it says what kind of path the exception covers, or for case analysis, what holds the value in
+the chip. "Between clocks" means that launch and capture clocks differ. A row whose command lies in
+a loop stands for every partition or clock pair of the loop.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 14 27 24 18
+
+   * - Level
+     - Modes
+     - Location
+     - Command
+     - Reason
+     - Held by
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:10``
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - Test logic off. Every clock root passes its functional clock and the reset synchronizers
+       are in use.
+     - The tester. The equivalence check holds it low as well.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:11``
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - Every scan mux takes its functional input.
+     - The tester. The equivalence check holds it low as well.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:12``
+     - ``set_case_analysis 0 [get_ports scan_clk]``
+     - The scan inputs of the test muxes carry no clock in these modes.
+     - The tester. The bench keeps ``scan_clk`` low in every run.
+   * - dsk_part
+     - func_hi
+     - ``dsk_part/functional.sdc:17``
+     - ``set_case_analysis 0 [get_pins u_clk_mux.u_gate_lo.u_gate/GCLK]``
+     - The low leg's gate is closed at the high rate, so only ``lclk_hi`` reaches the lane domain.
+     - The rate sequencer's leg select. The mux opens a leg only after the other has closed.
+   * - dsk_part
+     - func_lo
+     - ``dsk_part/functional.sdc:19``
+     - ``set_case_analysis 0 [get_pins u_clk_mux.u_gate_hi.u_gate/GCLK]``
+     - The high leg's gate is closed at the low rate.
+     - The rate sequencer, as above.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:65``
+     - ``set_max_delay 700 -from $async_inputs``
+     - ``rate_hi``, ``lane_rst_n``, ``ring_rst_n``, ``fl_crst`` and ``fl_rptr`` each enter a
+       synchronizer, so each is bounded to about one lane period.
+     - Asynchronous input.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:66``
+     - ``set_false_path -hold -from $async_inputs``
+     - No hold check on the same inputs.
+     - Asynchronous input.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:70``
+     - ``set_max_delay 300 -from [get_ports {fl_rptr[*]}] -to [get_ports {fl_data[*]}]``
+     - The read mux's share of the top's flush read loop, which the top times in one ``ctl_clk``
+       cycle.
+     - Port to port. The top times the whole loop.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:75``
+     - ``set_max_delay 500 -to $flush_outputs``
+     - ``fl_wptr`` and ``fl_lrst`` are synchronized in the top's ``ctl_clk`` domain. 500 ps inside
+       the partition of the 700 ps to the top's first stage.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:76``
+     - ``set_false_path -hold -to $flush_outputs``
+     - No hold check on the same outputs.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:77``
+     - ``set_max_delay 900 -from [get_clocks ${lane_clock}_mux] -to [get_ports {fl_data[*]}]``
+     - A FIFO word is read three ``ctl_clk`` cycles after its pointer at the earliest, so the path
+       from the storage to the pin is bounded, not timed.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:78``
+     - ``set_false_path -hold -to [get_ports {fl_data[*]}]``
+     - No hold check on the FIFO words, from the storage or from ``fl_rptr``.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:85``
+     - ``set_max_delay 700 -ignore_clock_latency -from $hi_clocks -to $lo_clocks``
+     - The high leg and the lane domain into the low leg's enable synchronizer.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:86``
+     - ``set_max_delay 700 -ignore_clock_latency -from $lo_clocks -to $hi_clocks``
+     - The low leg and the lane domain into the high leg's enable synchronizer.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:87``
+     - ``set_max_delay 700 -ignore_clock_latency -from $lane_clocks -to [get_clocks ring_clk]``
+     - The ring node's ``ack``, read data and the lane reset level that its ring side reads.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:88``
+     - ``set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to $lane_clocks``
+     - The ring node's ``req`` with its held address, data and write flag.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:89``
+     - ``set_false_path -hold -from $hi_clocks -to $lo_clocks``
+     - No hold check on the crossings bounded above.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:90``
+     - ``set_false_path -hold -from $lo_clocks -to $hi_clocks``
+     - As above.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:91``
+     - ``set_false_path -hold -from $lane_clocks -to [get_clocks ring_clk]``
+     - As above.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:92``
+     - ``set_false_path -hold -from [get_clocks ring_clk] -to $lane_clocks``
+     - As above.
+     - Between clocks.
+   * - dsk_part
+     - func_hi, func_lo
+     - ``dsk_part/functional.sdc:108``
+     - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
+     - The kit's scan flip-flop checks setup and hold on ``SI`` whatever ``SE`` is, which would time
+       every chain hop between two domains as a crossing.
+     - The equivalence check of the final netlist against the RTL with ``scan_en`` and
+       ``test_mode`` held low.
+   * - dsk_part
+     - scan_shift
+     - ``dsk_part/scan_shift.sdc:10``
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - Every clock root passes ``scan_clk``, the leg gates are held open and the reset
+       synchronizers are bypassed.
+     - The tester. The scan shift simulation drives it high.
+   * - dsk_part
+     - scan_shift
+     - ``dsk_part/scan_shift.sdc:11``
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - Every scan mux takes ``SI``.
+     - The tester. The scan shift simulation drives it high.
+   * - dsk_part
+     - scan_shift
+     - ``dsk_part/scan_shift.sdc:12``
+     - ``set_case_analysis 0 [get_ports {lclk_hi lclk_lo ring_clk}]``
+     - The functional inputs of the test muxes carry no clock in shift.
+     - The tester. The scan shift simulation ties them low.
+   * - dsk_part
+     - scan_shift
+     - ``dsk_part/scan_shift.sdc:20``
+     - ``set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]``
+     - The scan flip-flop checks ``D`` whatever ``SE`` is, so the functional crossings would be
+       timed against ``scan_clk``, whose trees differ by up to 180 ps, and the hold buffers drawn
+       there would slow the functional modes.
+     - The scan shift simulation of the final netlist (``SCAN SHIFT PASS``).
+   * - dsk_part
+     - views
+     - ``dsk_part/views.sdc:11``
+     - ``set_clock_groups -physically_exclusive -group [get_clocks lclk_hi] -group [get_clocks
+       lclk_lo] -group [get_clocks scan_clk]``
+     - The two lane legs and ``scan_clk`` reach the lane domain through one merge gate, one at a
+       time.
+     - Between the legs, no assertion. Against ``scan_clk``, the bench's test mode hold in
+       ``dwell_max``, for ``test_mode`` high only.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 14 27 24 18
+
+   * - Level
+     - Modes
+     - Location
+     - Command
+     - Reason
+     - Held by
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:16``
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - Test logic off, as in the partition.
+     - The tester. The equivalence check holds it low as well.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:17``
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - Every scan mux takes its functional input.
+     - The tester. The equivalence check holds it low as well.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:18``
+     - ``set_case_analysis 0 [get_ports scan_clk]``
+     - The scan inputs of the test muxes carry no clock in these modes.
+     - The tester. The bench keeps ``scan_clk`` low in every run.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:51``
+     - ``set_false_path -from [get_clocks lclk_${other_leg}_p$n] -to $lane_outputs``
+     - Each partition's model reaches its ``cu_``, ``dq_`` and ``st_`` outputs from both legs, and
+       the closed leg launches nothing in this mode. One command per partition.
+     - Between clocks. The rate sequencer keeps the other leg closed.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:64``
+     - ``set_max_delay 700 -from $async_inputs``
+     - ``rate_hi_pN``, ``lane_rst_n_pN``, ``ctl_rst_n`` and ``ring_rst_n`` each enter a
+       synchronizer.
+     - Asynchronous input.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:65``
+     - ``set_false_path -hold -from $async_inputs``
+     - No hold check on the same inputs.
+     - Asynchronous input.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:72``
+     - ``set_max_delay 700 -ignore_clock_latency -from $from -to $to``
+     - The loop bounds the lane clocks to ``ctl_clk`` and ``ring_clk``, those two back to the lane
+       clocks, and ``ctl_clk`` and ``ring_clk`` to each other. Each carries synchronized pointers,
+       resets and handshakes, or data held behind them.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:73``
+     - ``set_false_path -hold -from $from -to $to``
+     - No hold check on the same crossings.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:81``
+     - ``set_max_delay 420 -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to
+       $lane_clocks``
+     - Into a partition the bound ends at its model's setup arc, which already holds the lane
+       tree's insertion (260 ps at SS, 275 ps in the low leg). Left out when timing flat, which
+       keeps 700 ps.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:88``
+     - ``set_max_delay 1800 -ignore_clock_latency -from $lane_clocks -to [get_pins {u_rx*.word[*/D}]``
+     - A flush word is read only after its pointer has passed the three-stage synchronizer, so its
+       path to the word register gets two ``ctl_clk`` cycles less a margin.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:93``
+     - ``set_max_delay 700 -ignore_clock_latency -from [get_clocks lclk_hi_p$n] -to [get_clocks
+       lclk_lo_p$n]``
+     - A partition's mux switches between its legs behind synchronized enables. One command per
+       partition.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:94``
+     - ``set_max_delay 700 -ignore_clock_latency -from [get_clocks lclk_lo_p$n] -to [get_clocks
+       lclk_hi_p$n]``
+     - As above.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:95``
+     - ``set_false_path -hold -from [get_clocks lclk_hi_p$n] -to [get_clocks lclk_lo_p$n]``
+     - No hold check on the legs' crossings.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:96``
+     - ``set_false_path -hold -from [get_clocks lclk_lo_p$n] -to [get_clocks lclk_hi_p$n]``
+     - As above.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:111``
+     - ``set_max_delay 1000 -ignore_clock_latency -from $lane_clocks -to [get_ports {scan_out_p*}]``
+     - A partition's ``scan_out`` shows its last chain stage, a lane register, against the
+       ``ctl_clk`` budget of the scan ports. Nothing samples it in these modes.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:114``
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in_p*}] -to $lane_clocks``
+     - A partition's ``scan_in`` reaches a lane register's ``SI``. The tester holds it still in these
+       modes.
+     - Between clocks.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:121``
+     - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
+     - As in the partition. Shift hold buffers on a chain hop between domains would also cost setup
+       here.
+     - The equivalence check of the top's final netlist with ``scan_en`` and ``test_mode`` held low,
+       the partitions as black boxes.
+   * - dsk_top
+     - scan_shift
+     - ``dsk_top/scan_shift.sdc:10``
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - Every clock root passes ``scan_clk``, as in the partition.
+     - The tester.
+   * - dsk_top
+     - scan_shift
+     - ``dsk_top/scan_shift.sdc:11``
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - Every scan mux takes ``SI``.
+     - The tester.
+   * - dsk_top
+     - scan_shift
+     - ``dsk_top/scan_shift.sdc:12``
+     - ``set_case_analysis 0 [get_ports {lclk_hi_p* lclk_lo_p* ring_clk}]``
+     - The functional inputs of the test muxes carry no clock in shift.
+     - The tester.
+   * - dsk_top
+     - scan_shift
+     - ``dsk_top/scan_shift.sdc:20``
+     - ``set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]``
+     - As in the partition.
+     - None for the top's own flip-flops. The scan shift simulation covers the partition's netlist
+       only.
+   * - dsk_top
+     - scan_shift
+     - ``dsk_top/scan_shift.sdc:58``
+     - ``set_false_path -hold -to [get_pins {u_part*/fl_rptr[*] u_part*/fl_crst u_part*/ring_din[*]
+       u_part*/ring_din_frm}]``
+     - Every partition flip-flop takes ``SI`` in shift, so what the top passes in is not captured.
+       ``scan_clk`` reaches the partitions later than the top's flip-flops, and hold delay on these
+       nets would slow the functional flush read loop.
+     - The partition's scan shift simulation, which redraws all four inputs every cycle.
+
+
+What holds the exceptions inside one clock
+==========================================
+
+Scan inputs in the functional modes
+-----------------------------------
+
+``make equiv`` compares each level's final netlist with its RTL in the equivalence checker, with
+``scan_en`` and ``test_mode`` held low and ``scan_out`` left out. Equal next-state functions mean
+that no ``SI`` can change a register while ``scan_en`` is low, which is what disabling the ``CLK`` to
+``SI`` checks assumes. The timing cases and the equivalence check hold the same two pins low, so the
+result holds only while the tester keeps them low. At the top the partitions are black boxes in the
+check, and the partition's own run covers their flip-flops. ``make equiv-fault`` shows the check
+finding a difference in a partition netlist with one gate swapped.
+
+Data inputs in shift
+--------------------
+
+``make check-scan`` shifts the partition's final netlist in the simulator with the bench
+``scan_shift_tb``. ``scan_en`` and ``test_mode`` are high, both lane clocks and ``ring_clk`` are low,
+and every sample input, ``rate_hi``, ``fl_rptr``, ``fl_crst``, ``ring_din`` and ``ring_din_frm`` takes a new
+random value in every cycle. Each of the 16 chains must repeat its ``scan_in`` at ``scan_out`` after
+exactly one delay (otherwise the bench reports "no consistent delay"), and the chains together must
+hold every scan flip-flop of the netlist. Only then does it print ``SCAN SHIFT PASS``. Because no
+redrawn input disturbs a chain, the ``D`` paths cannot matter in shift, which holds the partition's
+``CLK`` to ``D`` disable and the top's cut of hold into ``fl_rptr``, ``fl_crst``, ``ring_din`` and
+``ring_din_frm``. ``make check-scan-fault`` ties one chain's scan input to 0 and must see 15 of 16
+chains pass.
+
+What it does not cover:
+
+* ``lane_rst_n`` and ``ring_rst_n`` are held inactive in the bench, as the tester holds them in
+  shift.
+* No simulation shifts the top's own eight chains or the top's netlist, so the top's ``CLK`` to
+  ``D`` disable rests on the scan flip-flop's behaviour alone (``SE`` high selects ``SI``).
+
+Clock groups of the partition's views
+-------------------------------------
+
+The groups tell the model writer that ``lclk_hi``, ``lclk_lo`` and ``scan_clk`` never reach the lane
+domain together. Between the two legs this rests on the mux's interlock, in which each leg's enable
+synchronizer waits for the other leg's enable to fall (the specification, Lane clock mux). No bench
+assertion watches the two gates. The bench's ``rate_switch`` run checks that no beat is lost or
+repeated across each switch and that ``dq_vld`` stays low during it ("dq_vld high during a rate
+switch"), which a glitch at the merge would likely break but need not.
+
+Against ``scan_clk``, the bench's ``dwell_max`` run raises ``test_mode`` with ``scan_clk`` held low
+while every lane clock, ``ctl_clk`` and ``ring_clk`` run and the inputs change, and fails if any
+partition output or the ring output moves ("outputs changed in test mode with scan_clk low"). That
+shows the lane clocks kept out in test mode. The other way round, ``scan_clk`` running while
+``test_mode`` is low, is tested by no run.
+
+The groups also hide the crossings between the two legs' enable synchronizers in the view. Those
+paths lie inside the partition, whose own functional modes bound them, and they have no arc at its
+pins.
+
+
+Open items
+==========
+
+* The top's whole sign-off run of the layout of commit ``c0d86d0`` was left open on two items: the
+  partitions' clock pins read as register clocks without a clock in the modes that leave those
+  clocks idle, and the flush-word bound, then written through the models' ``fl_data`` pins,
+  matched no path in the sign-off's timer. The held clocks and the bound's end at the receivers'
+  word registers answer both, and the run record on held clocks (top-constrained-1) shows the bound
+  binding the same 192 paths in both timers. No whole sign-off run of these constraints is on
+  record yet.
+* No mode times the capture cycle of a scan test (``test_mode`` high, ``scan_en`` low, on
+  ``scan_clk``).
+
+
+Checking this document against the SDC
+======================================
+
+``make check-constraints-doc`` runs ``checks/constraints_table.py``. It reads every SDC under
+``constraints/``, joins continued lines and takes each line whose first word is
+``set_case_analysis``, ``set_false_path``, ``set_max_delay``, ``set_min_delay``,
+``set_multicycle_path``, ``set_clock_groups`` or ``set_disable_timing``. It then reads the tables of
+this document and requires exactly one row per such line, with the same location, the same command
+text (spaces aside) and the file's level. The modes of a row must be exactly those in which its
+command applies. These are the mode files that source its file, less those in which a condition
+around the command fails on a variable that the mode file sets (``lane_leg``). A condition that the
+check cannot judge, such as the one around the top's 420 ps bound, leaves every mode in. The reason
+and the last column must not be empty. An exception command anywhere but at the start of a line,
+unbalanced braces, a missing file or a document with no exception table stop the check with an
+error.
+
+On the constraints that this document was written against, the check passes with 48 exceptions in
+10 files, 26 at the partition and 22 at the top, each with its row, and the fault target sees each
+of its three bad inputs fail. The check reads text only. It does not load the SDC into a timer, so
+it cannot tell which paths a command binds.
+
+``make check-constraints-doc-fault`` runs the check on three bad inputs and passes only if each
+fails for its own reason: a copy of the SDC with an added false path inside the lane domain, a copy
+with the partition's asynchronous bound changed from 700 to 650 ps, and this document with an extra
+row that names a port delay rather than an exception.
