@@ -125,9 +125,10 @@ scan_stitch $chains
 # SLVT at outputs
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
-# The scan clock reaches the test muxes untimed in the functional modes, where repair would otherwise
-# buffer it as data and skew shift between the trees. Port buffering skips it as a held input, so
-# it gets its port buffer here, beside the pin.
+# The scan clock runs from its pin to the test muxes of every domain and partition. It is held low in
+# the functional modes, so port buffering skips it and repair would never see its wire: it gets its
+# port buffer here, beside the pin, and the case analysis is lifted for this session's repair, which
+# then buffers the wire for slew and load as data.
 set scan_clock_net [[$block findBTerm scan_clk] getNet]
 if {[llength [$scan_clock_net getITerms]] > 1} {
     set pin_box [[$block findBTerm scan_clk] getBBox]
@@ -135,12 +136,8 @@ if {[llength [$scan_clock_net getITerms]] > 1} {
     set pin_y [expr {[$pin_box yCenter] < [$core yMin] ? [$core yMin] : [$core yMax] - 4 * 270}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$scan_clock_net getName] -buffer_name scan_clk_buf \
         -net_name scan_clk_buffered -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    set scan_clock_net [[$block findBTerm scan_clk] getNet]
 }
-$scan_clock_net setDoNotTouch 1
-foreach iterm [$scan_clock_net getITerms] {
-    [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
-}
+unset_case_analysis [get_ports scan_clk]
 estimate_parasitics -placement
 repair_design
 detailed_placement
