@@ -36,6 +36,17 @@ The block has two levels. The partition is hardened once and placed eight times.
        the port buffers.
      - 28,000 plus port buffers
 
+The plan gave the block about 330,000 instances as placed (8 x 38,000 + 28,000 and the port
+buffers). The layout of this work places 50,496 instances in each partition (48,944 cells and 1,552
+well taps) and 41,995 in the top (30,372 cells, 11,591 well taps, the eight partitions and the 24
+SRAMs), counted on the placed databases before fill and decap. The block as placed is therefore
+8 x 50,496 + 41,995 = 445,963 instances, or 421,924 cells without the taps, and the planned size is
+corrected to about 420,000 cells. The partition outgrew its plan because synthesis gave 43,988
+cells at the smallest monitor size (Monitor slice count), and scan, port registers and the repairs before the
+tree added 5,000 more. After routing the counts are 51,193 cells in the partition and 43,140 in
+the top, 452,684 in the block, with 26,900 and 100,688 decap cells and 25,400 and 22,040 fill cells
+on top.
+
 Figures marked as estimates are planning values or rest on the kit's typical SRAM view. Measured
 figures are in the run records in ``runs/`` and in the README's table of targets, each with the run
 that gave it.
