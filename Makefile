@@ -266,6 +266,7 @@ FLAT_INPUTS = PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v PART_SPEF=
 include checks/clocks.mk
 include flow/pins.mk
 include checks/docs.mk
+include flow/timing.mk
 
 check-flat: $(PART)/final.spef $(TOP)/final.spef
 	@mkdir -p $(TOP)/flat
