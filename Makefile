@@ -285,13 +285,16 @@ check-flat-fault: $(PART)/final.spef $(TOP)/final.spef
 	@echo "flat fault caught"
 
 # Every level from a clean build to GDS, ECOs included, then the whole sign-off of each, and the
-# project's own checks of the final layouts
+# project's own checks of the final layouts. After a change that moves the recorded figures, give
+# SIGNOFF_RECORD=--record and commit runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) final-part final-top
 	$(MAKE) handoff-pins
-	signoff run signoff/dsk_part.toml --out build/signoff/dsk_part
-	signoff run signoff/dsk_top.toml --out build/signoff/dsk_top
+	signoff run signoff/dsk_part.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_part
+	signoff run signoff/dsk_top.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
 	    check-scan check-x
