@@ -112,3 +112,9 @@ reason = "held address, data and read result of the ring handshake, taken only a
 [[rebuilt]]
 committed = "doc/pins/dsk_part_pins.csv"
 built = "build/pins/dsk_part_pins.csv"
+
+# Power over the workload's sustained traffic, without its bring-up writes and bin reads, in which
+# the lane clocks stand
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -112,3 +112,7 @@ built = "build/phy/view/dsk_phy_bb*"
 [power]
 sources.VDD = [["M9", 12.860, 8.0], ["M9", 12.860, 37.0], ["M9", 12.860, 66.0], ["M9", 12.860, 95.0], ["M9", 41.860, 8.0], ["M9", 41.860, 37.0], ["M9", 41.860, 66.0], ["M9", 41.860, 95.0], ["M9", 70.860, 8.0], ["M9", 70.860, 37.0], ["M9", 70.860, 66.0], ["M9", 70.860, 95.0], ["M9", 99.860, 8.0], ["M9", 99.860, 37.0], ["M9", 99.860, 66.0], ["M9", 99.860, 95.0], ["M9", 128.860, 8.0], ["M9", 128.860, 37.0], ["M9", 128.860, 66.0], ["M9", 128.860, 95.0], ["M9", 157.860, 8.0], ["M9", 157.860, 37.0], ["M9", 157.860, 66.0], ["M9", 157.860, 95.0], ["M9", 186.860, 8.0], ["M9", 186.860, 37.0], ["M9", 186.860, 66.0], ["M9", 186.860, 95.0], ["M9", 215.860, 8.0], ["M9", 215.860, 37.0], ["M9", 215.860, 66.0], ["M9", 215.860, 95.0], ["M9", 244.860, 8.0], ["M9", 244.860, 37.0], ["M9", 244.860, 66.0], ["M9", 244.860, 95.0], ["M9", 273.860, 8.0], ["M9", 273.860, 37.0], ["M9", 273.860, 66.0], ["M9", 273.860, 95.0], ["M9", 302.860, 8.0], ["M9", 302.860, 37.0], ["M9", 302.860, 66.0], ["M9", 302.860, 95.0], ["M9", 331.860, 8.0], ["M9", 331.860, 37.0], ["M9", 331.860, 66.0], ["M9", 331.860, 95.0], ["M9", 360.860, 8.0], ["M9", 360.860, 37.0], ["M9", 360.860, 66.0], ["M9", 360.860, 95.0], ["M9", 389.860, 8.0], ["M9", 389.860, 37.0], ["M9", 389.860, 66.0], ["M9", 389.860, 95.0], ["M9", 418.860, 8.0], ["M9", 418.860, 37.0], ["M9", 418.860, 66.0], ["M9", 418.860, 95.0], ["M9", 447.860, 8.0], ["M9", 447.860, 37.0], ["M9", 447.860, 66.0], ["M9", 447.860, 95.0], ["M9", 476.860, 8.0], ["M9", 476.860, 37.0], ["M9", 476.860, 66.0], ["M9", 476.860, 95.0], ["M9", 505.860, 8.0], ["M9", 505.860, 37.0], ["M9", 505.860, 66.0], ["M9", 505.860, 95.0], ["M9", 534.860, 8.0], ["M9", 534.860, 37.0], ["M9", 534.860, 66.0], ["M9", 534.860, 95.0], ["M9", 563.860, 8.0], ["M9", 563.860, 37.0], ["M9", 563.860, 66.0], ["M9", 563.860, 95.0], ["M9", 592.860, 8.0], ["M9", 592.860, 37.0], ["M9", 592.860, 66.0], ["M9", 592.860, 95.0], ["M9", 621.860, 8.0], ["M9", 621.860, 37.0], ["M9", 621.860, 66.0], ["M9", 621.860, 95.0], ["M9", 650.860, 8.0], ["M9", 650.860, 37.0], ["M9", 650.860, 66.0], ["M9", 650.860, 95.0], ["M9", 679.860, 8.0], ["M9", 679.860, 37.0], ["M9", 679.860, 66.0], ["M9", 679.860, 95.0], ["M9", 708.860, 8.0], ["M9", 708.860, 37.0], ["M9", 708.860, 66.0], ["M9", 708.860, 95.0], ["M9", 737.860, 8.0], ["M9", 737.860, 37.0], ["M9", 737.860, 66.0], ["M9", 737.860, 95.0], ["M9", 766.860, 8.0], ["M9", 766.860, 37.0], ["M9", 766.860, 66.0], ["M9", 766.860, 95.0], ["M9", 795.860, 8.0], ["M9", 795.860, 37.0], ["M9", 795.860, 66.0], ["M9", 795.860, 95.0], ["M9", 824.860, 8.0], ["M9", 824.860, 37.0], ["M9", 824.860, 66.0], ["M9", 824.860, 95.0], ["M9", 853.860, 8.0], ["M9", 853.860, 37.0], ["M9", 853.860, 66.0], ["M9", 853.860, 95.0], ["M9", 882.860, 8.0], ["M9", 882.860, 37.0], ["M9", 882.860, 66.0], ["M9", 882.860, 95.0], ["M9", 911.860, 8.0], ["M9", 911.860, 37.0], ["M9", 911.860, 66.0], ["M9", 911.860, 95.0], ["M9", 940.860, 8.0], ["M9", 940.860, 37.0], ["M9", 940.860, 66.0], ["M9", 940.860, 95.0], ["M9", 969.860, 8.0], ["M9", 969.860, 37.0], ["M9", 969.860, 66.0], ["M9", 969.860, 95.0], ["M9", 998.860, 8.0], ["M9", 998.860, 37.0], ["M9", 998.860, 66.0], ["M9", 998.860, 95.0], ["M9", 1027.860, 8.0], ["M9", 1027.860, 37.0], ["M9", 1027.860, 66.0], ["M9", 1027.860, 95.0], ["M9", 1056.860, 8.0], ["M9", 1056.860, 37.0], ["M9", 1056.860, 66.0], ["M9", 1056.860, 95.0], ["M9", 1085.860, 8.0], ["M9", 1085.860, 37.0], ["M9", 1085.860, 66.0], ["M9", 1085.860, 95.0], ["M9", 1114.860, 8.0], ["M9", 1114.860, 37.0], ["M9", 1114.860, 66.0], ["M9", 1114.860, 95.0], ["M9", 1143.860, 8.0], ["M9", 1143.860, 37.0], ["M9", 1143.860, 66.0], ["M9", 1143.860, 95.0], ["M9", 1172.860, 8.0], ["M9", 1172.860, 37.0], ["M9", 1172.860, 66.0], ["M9", 1172.860, 95.0], ["M9", 1201.860, 8.0], ["M9", 1201.860, 37.0], ["M9", 1201.860, 66.0], ["M9", 1201.860, 95.0], ["M9", 1230.860, 8.0], ["M9", 1230.860, 37.0], ["M9", 1230.860, 66.0], ["M9", 1230.860, 95.0], ["M9", 1259.860, 8.0], ["M9", 1259.860, 37.0], ["M9", 1259.860, 66.0], ["M9", 1259.860, 95.0], ["M9", 1288.860, 8.0], ["M9", 1288.860, 37.0], ["M9", 1288.860, 66.0], ["M9", 1288.860, 95.0], ["M9", 1317.860, 8.0], ["M9", 1317.860, 37.0], ["M9", 1317.860, 66.0], ["M9", 1317.860, 95.0], ["M9", 1346.860, 8.0], ["M9", 1346.860, 37.0], ["M9", 1346.860, 66.0], ["M9", 1346.860, 95.0], ["M9", 1375.860, 8.0], ["M9", 1375.860, 37.0], ["M9", 1375.860, 66.0], ["M9", 1375.860, 95.0], ["M9", 1404.860, 8.0], ["M9", 1404.860, 37.0], ["M9", 1404.860, 66.0], ["M9", 1404.860, 95.0], ["M9", 1433.860, 8.0], ["M9", 1433.860, 37.0], ["M9", 1433.860, 66.0], ["M9", 1433.860, 95.0], ["M9", 1462.860, 8.0], ["M9", 1462.860, 37.0], ["M9", 1462.860, 66.0], ["M9", 1462.860, 95.0], ["M9", 1486.060, 8.0], ["M9", 1486.060, 37.0], ["M9", 1486.060, 66.0], ["M9", 1486.060, 95.0]]
 sources.VSS = [["M9", 27.360, 22.5], ["M9", 27.360, 51.5], ["M9", 27.360, 80.5], ["M9", 27.360, 109.5], ["M9", 56.360, 22.5], ["M9", 56.360, 51.5], ["M9", 56.360, 80.5], ["M9", 56.360, 109.5], ["M9", 85.360, 22.5], ["M9", 85.360, 51.5], ["M9", 85.360, 80.5], ["M9", 85.360, 109.5], ["M9", 114.360, 22.5], ["M9", 114.360, 51.5], ["M9", 114.360, 80.5], ["M9", 114.360, 109.5], ["M9", 143.360, 22.5], ["M9", 143.360, 51.5], ["M9", 143.360, 80.5], ["M9", 143.360, 109.5], ["M9", 172.360, 22.5], ["M9", 172.360, 51.5], ["M9", 172.360, 80.5], ["M9", 172.360, 109.5], ["M9", 201.360, 22.5], ["M9", 201.360, 51.5], ["M9", 201.360, 80.5], ["M9", 201.360, 109.5], ["M9", 230.360, 22.5], ["M9", 230.360, 51.5], ["M9", 230.360, 80.5], ["M9", 230.360, 109.5], ["M9", 259.360, 22.5], ["M9", 259.360, 51.5], ["M9", 259.360, 80.5], ["M9", 259.360, 109.5], ["M9", 288.360, 22.5], ["M9", 288.360, 51.5], ["M9", 288.360, 80.5], ["M9", 288.360, 109.5], ["M9", 317.360, 22.5], ["M9", 317.360, 51.5], ["M9", 317.360, 80.5], ["M9", 317.360, 109.5], ["M9", 346.360, 22.5], ["M9", 346.360, 51.5], ["M9", 346.360, 80.5], ["M9", 346.360, 109.5], ["M9", 375.360, 22.5], ["M9", 375.360, 51.5], ["M9", 375.360, 80.5], ["M9", 375.360, 109.5], ["M9", 404.360, 22.5], ["M9", 404.360, 51.5], ["M9", 404.360, 80.5], ["M9", 404.360, 109.5], ["M9", 433.360, 22.5], ["M9", 433.360, 51.5], ["M9", 433.360, 80.5], ["M9", 433.360, 109.5], ["M9", 462.360, 22.5], ["M9", 462.360, 51.5], ["M9", 462.360, 80.5], ["M9", 462.360, 109.5], ["M9", 491.360, 22.5], ["M9", 491.360, 51.5], ["M9", 491.360, 80.5], ["M9", 491.360, 109.5], ["M9", 520.360, 22.5], ["M9", 520.360, 51.5], ["M9", 520.360, 80.5], ["M9", 520.360, 109.5], ["M9", 549.360, 22.5], ["M9", 549.360, 51.5], ["M9", 549.360, 80.5], ["M9", 549.360, 109.5], ["M9", 578.360, 22.5], ["M9", 578.360, 51.5], ["M9", 578.360, 80.5], ["M9", 578.360, 109.5], ["M9", 607.360, 22.5], ["M9", 607.360, 51.5], ["M9", 607.360, 80.5], ["M9", 607.360, 109.5], ["M9", 636.360, 22.5], ["M9", 636.360, 51.5], ["M9", 636.360, 80.5], ["M9", 636.360, 109.5], ["M9", 665.360, 22.5], ["M9", 665.360, 51.5], ["M9", 665.360, 80.5], ["M9", 665.360, 109.5], ["M9", 694.360, 22.5], ["M9", 694.360, 51.5], ["M9", 694.360, 80.5], ["M9", 694.360, 109.5], ["M9", 723.360, 22.5], ["M9", 723.360, 51.5], ["M9", 723.360, 80.5], ["M9", 723.360, 109.5], ["M9", 752.360, 22.5], ["M9", 752.360, 51.5], ["M9", 752.360, 80.5], ["M9", 752.360, 109.5], ["M9", 781.360, 22.5], ["M9", 781.360, 51.5], ["M9", 781.360, 80.5], ["M9", 781.360, 109.5], ["M9", 810.360, 22.5], ["M9", 810.360, 51.5], ["M9", 810.360, 80.5], ["M9", 810.360, 109.5], ["M9", 839.360, 22.5], ["M9", 839.360, 51.5], ["M9", 839.360, 80.5], ["M9", 839.360, 109.5], ["M9", 868.360, 22.5], ["M9", 868.360, 51.5], ["M9", 868.360, 80.5], ["M9", 868.360, 109.5], ["M9", 897.360, 22.5], ["M9", 897.360, 51.5], ["M9", 897.360, 80.5], ["M9", 897.360, 109.5], ["M9", 926.360, 22.5], ["M9", 926.360, 51.5], ["M9", 926.360, 80.5], ["M9", 926.360, 109.5], ["M9", 955.360, 22.5], ["M9", 955.360, 51.5], ["M9", 955.360, 80.5], ["M9", 955.360, 109.5], ["M9", 984.360, 22.5], ["M9", 984.360, 51.5], ["M9", 984.360, 80.5], ["M9", 984.360, 109.5], ["M9", 1013.360, 22.5], ["M9", 1013.360, 51.5], ["M9", 1013.360, 80.5], ["M9", 1013.360, 109.5], ["M9", 1042.360, 22.5], ["M9", 1042.360, 51.5], ["M9", 1042.360, 80.5], ["M9", 1042.360, 109.5], ["M9", 1071.360, 22.5], ["M9", 1071.360, 51.5], ["M9", 1071.360, 80.5], ["M9", 1071.360, 109.5], ["M9", 1100.360, 22.5], ["M9", 1100.360, 51.5], ["M9", 1100.360, 80.5], ["M9", 1100.360, 109.5], ["M9", 1129.360, 22.5], ["M9", 1129.360, 51.5], ["M9", 1129.360, 80.5], ["M9", 1129.360, 109.5], ["M9", 1158.360, 22.5], ["M9", 1158.360, 51.5], ["M9", 1158.360, 80.5], ["M9", 1158.360, 109.5], ["M9", 1187.360, 22.5], ["M9", 1187.360, 51.5], ["M9", 1187.360, 80.5], ["M9", 1187.360, 109.5], ["M9", 1216.360, 22.5], ["M9", 1216.360, 51.5], ["M9", 1216.360, 80.5], ["M9", 1216.360, 109.5], ["M9", 1245.360, 22.5], ["M9", 1245.360, 51.5], ["M9", 1245.360, 80.5], ["M9", 1245.360, 109.5], ["M9", 1274.360, 22.5], ["M9", 1274.360, 51.5], ["M9", 1274.360, 80.5], ["M9", 1274.360, 109.5], ["M9", 1303.360, 22.5], ["M9", 1303.360, 51.5], ["M9", 1303.360, 80.5], ["M9", 1303.360, 109.5], ["M9", 1332.360, 22.5], ["M9", 1332.360, 51.5], ["M9", 1332.360, 80.5], ["M9", 1332.360, 109.5], ["M9", 1361.360, 22.5], ["M9", 1361.360, 51.5], ["M9", 1361.360, 80.5], ["M9", 1361.360, 109.5], ["M9", 1390.360, 22.5], ["M9", 1390.360, 51.5], ["M9", 1390.360, 80.5], ["M9", 1390.360, 109.5], ["M9", 1419.360, 22.5], ["M9", 1419.360, 51.5], ["M9", 1419.360, 80.5], ["M9", 1419.360, 109.5], ["M9", 1448.360, 22.5], ["M9", 1448.360, 51.5], ["M9", 1448.360, 80.5], ["M9", 1448.360, 109.5], ["M9", 1477.360, 22.5], ["M9", 1477.360, 51.5], ["M9", 1477.360, 80.5], ["M9", 1477.360, 109.5]]
+# Power over the workload's sustained traffic, without its bring-up writes and bin reads, in
+# which the lane clocks stand
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

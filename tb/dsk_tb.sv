@@ -169,13 +169,16 @@ module dsk_tb;
   // simulation time.
   realtime lane_phase = start_phase(0, 0.357);
 
+  // A parked partition's lane clocks also run while a ring access of its node needs them
+  int lane_demand [NPART];
+
   for (genvar part = 0; part < NPART; part++) begin : g_clock
     initial begin
       lclk_hi[part] = 1'b0;
       #(lane_phase + 0.001);
       forever begin
-        if (!lane_clocks_on || !part_clock_on[part]) begin
-          wait (lane_clocks_on && part_clock_on[part]);
+        if (!lane_clocks_on || !(part_clock_on[part] || lane_demand[part] > 0)) begin
+          wait (lane_clocks_on && (part_clock_on[part] || lane_demand[part] > 0));
         end
         #(hi_half) lclk_hi[part] = 1'b1;
         #(hi_half) lclk_hi[part] = 1'b0;
@@ -186,8 +189,8 @@ module dsk_tb;
       lclk_lo[part] = 1'b0;
       #(lane_phase + 0.001);
       forever begin
-        if (!lane_clocks_on || !part_clock_on[part]) begin
-          wait (lane_clocks_on && part_clock_on[part]);
+        if (!lane_clocks_on || !(part_clock_on[part] || lane_demand[part] > 0)) begin
+          wait (lane_clocks_on && (part_clock_on[part] || lane_demand[part] > 0));
         end
         #(lo_half) lclk_lo[part] = 1'b1;
         #(lo_half) lclk_lo[part] = 1'b0;
@@ -267,14 +270,18 @@ module dsk_tb;
   end
 
   // Ring host
+  bit ring_host_off = 1'b0;
+
   always @(negedge ring_clk) begin
     logic [7:0] value;
     bit         frame;
     ring_cycle++;
-    host.rx(ring_dout, ring_dout_frm, !ring_rst_n || test_mode);
-    host.tx(value, frame);
-    ring_din = value;
-    ring_din_frm = frame;
+    if (!ring_host_off) begin
+      host.rx(ring_dout, ring_dout_frm, !ring_rst_n || test_mode);
+      host.tx(value, frame);
+      ring_din = value;
+      ring_din_frm = frame;
+    end
   end
 
   // Ring access tasks
@@ -366,7 +373,12 @@ module dsk_tb;
 
   ring_write_t write_list [$];
 
-  task automatic write_batch();
+  // With gated set, the partitions are parked, and each one's lane clocks run only from just before
+  // its request reaches the node until the handshake has ended (about 12 ring cycles), so that the
+  // far side takes the write and drops its ack.
+  localparam int LANE_WINDOW = 14;
+
+  task automatic write_batch(bit gated = 1'b0);
     int          next_free [16];
     int          ids [$];
     ring_write_t sent [$];
@@ -383,6 +395,21 @@ module dsk_tb;
         int pos;
         pos = write_list[item].pos;
         if (next_free[pos] <= slot) begin
+          if (gated && pos > 0) begin
+            // The request reaches the node pos ring cycles after the first byte leaves the host
+            fork
+              automatic int part = pos - 1;
+              automatic int open_at = slot + pos + 2;
+              begin
+                while (ring_cycle < open_at) begin
+                  @(negedge ring_clk);
+                end
+                lane_demand[part]++;
+                repeat (LANE_WINDOW) @(negedge ring_clk);
+                lane_demand[part]--;
+              end
+            join_none
+          end
           ids.push_back(host.post(4'(pos), RING_OP_WRITE, write_list[item].addr, write_list[item].data));
           sent.push_back(write_list[item]);
           next_free[pos] = slot + 14;
@@ -418,7 +445,7 @@ module dsk_tb;
       @(negedge ring_clk);
     end
     if (write_list.size() > 0) begin
-      write_batch();
+      write_batch(gated);
     end
   endtask
 
@@ -518,6 +545,28 @@ module dsk_tb;
     end
   endtask
 
+  // The same wait for several partitions at once, whose lane clocks run side by side
+  task automatic wait_lanes(logic [7:0] parts, int cycles);
+    int target [NPART];
+    bit waiting;
+    parts &= active;
+    for (int part = 0; part < NPART; part++) begin
+      target[part] = agent[part].cycle + cycles;
+    end
+    waiting = 1'b1;
+    while (waiting) begin
+      waiting = 1'b0;
+      for (int part = 0; part < NPART; part++) begin
+        if (parts[part] && active[part] && agent[part].cycle < target[part]) begin
+          waiting = 1'b1;
+        end
+      end
+      if (waiting) begin
+        @(negedge ring_clk);
+      end
+    end
+  endtask
+
   // Bring-up
 
   // Power-up resets at no less than their minimum lengths
@@ -552,19 +601,32 @@ module dsk_tb;
     end
   endtask
 
-  // Flight skews and the matching tables. Pins not chosen stay at 8 UI at the high rate, which
-  // needs the reset skew of 0. Partition 0 carries the beat number on pins 0 to 7 with no flight
-  // skew, so that they need the full 8 UI of deskew.
+  // Flight skews and the matching tables. Partition 0 carries the beat number on pins 0 to 7 with no
+  // flight skew, so that they need the full 8 UI of deskew. Where one rate is used, pins not chosen
+  // arrive 8 UI after the earliest pin at both rates and keep the reset skew of 0. Where both are
+  // used, pins not chosen have a flight of 1428 ps, 8 UI at the high rate and 4 UI at the low rate, so
+  // that every pin needs a low-rate skew other than 0 and a lost write to any entry of the low-rate
+  // table shows. There the pins p, p + 8, p + 16 and so on of partition p have a flight of 357 ps and
+  // need 6 at the high rate and 7 at the low rate, two values that no other pin shares in both
+  // tables, so that a write that lands in the other rate's table shows. Their low-rate writes come
+  // last, so that a write that also lands on other entries leaves them at 7 rather than 4.
   task automatic setup_skews(int part, int chosen, bit both_rates);
+    ring_write_t last [$];
     for (int pin = 0; pin < NPIN; pin++) begin
       bit pick;
+      bit spread;
       pick = (chosen >= NPIN) || (agent[part].random.range(0, NPIN - 1) < chosen);
+      spread = both_rates && pin % NPART == part;
       if (part == 0 && pin < 8) begin
         agent[part].set_flight(pin, 0);
+      end else if (spread) begin
+        agent[part].set_flight(pin, 357);
       end else if (pick) begin
         agent[part].set_flight(pin, agent[part].random.range(0, 1428));
-      end else begin
+      end else if (both_rates) begin
         agent[part].set_flight(pin, 1428);
+      end else begin
+        agent[part].set_latest(pin);
       end
       for (int rate = 0; rate < 2; rate++) begin
         agent[part].datapath.skew[rate][pin] = agent[part].skew_for(rate[0], pin);
@@ -573,8 +635,15 @@ module dsk_tb;
         write_list.push_back('{part + 1, REG_SKEW_HI + 16'(pin), 16'(agent[part].skew_for(1'b1, pin))});
       end
       if (both_rates && agent[part].skew_for(1'b0, pin) != 0) begin
-        write_list.push_back('{part + 1, REG_SKEW_LO + 16'(pin), 16'(agent[part].skew_for(1'b0, pin))});
+        if (spread) begin
+          last.push_back('{part + 1, REG_SKEW_LO + 16'(pin), 16'(agent[part].skew_for(1'b0, pin))});
+        end else begin
+          write_list.push_back('{part + 1, REG_SKEW_LO + 16'(pin), 16'(agent[part].skew_for(1'b0, pin))});
+        end
       end
+    end
+    foreach (last[item]) begin
+      write_list.push_back(last[item]);
     end
   endtask
 
@@ -640,6 +709,10 @@ module dsk_tb;
     limit = 0;
     while (asked != parts) begin
       for (int part = 0; part < NPART; part++) begin
+        // A model that lost the sweep has reported it already
+        if (parts[part] && !asked[part] && !agent[part].sweep_tracking && !agent[part].sweep_armed) begin
+          parts[part] = 1'b0;
+        end
         if (parts[part] && !asked[part] && agent[part].sweep_tracking
             && agent[part].sweep.state == sweep_model::OPEN
             && agent[part].sweep.count < agent[part].sweep.dwell/2
@@ -697,9 +770,9 @@ module dsk_tb;
         agent[part].pause = 1'b1;
       end
     end
+    wait_lanes(parts, 300);
     for (int part = 0; part < NPART; part++) begin
       if (parts[part]) begin
-        wait_lane(part, 300);
         agent[part].flush_commits(1'b0);
       end
     end
@@ -726,16 +799,44 @@ module dsk_tb;
     for (int part = 0; part < NPART; part++) begin
       setup_skews(part, (part == 0) ? skewed_p0 : skewed_other, both_rates);
     end
-    write_batch();
+    write_gated();
     clear_histograms(8'hFF);
+  endtask
+
+  // The writes of the list with the partitions parked, each one's lane clocks running only around
+  // its own accesses (see write_batch). Most lane cycles of a bring-up would otherwise pass in
+  // partitions waiting for their turn on the ring. The partitions that were running start again
+  // together, in one phase.
+  task automatic write_gated();
+    logic [7:0] running;
+    bit         open;
+    running = active;
+    park(running);
+    write_batch(1'b1);
+    open = 1'b1;
+    while (open) begin
+      open = 1'b0;
+      foreach (lane_demand[part]) begin
+        open |= lane_demand[part] > 0;
+      end
+      if (open) begin
+        @(negedge ring_clk);
+      end
+    end
+    unpark(running);
   endtask
 
   // Both lane clocks of a parked partition stop, so it must be idle and is not checked from then on
   task automatic park(logic [7:0] parts);
+    parts &= active;
     for (int part = 0; part < NPART; part++) begin
-      if (parts[part] && active[part]) begin
+      if (parts[part]) begin
         agent[part].pause = 1'b1;
-        wait_lane(part, 20);
+      end
+    end
+    wait_lanes(parts, 20);
+    for (int part = 0; part < NPART; part++) begin
+      if (parts[part]) begin
         active[part] = 1'b0;
         part_clock_on[part] = 1'b0;
       end
@@ -751,11 +852,7 @@ module dsk_tb;
         agent[part].pause = 1'b0;
       end
     end
-    for (int part = 0; part < NPART; part++) begin
-      if (parts[part]) begin
-        wait_lane(part, 20);
-      end
-    end
+    wait_lanes(parts, 20);
   endtask
 
   // Pipelined reads of one node: each read is followed by its fetch, and a refused pair is repeated
@@ -811,6 +908,70 @@ module dsk_tb;
     end
   endtask
 
+  // Reads of several nodes, in waves that take the next read of each node: the reads of a wave go
+  // out back to back, then their fetches, so that each fetch finds its read completed
+  typedef struct {
+    int          pos;
+    logic [15:0] addr;
+  } ring_read_t;
+
+  task automatic read_nodes(ring_read_t items [$], output logic [15:0] values [$]);
+    int left [$];
+    int retries;
+    values.delete();
+    foreach (items[item]) begin
+      values.push_back(16'h0000);
+      left.push_back(item);
+    end
+    retries = 0;
+    while (left.size() > 0) begin
+      int wave [$];
+      int rest [$];
+      int read_ids [$];
+      int fetch_ids [$];
+      bit taken [16];
+      foreach (taken[pos]) begin
+        taken[pos] = 1'b0;
+      end
+      foreach (left[item]) begin
+        if (!taken[items[left[item]].pos]) begin
+          taken[items[left[item]].pos] = 1'b1;
+          wave.push_back(left[item]);
+        end else begin
+          rest.push_back(left[item]);
+        end
+      end
+      foreach (wave[item]) begin
+        read_ids.push_back(host.post(4'(items[wave[item]].pos), RING_OP_READ, items[wave[item]].addr, 16'h0000));
+      end
+      if (RING_PACKET_BYTES*wave.size() < fetch_gap + RING_PACKET_BYTES) begin
+        host.idle(fetch_gap + RING_PACKET_BYTES - RING_PACKET_BYTES*wave.size());
+      end
+      foreach (wave[item]) begin
+        fetch_ids.push_back(host.post(4'(items[wave[item]].pos), RING_OP_FETCH, 16'h0000, 16'h3CC3));
+      end
+      foreach (wave[item]) begin
+        ring_wait(fetch_ids[item]);
+      end
+      left = rest;
+      foreach (wave[item]) begin
+        if (host.by_id[read_ids[item]].ack_back && host.by_id[fetch_ids[item]].ack_back
+            && !host.by_id[read_ids[item]].lost && !host.by_id[fetch_ids[item]].lost) begin
+          values[wave[item]] = host.by_id[fetch_ids[item]].data_back;
+        end else begin
+          left.push_back(wave[item]);
+          retries++;
+        end
+        host.forget(read_ids[item]);
+        host.forget(fetch_ids[item]);
+      end
+      if (retries > 4*items.size() + 64) begin
+        tb_error("reads of several nodes keep being refused");
+        return;
+      end
+    end
+  endtask
+
   task automatic expect_list(int pos, logic [15:0] addrs [$], logic [15:0] expected [$], string what);
     logic [15:0] values [$];
     read_list(pos, addrs, values);
@@ -829,15 +990,22 @@ module dsk_tb;
     end
   endtask
 
-  // Off-centre eyes on about half the pins, so that the drift walk of every group steps codes. A
-  // wide eye shifted by one or two codes leaves exactly one of the two counted offsets outside it.
+  // Off-centre eyes on half the pins, so that the drift walk of every group steps codes. A wide eye
+  // shifted by one or two codes leaves exactly one of the two counted offsets outside it. The other
+  // pins are centred with both counted offsets just outside, so that their early and late counts
+  // nearly cancel. Every monitor slice serves two pins of each kind, chosen by the pin's group and
+  // slice rather than drawn, so that a count fault in any slice of the partition moves a centred
+  // pin's difference past a threshold of 64 whatever the traffic data.
   task automatic drift_some_eyes(int part);
     for (int pin = 8; pin < NPIN; pin++) begin
-      if (agent[part].random.chance(50)) begin
+      if ((pin / MON_SLICES + pin % MON_SLICES) % 2 == 0) begin
         int shift;
-        shift = agent[part].random.range(1, 2);
+        shift = 1 + (pin / 2) % 2;
         agent[part].set_eye(1'b1, pin, 3, 12);
-        agent[part].eye_shift[pin] = agent[part].random.chance(50) ? shift : -shift;
+        agent[part].eye_shift[pin] = ((pin / 4) % 2 == 0) ? shift : -shift;
+      end else begin
+        agent[part].set_eye(1'b1, pin, 5 - pin % 3, 10 + pin % 3);
+        agent[part].eye_shift[pin] = 0;
       end
     end
   endtask
@@ -886,47 +1054,83 @@ module dsk_tb;
     end
   endtask
 
-  // The two redundant pins of each channel marked as failed, in the order that alternates with the
-  // partition so that both fields of the map name each, and set far off centre, so that a drift
-  // walk that did not skip them would step their codes (Drift: "Pins marked as failed are skipped").
-  // Marking the redundant pins leaves every lane on its own pin, so no pin whose data or drift
-  // decision the run checks is lost to the map.
+  // Each channel marks one DQ pin and one redundant pin as failed, so that the lanes above the DQ
+  // pin move up by one and DPAR lane 73 comes from the other redundant pin (Repair and parity).
+  // Even partitions keep pin 74 of each channel in use and odd ones pin 75, and the two fields of
+  // the map swap with the channel. The redundant pin in use has a flight skew of its own, so its
+  // skew table entry reaches st_perr. Both failed pins sit far off centre, so that a drift walk that
+  // did not skip them would step their codes (Drift: "Pins marked as failed are skipped"). The
+  // failed DQ pin is never one of the partition's full-deskew pins.
   task automatic workload_repair(int part);
     for (int channel = 0; channel < NCHANNEL; channel++) begin
-      int first;
-      int second;
-      first = (part % 2 == 0) ? CHANNEL_PINS - 2 : CHANNEL_PINS - 1;
-      second = (part % 2 == 0) ? CHANNEL_PINS - 1 : CHANNEL_PINS - 2;
-      set_repair(part, channel, {1'b1, 7'(second), 1'b1, 7'(first)});
-      agent[part].set_eye(1'b1, CHANNEL_PINS*channel + first, 3, 12);
-      agent[part].eye_shift[CHANNEL_PINS*channel + first] = 4;
-      agent[part].set_eye(1'b1, CHANNEL_PINS*channel + second, 3, 12);
-      agent[part].eye_shift[CHANNEL_PINS*channel + second] = -4;
+      int dq_pin;
+      int spare_failed;
+      int spare_used;
+      dq_pin = 9 + 5*part + 23*channel;
+      while ((CHANNEL_PINS*channel + dq_pin) % NPART == part) begin
+        dq_pin++;
+      end
+      spare_failed = (part % 2 == 0) ? CHANNEL_PINS - 1 : CHANNEL_PINS - 2;
+      spare_used = (part % 2 == 0) ? CHANNEL_PINS - 2 : CHANNEL_PINS - 1;
+      if (channel == 0) begin
+        set_repair(part, channel, {1'b1, 7'(spare_failed), 1'b1, 7'(dq_pin)});
+      end else begin
+        set_repair(part, channel, {1'b1, 7'(dq_pin), 1'b1, 7'(spare_failed)});
+      end
+      agent[part].set_eye(1'b1, CHANNEL_PINS*channel + dq_pin, 3, 12);
+      agent[part].eye_shift[CHANNEL_PINS*channel + dq_pin] = 4;
+      agent[part].set_eye(1'b1, CHANNEL_PINS*channel + spare_failed, 3, 12);
+      agent[part].eye_shift[CHANNEL_PINS*channel + spare_failed] = -4;
+      if ((CHANNEL_PINS*channel + spare_used) % NPART != part) begin
+        int pin;
+        pin = CHANNEL_PINS*channel + spare_used;
+        agent[part].set_flight(pin, 179*(1 + (part + 3*channel) % 6));
+        agent[part].datapath.skew[1][pin] = agent[part].skew_for(1'b1, pin);
+        write_list.push_back('{part + 1, REG_SKEW_HI + 16'(pin), 16'(agent[part].skew_for(1'b1, pin))});
+      end
+    end
+  endtask
+
+  // Every pin from 8 on has exactly one of the two counted offsets outside its eye, the early one
+  // on even pins and the late one on odd pins. Under a threshold of 600 the true difference of
+  // about 512 steps nothing, while a side count that is some 90 too high on the outer side steps
+  // the pin, in every monitor slice.
+  task automatic one_sided_eyes(int part);
+    for (int pin = 8; pin < NPIN; pin++) begin
+      agent[part].set_eye(1'b1, pin, 3, 12);
+      agent[part].eye_shift[pin] = (pin % 2 == 0) ? 1 : -1;
     end
   endtask
 
   // Sustained traffic at the high rate through one full sweep
   task automatic test_workload();
     int longest_latency;
+    realtime traffic_start;
+    realtime traffic_end;
     bring_up(32, 4, 1'b0);
     tb_note("configured");
     // Thresholds near the typical differences, so that a miscount of a few dozen words moves a
     // decision: 64 splits the pins with both counted offsets outside the eye, 440 the pins with
-    // one, and 1100 should step nothing.
+    // one, and 1100 should step nothing. Partition 0 has one-sided eyes under 600.
     for (int part = 0; part < NPART; part++) begin
       setup_eyes(part, 3, 6, 1'b1);
-      drift_some_eyes(part);
-      setup_sweep(part, 256, 2, 2, (part == 3) ? 440 : (part == 7) ? 1100 : 64);
+      if (part == 0) begin
+        one_sided_eyes(part);
+      end else begin
+        drift_some_eyes(part);
+      end
+      setup_sweep(part, 256, 2, 2, (part == 0) ? 600 : (part == 3) ? 440 : (part == 7) ? 1100 : 64);
       agent[part].parity_error_percent = 1;
       agent[part].beat_check = 1'b1;
       full_deskew_pins(part);
       workload_repair(part);
     end
     // Skews and repair maps are written with the traffic stopped
-    write_batch();
+    write_gated();
     agent[0].latency_armed = 1'b1;
     all_traffic(TRAFFIC_CONTINUOUS);
     start_sweeps(active, 1'b1);
+    traffic_start = $realtime;
     wait_locked(active);
     stop_sweeps(active, NGROUP - 1, OFFSETS - 1, 1'b1);
 
@@ -935,11 +1139,12 @@ module dsk_tb;
                $sformatf("p%0d st_busy high for %0d cycles in a full sweep, expected %0d", part,
                          agent[part].busy_last_run, 4096*NPIN/MON_SLICES));
     end
-    // Every partition stepped codes and sent them all
+    // Every partition with a low threshold stepped codes, and all sent every update
+    wait_lanes(active, 2*NPIN);
+    traffic_end = $realtime;
     for (int part = 0; part < NPART; part++) begin
-      wait_lane(part, 2*NPIN);
       tb_note($sformatf("p%0d %0d code steps, %0d code updates", part, agent[part].drift.steps, agent[part].cu_updates));
-      if (agent[part].drift.threshold < 1000) begin
+      if (agent[part].drift.threshold < 500) begin
         tb_check(agent[part].drift.steps > 0, $sformatf("p%0d stepped no code in a full sweep", part));
       end
       tb_check(agent[part].drift.pending_count() == 0,
@@ -951,7 +1156,10 @@ module dsk_tb;
     $display("FIGURE sweep_cycles %0d", agent[0].busy_last_run);
     $display("FIGURE monitor_slices %0d", MON_SLICES);
     $display("FIGURE read_latency_cycles %0d", longest_latency);
-    check_histograms(8'h01, 19, 24);
+    // The span of sustained traffic, over which the sign-off takes the power
+    $display("FIGURE traffic_start_ns %0d", $rtoi(traffic_start));
+    $display("FIGURE traffic_end_ns %0d", $rtoi(traffic_end));
+    check_histograms(8'h01, MON_SLICES, 8);
     check_slices(8'hFE);
     checks_required = 500000;
   endtask
@@ -978,13 +1186,32 @@ module dsk_tb;
   endtask
 
   // One lane cycle of the clock that the PHY uses
-  task automatic phy_cycle(int part);
-    if (agent[part].phy_on_hi) begin
-      @(negedge lclk_hi[part]);
-    end else begin
-      @(negedge lclk_lo[part]);
+  // The clock is named with a constant index, so that the simulator sees a fixed event for each
+  // partition however many of these waits run at once
+  `define DSK_PHY_EDGE(N) \
+    N: begin \
+      if (agent[N].phy_on_hi) begin \
+        @(negedge lclk_hi[N]); \
+      end else begin \
+        @(negedge lclk_lo[N]); \
+      end \
     end
+
+  task automatic phy_cycle(int part);
+    case (part)
+      `DSK_PHY_EDGE(0)
+      `DSK_PHY_EDGE(1)
+      `DSK_PHY_EDGE(2)
+      `DSK_PHY_EDGE(3)
+      `DSK_PHY_EDGE(4)
+      `DSK_PHY_EDGE(5)
+      `DSK_PHY_EDGE(6)
+      `DSK_PHY_EDGE(7)
+      default: tb_error($sformatf("no partition %0d", part));
+    endcase
   endtask
+
+  `undef DSK_PHY_EDGE
 
   // A rate request that returns to the rate in use before the switch (Rate changes): after the PHY
   // has halted, so that the sequencer has reached DRAIN, or right after the request, while the
@@ -1226,15 +1453,40 @@ module dsk_tb;
     host.forget(probe_id);
   endtask
 
-  task automatic check_lane_registers(int part, logic [15:0] probe_value);
-    logic [15:0] value;
-    part_read(part, REG_DWELL, value);
-    tb_check(value == 16'd256 || value == probe_value,
-             $sformatf("p%0d DWELL reads %0d after a write in the first cycle after the lane reset", part, value));
-    expect_read(part + 1, REG_CTRL, 16'h0000, "CTRL after lane reset");
-    expect_read(part + 1, REG_STATUS, 16'h0001, "STATUS after lane reset");
-    expect_read(part + 1, REG_CODE_HI + 16'd37, 16'd64, "code after lane reset");
-    expect_read(part + 1, REG_SKEW_HI + 16'd3, 16'd0, "skew after lane reset");
+  // Registers after a lane reset of each listed partition, read in one pass over the nodes
+  task automatic check_lane_registers(logic [7:0] parts, logic [15:0] probe_base);
+    ring_read_t  items [$];
+    logic [15:0] expected [$];
+    logic [15:0] values [$];
+    string       names [$];
+    for (int part = 0; part < NPART; part++) begin
+      if (parts[part]) begin
+        items.push_back('{part + 1, REG_DWELL});
+        expected.push_back(probe_base + 16'(part));
+        names.push_back("DWELL");
+        items.push_back('{part + 1, REG_CTRL});
+        expected.push_back(16'h0000);
+        names.push_back("CTRL");
+        items.push_back('{part + 1, REG_STATUS});
+        expected.push_back(16'h0001);
+        names.push_back("STATUS");
+        items.push_back('{part + 1, REG_CODE_HI + 16'd37});
+        expected.push_back(16'd64);
+        names.push_back("CODE_HI[37]");
+        items.push_back('{part + 1, REG_SKEW_HI + 16'd3});
+        expected.push_back(16'd0);
+        names.push_back("SKEW_HI[3]");
+      end
+    end
+    read_nodes(items, values);
+    foreach (items[item]) begin
+      check_count++;
+      // DWELL holds either its reset value or the write that arrived as the reset ended
+      if (values[item] !== expected[item] && !(names[item] == "DWELL" && values[item] === 16'd256)) begin
+        tb_error($sformatf("p%0d %s reads %h after a lane reset, expected %h", items[item].pos - 1, names[item],
+                           values[item], expected[item]));
+      end
+    end
   endtask
 
   // The last eight words of a partition's last window are still in its FIFO storage
@@ -1275,9 +1527,7 @@ module dsk_tb;
                               16'(300 + part));
       end
       expect_read(0, REG_HSTAT, 16'h0000, "top after lane resets");
-      for (int part = 0; part < 4; part++) begin
-        check_lane_registers(part, 16'(300 + part));
-      end
+      check_lane_registers(8'h0F, 16'd300);
       reprogram_parts(active);
       start_sweeps(active, 1'b0);
       wait_locked(active);
@@ -1465,10 +1715,12 @@ module dsk_tb;
   // All resets, together and in random order, across ring handshakes and flush pointer changes
   task automatic test_reset_all();
     bring_up(12, 4, 1'b0);
-    park(8'hF0);
+    park(8'hF2);
     for (int part = 0; part < 4; part++) begin
-      setup_eyes(part, 3, 6, 1'b1);
-      setup_sweep(part, 256, 2, 2, 200);
+      if (active[part]) begin
+        setup_eyes(part, 3, 6, 1'b1);
+        setup_sweep(part, 256, 2, 2, 200);
+      end
     end
     all_traffic(TRAFFIC_CONTINUOUS);
     write_batch();
@@ -1592,7 +1844,9 @@ module dsk_tb;
     all_traffic(TRAFFIC_CONTINUOUS);
     write_batch();
 
-    // Write 1, 2, read 2, write 0, read 0, with the three other bins of the word kept
+    // Write 1, 2, read 2, write 0, read 0, with the three other bins of the word kept. These need
+    // the ring and ctl_clk alone, so the lane clocks rest.
+    park(8'h41);
     for (int item = 0; item < 3; item++) begin
       int part;
       int pin;
@@ -1624,6 +1878,7 @@ module dsk_tb;
     hbin_write(0, 21, 0, 65534);
     hbin_write(0, 22, 0, 65535);
     hbin_write(6, 33, 0, 3);
+    unpark(8'h41);
     agent[0].inject_count[20][0] = 3;
     agent[0].inject_count[21][0] = 3;
     agent[6].inject_count[33][0] = 1;
@@ -1699,18 +1954,67 @@ module dsk_tb;
     end
     // Offsets 0 to 4 lie outside every eye, so a window repeated there without clearing its counts
     // would read high
-    check_histograms(active, 19, 0, 16'b0000_1100_0011_1111);
+    check_histograms(active, MON_SLICES, 0, 16'b0000_1100_0011_1111);
     checks_required = 150000;
   endtask
 
   // Drift: a centred eye never moves, a drifting eye is followed one step per sweep
   task automatic drift_sweep(int sweep_index);
-    start_sweeps(active, 1'b1);
-    wait_locked(active);
-    stop_sweeps(active, 0, OFFSETS - 1, 1'b1);
-    for (int part = 0; part < NPART; part++) begin
-      wait_lane(part, 200);
+    start_sweeps(8'h03, 1'b1);
+    wait_locked(8'h03);
+    stop_sweeps(8'h03, 0, OFFSETS - 1, 1'b1);
+    wait_lanes(8'h03, 200);
+  endtask
+
+  // Drift at the low rate. Partition 2 changes to the low rate and sweeps groups 0 to 2 with drift
+  // on. Pins p with p mod 4 = 1 sit one code off centre at the low rate and step their low-rate code
+  // once, and every other pin is centred and keeps it. Pins 0 to 7 carry the beat number, whose
+  // upper nibbles rarely change, and stay centred. A change to the high rate and back then
+  // reloads both tables, so that every code of both rates reaches cu_ and is checked against the
+  // model: the low-rate walk moved only the off-centre pins' low-rate codes.
+  localparam int LOW_DRIFT_PART = 2;
+
+  function automatic bit low_drifting(int pin);
+    return pin % 4 == 1 && pin >= 8 && pin < 3*MON_SLICES;
+  endfunction
+
+  task automatic setup_low_drift(int part);
+    for (int pin = 0; pin < NPIN; pin++) begin
+      agent[part].set_eye(1'b0, pin, 3, 12);
+      agent[part].eye_shift[pin] = !low_drifting(pin) ? 0 : (pin % 8 == 1) ? 1 : -1;
+      if (agent[part].skew_for(1'b0, pin) != 0) begin
+        write_list.push_back('{part + 1, REG_SKEW_LO + 16'(pin), 16'(agent[part].skew_for(1'b0, pin))});
+      end
     end
+    setup_sweep(part, 256, 2, 2, 150);
+  endtask
+
+  task automatic low_rate_drift(int part);
+    int updates [NPIN];
+    switch_rates(part, 1);
+    updates = agent[part].pin_updates;
+    agent[part].arm_sweep();
+    agent[part].drift.enable = 1'b1;
+    part_write(part, REG_CTRL, 16'h0003);
+    wait_locked(8'(1) << part);
+    stop_sweeps(8'(1) << part, 2, OFFSETS - 1, 1'b1);
+    wait_lanes(8'(1) << part, 2*NPIN);
+    tb_check(agent[part].drift.pending_count() == 0,
+             $sformatf("p%0d %0d low-rate code updates never left", part, agent[part].drift.pending_count()));
+    for (int pin = 0; pin < NPIN; pin++) begin
+      tb_check(agent[part].pin_updates[pin] - updates[pin] == int'(low_drifting(pin)),
+               $sformatf("p%0d pin %0d sent %0d code updates in a low-rate sweep", part, pin,
+                         agent[part].pin_updates[pin] - updates[pin]));
+      tb_check(agent[part].drift.code[0][pin] != CODE_RESET || !low_drifting(pin),
+               $sformatf("p%0d off-centre pin %0d kept its low-rate code", part, pin));
+    end
+    switch_rates(part, 2);
+    wait_lanes(8'(1) << part, 2*NPIN);
+    tb_check(agent[part].drift.pending_count() == 0 && agent[part].rate_in_use == 1'b0,
+             $sformatf("p%0d codes not reloaded after the return to the low rate", part));
+    tb_note($sformatf("p%0d %0d low-rate code steps, %0d code updates", part, agent[part].drift.steps,
+                      agent[part].cu_updates));
+    park(8'(1) << part);
   endtask
 
   task automatic test_drift();
@@ -1718,7 +2022,7 @@ module dsk_tb;
     int steady [$];
     int failed_pins [2];
     bring_up(12, 4, 1'b0);
-    park(8'hFC);
+    park(8'hFC & ~(8'(1) << LOW_DRIFT_PART));
     failed_pins[0] = 9;
     failed_pins[1] = 30;
     // With k = 2 an eye from offset 3 to 12 has both counted offsets just outside, so one code of
@@ -1739,8 +2043,12 @@ module dsk_tb;
         steady.push_back(pin);
       end
     end
+    setup_low_drift(LOW_DRIFT_PART);
     write_batch();
     all_traffic(TRAFFIC_CONTINUOUS);
+    fork
+      low_rate_drift(LOW_DRIFT_PART);
+    join_none
 
     for (int sweep_index = 0; sweep_index < 4; sweep_index++) begin
       int cu_before [NPART];
@@ -1756,14 +2064,14 @@ module dsk_tb;
                      && agent[0].sweep.count > 200)) begin
               @(negedge ring_clk);
             end
-            for (int part = 0; part < NPART; part++) begin
+            for (int part = 0; part < 2; part++) begin
               agent[part].wperr_drive = 2'b01;
             end
             wait_lane(0, 500);
             if (agent[0].drift.pending_count() == 0) begin
               tb_error("no drift update was held by the write-parity flag");
             end
-            for (int part = 0; part < NPART; part++) begin
+            for (int part = 0; part < 2; part++) begin
               agent[part].wperr_drive = 2'b00;
             end
             hold_jobs--;
@@ -1774,8 +2082,8 @@ module dsk_tb;
       while (hold_jobs > 0) begin
         @(negedge ring_clk);
       end
-      for (int part = 0; part < NPART; part++) begin
-        wait_lane(part, 160);
+      wait_lanes(8'h03, 160);
+      for (int part = 0; part < 2; part++) begin
         if (agent[part].drift.pending_count() != 0) begin
           tb_error($sformatf("p%0d %0d code updates never left", part, agent[part].drift.pending_count()));
         end
@@ -1814,6 +2122,10 @@ module dsk_tb;
     expect_read(1, REG_CODE_HI + 16'(drifting[0]), 16'(CODE_RESET + 3), "drifting pin's code");
     expect_read(1, REG_CODE_HI + 16'(failed_pins[0]), 16'(CODE_RESET), "failed pin's code");
     expect_read(1, REG_CODE_HI + 16'(steady[3]), 16'(CODE_RESET), "steady pin's code");
+    park(8'h03);
+    while (active[LOW_DRIFT_PART]) begin
+      @(negedge ring_clk);
+    end
     checks_required = 150000;
   endtask
 
@@ -1870,26 +2182,145 @@ module dsk_tb;
     host.forget(id);
   endtask
 
-  // Largest dwell with the shadow inverted: every window counts 4 x dwell
+  // With test_mode high every clock root takes scan_clk, which now runs at its period while the
+  // functional clocks keep theirs. A byte then takes nine scan_clk cycles through the nine ring
+  // nodes (Register ring), and dq_vld follows phy_vld by five (Output and latency) in every
+  // partition. Bytes outside a packet pass unchanged, and a packet with position 13 reaches no node
+  // and leaves with position 4.
+  localparam realtime SCAN_HALF = 5.0;
+  localparam int      SCAN_CYCLES = 40;
+
+  task automatic check_scan_clock();
+    logic [8:0] ring_in [$];
+    bit         vld_in [NPART][$];
+    int         ring_moves;
+    int         vld_moves;
+    ring_host_off = 1'b1;
+    for (int part = 0; part < NPART; part++) begin
+      rate_hi[part] = 1'b1;
+      phy_halted[part] = 1'b0;
+      phy_wperr[part] = 2'b00;
+      phy_vld[part] = 1'b0;
+    end
+    ring_din = 8'h00;
+    ring_din_frm = 1'b0;
+    ring_moves = 0;
+    vld_moves = 0;
+    for (int step = 0; step < SCAN_CYCLES; step++) begin
+      logic [7:0] value;
+      bit         frame;
+      #(SCAN_HALF);
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+
+      // Outputs after this rising edge
+      if (step >= 9) begin
+        logic [8:0] expected;
+        expected = ring_in[step - 9];
+        if (expected[8]) begin
+          expected[7:4] = host.pos_after(expected[7:4]);
+        end
+        check_count++;
+        if ({ring_dout_frm, ring_dout} !== expected) begin
+          tb_error($sformatf("scan_clk cycle %0d: ring_dout %b %h, expected %b %h (ring_din nine cycles before)",
+                             step, ring_dout_frm, ring_dout, expected[8], expected[7:0]));
+        end
+        if (expected != ring_in[step - 10]) begin
+          ring_moves++;
+        end
+      end
+      for (int part = 0; part < NPART; part++) begin
+        if (step >= 5) begin
+          check_count++;
+          if (dq_vld[part] !== vld_in[part][step - 5]) begin
+            tb_error($sformatf("p%0d scan_clk cycle %0d: dq_vld %b, phy_vld five cycles before %b", part, step,
+                               dq_vld[part], vld_in[part][step - 5]));
+          end
+          if (vld_in[part][step - 5] != vld_in[part][step - 6]) begin
+            vld_moves++;
+          end
+        end
+      end
+
+      // Inputs for the next rising edge
+      frame = (step == 12 || step == 21);
+      value = frame ? {4'd13, RING_OP_WRITE, 2'b00} : 8'(random.next32());
+      ring_din = value;
+      ring_din_frm = frame;
+      ring_in.push_back({frame, value});
+      for (int part = 0; part < NPART; part++) begin
+        bit vld;
+        vld = random.chance(50);
+        phy_vld[part] = vld;
+        vld_in[part].push_back(vld);
+      end
+    end
+    tb_check(ring_moves > 10 && vld_moves > 40, $sformatf("scan_clk moved ring_dout %0d and dq_vld %0d times",
+                                                          ring_moves, vld_moves));
+  endtask
+
+  // Dwells above 512 with the shadow inverted: every window counts 4 x dwell. Partition 0 takes the
+  // largest dwell, 1023, for four windows, and every other partition a dwell of its own from 549 to
+  // 771 for two, so that the window counter of each partition runs past 511.
+  function automatic int long_dwell(int part);
+    return (part == 0) ? 1023 : 512 + 37*part;
+  endfunction
+
   task automatic test_dwell_max();
+    int pins [NPART][$];
+    int offsets [NPART][$];
     bring_up(12, 4, 1'b0);
-    park(8'hFE);
-    agent[0].shadow_invert = 1'b1;
-    setup_sweep(0, 1023, 2, 0, 0);
+    for (int part = 0; part < NPART; part++) begin
+      agent[part].shadow_invert = 1'b1;
+      setup_sweep(part, long_dwell(part), 2, 0, 0);
+    end
     all_traffic(TRAFFIC_CONTINUOUS);
     write_batch();
     start_sweeps(active, 1'b0);
-    wait_locked(active);
-    stop_sweeps(active, 0, 3, 1'b0);
-    check_histograms(8'h01, 1, 8, 16'h000F);
+    fork
+      begin
+        wait_locked(8'h01);
+        stop_sweeps(8'h01, 0, 3, 1'b0);
+      end
+      // Each partition is stopped once its own model has locked
+      begin
+        stop_sweeps(8'hFE, 0, 1, 1'b0);
+        quiesce(8'hFE);
+        park(8'hFE);
+      end
+    join
+    quiesce(8'h01);
+
+    // Two offsets of every slice in partition 0, and two bins in each other partition
     for (int pin = 0; pin < MON_SLICES; pin++) begin
       for (int offset = 0; offset < 4; offset++) begin
         tb_check(agent[0].histogram.expected(pin, offset) == 4*1023,
                  $sformatf("p0 pin %0d offset %0d holds %0d, expected %0d", pin, offset,
                            agent[0].histogram.expected(pin, offset), 4*1023));
+        if (offset % 2 == pin % 2) begin
+          pins[0].push_back(pin);
+          offsets[0].push_back(offset);
+        end
       end
     end
+    for (int part = 1; part < NPART; part++) begin
+      for (int item = 0; item < 2; item++) begin
+        pins[part].push_back((5*part + 19*item) % MON_SLICES);
+        offsets[part].push_back(item);
+        tb_check(agent[part].histogram.expected(pins[part][item], item) == 4*long_dwell(part),
+                 $sformatf("p%0d pin %0d offset %0d holds %0d, expected %0d", part, pins[part][item], item,
+                           agent[part].histogram.expected(pins[part][item], item), 4*long_dwell(part)));
+      end
+    end
+    lane_clocks_on = 1'b0;
+    for (int part = 0; part < NPART; part++) begin
+      compare_bins(part, pins[part], offsets[part]);
+    end
+    lane_clocks_on = 1'b1;
+    agent[0].pause = 1'b0;
     check_test_mode_hold();
+    check_scan_clock();
     checks_required = 20000;
   endtask
 
@@ -1968,86 +2399,247 @@ module dsk_tb;
     endcase
   endfunction
 
-  task automatic walk_registers(int part);
-    int          pos;
-    int          pins [WALK_PINS];
+  task automatic walk_registers(logic [7:0] parts);
     logic [15:0] pages [4];
-    logic [15:0] addrs [$];
-    logic [15:0] expected [$];
     logic [15:0] unmapped [$];
-    pos = part + 1;
-    for (int item = 0; item < WALK_PINS; item++) begin
-      pins[item] = walk_pin(part, item);
-    end
+    ring_read_t  items [$];
+    logic [15:0] expected [$];
+    logic [15:0] values [$];
     pages = '{REG_SKEW_HI, REG_SKEW_LO, REG_CODE_HI, REG_CODE_LO};
     unmapped = '{16'h0198, 16'h4001, 16'h8001};
 
     // Registers and tables
-    write_list.push_back('{pos, REG_DWELL, 16'hFC00 | 16'h03A5});
-    write_list.push_back('{pos, REG_LEAD, 16'h000A});
-    write_list.push_back('{pos, REG_DRIFT_K, 16'h0005});
-    write_list.push_back('{pos, REG_DRIFT_THR, 16'hF5A5});
-    write_list.push_back('{pos, REG_REPAIR0, 16'h55AA});
-    write_list.push_back('{pos, REG_REPAIR1, 16'hAA55});
-    for (int item = 0; item < WALK_PINS; item++) begin
-      foreach (pages[page]) begin
-        write_list.push_back('{pos, pages[page] + 16'(pins[item]), walk_value(pages[page], item)});
+    for (int part = 0; part < NPART; part++) begin
+      int pos;
+      if (!parts[part]) begin
+        continue;
       end
-      agent[part].drift.code[1][pins[item]] = int'(walk_value(REG_CODE_HI, item));
-      agent[part].drift.code[0][pins[item]] = int'(walk_value(REG_CODE_LO, item));
-      // One update goes out, with the code of the rate in use
-      agent[part].drift.pending[pins[item]] = 1'b1;
+      pos = part + 1;
+      write_list.push_back('{pos, REG_DWELL, 16'hFC00 | 16'h03A5});
+      write_list.push_back('{pos, REG_LEAD, 16'h000A});
+      write_list.push_back('{pos, REG_DRIFT_K, 16'h0005});
+      write_list.push_back('{pos, REG_DRIFT_THR, 16'hF5A5});
+      write_list.push_back('{pos, REG_REPAIR0, 16'h55AA});
+      write_list.push_back('{pos, REG_REPAIR1, 16'hAA55});
+      for (int item = 0; item < WALK_PINS; item++) begin
+        int pin;
+        pin = walk_pin(part, item);
+        foreach (pages[page]) begin
+          write_list.push_back('{pos, pages[page] + 16'(pin), walk_value(pages[page], item)});
+        end
+        agent[part].drift.code[1][pin] = int'(walk_value(REG_CODE_HI, item));
+        agent[part].drift.code[0][pin] = int'(walk_value(REG_CODE_LO, item));
+        // One update goes out, with the code of the rate in use
+        agent[part].drift.pending[pin] = 1'b1;
+      end
     end
     write_batch();
 
-    // Read-back
-    foreach (unmapped[item]) begin
-      addrs.push_back(unmapped[item]);
-      expected.push_back(16'h0000);
-    end
-    addrs.push_back(REG_DWELL);
-    expected.push_back(16'h03A5);
-    addrs.push_back(REG_LEAD);
-    expected.push_back(16'h000A);
-    addrs.push_back(REG_DRIFT_K);
-    expected.push_back(16'h0005);
-    addrs.push_back(REG_DRIFT_THR);
-    expected.push_back(16'h05A5);
-    addrs.push_back(REG_REPAIR0);
-    expected.push_back(16'h55AA);
-    addrs.push_back(REG_REPAIR1);
-    expected.push_back(16'hAA55);
-    addrs.push_back(REG_STATUS);
-    expected.push_back(16'(agent[part].rate_in_use));
-    for (int item = 0; item < WALK_PINS; item++) begin
-      foreach (pages[page]) begin
-        addrs.push_back(pages[page] + 16'(pins[item]));
-        expected.push_back(walk_value(pages[page], item));
+    // Read-back, the nodes of the walk in turn
+    for (int part = 0; part < NPART; part++) begin
+      int pos;
+      if (!parts[part]) begin
+        continue;
+      end
+      pos = part + 1;
+      foreach (unmapped[item]) begin
+        items.push_back('{pos, unmapped[item]});
+        expected.push_back(16'h0000);
+      end
+      items.push_back('{pos, REG_DWELL});
+      expected.push_back(16'h03A5);
+      items.push_back('{pos, REG_LEAD});
+      expected.push_back(16'h000A);
+      items.push_back('{pos, REG_DRIFT_K});
+      expected.push_back(16'h0005);
+      items.push_back('{pos, REG_DRIFT_THR});
+      expected.push_back(16'h05A5);
+      items.push_back('{pos, REG_REPAIR0});
+      expected.push_back(16'h55AA);
+      items.push_back('{pos, REG_REPAIR1});
+      expected.push_back(16'hAA55);
+      items.push_back('{pos, REG_STATUS});
+      expected.push_back(16'(agent[part].rate_in_use));
+      for (int item = 0; item < WALK_PINS; item++) begin
+        foreach (pages[page]) begin
+          items.push_back('{pos, pages[page] + 16'(walk_pin(part, item))});
+          expected.push_back(walk_value(pages[page], item));
+        end
       end
     end
-    expect_list(pos, addrs, expected, $sformatf("p%0d register walk", part));
+    read_nodes(items, values);
+    foreach (items[item]) begin
+      check_count++;
+      if (values[item] !== expected[item]) begin
+        tb_error($sformatf("p%0d register walk: address %h reads %h, expected %h", items[item].pos - 1,
+                           items[item].addr, values[item], expected[item]));
+      end
+    end
 
     // Code updates of the rate in use have gone out
-    wait_lane(part, 2*NPIN);
-    if (agent[part].drift.pending_count() != 0) begin
-      tb_error($sformatf("p%0d %0d code writes sent no update", part, agent[part].drift.pending_count()));
+    wait_lanes(parts, 2*NPIN);
+    for (int part = 0; part < NPART; part++) begin
+      if (parts[part] && agent[part].drift.pending_count() != 0) begin
+        tb_error($sformatf("p%0d %0d code writes sent no update", part, agent[part].drift.pending_count()));
+      end
     end
 
-    // Back to the reset values
-    if (part > 1) begin
-      return;
-    end
-    write_list.push_back('{pos, REG_DWELL, 16'd256});
-    write_list.push_back('{pos, REG_LEAD, 16'd0});
-    write_list.push_back('{pos, REG_DRIFT_K, 16'd0});
-    write_list.push_back('{pos, REG_DRIFT_THR, 16'd0});
-    write_list.push_back('{pos, REG_REPAIR0, 16'd0});
-    write_list.push_back('{pos, REG_REPAIR1, 16'd0});
-    for (int item = 0; item < WALK_PINS; item++) begin
-      write_list.push_back('{pos, REG_SKEW_HI + 16'(pins[item]), 16'd0});
-      write_list.push_back('{pos, REG_SKEW_LO + 16'(pins[item]), 16'd0});
+    // Partitions 0 and 1 go back to the reset values
+    for (int part = 0; part < 2; part++) begin
+      int pos;
+      if (!parts[part]) begin
+        continue;
+      end
+      pos = part + 1;
+      write_list.push_back('{pos, REG_DWELL, 16'd256});
+      write_list.push_back('{pos, REG_LEAD, 16'd0});
+      write_list.push_back('{pos, REG_DRIFT_K, 16'd0});
+      write_list.push_back('{pos, REG_DRIFT_THR, 16'd0});
+      write_list.push_back('{pos, REG_REPAIR0, 16'd0});
+      write_list.push_back('{pos, REG_REPAIR1, 16'd0});
+      for (int item = 0; item < WALK_PINS; item++) begin
+        write_list.push_back('{pos, REG_SKEW_HI + 16'(walk_pin(part, item)), 16'd0});
+        write_list.push_back('{pos, REG_SKEW_LO + 16'(walk_pin(part, item)), 16'd0});
+      end
     end
     write_batch();
+  endtask
+
+  // Lane clocks of one partition stopped after the lane cycle that its agent counts as last
+  task automatic lane_hold_after(int part, int last);
+    while (agent[part].cycle < last - 1) begin
+      phy_cycle(part);
+      #(0.05);
+    end
+    if (agent[part].cycle != last - 1) begin
+      tb_error($sformatf("p%0d lane cycle %0d passed before the hold at %0d", part, agent[part].cycle, last));
+    end
+    part_clock_on[part] = 1'b0;
+    phy_cycle(part);
+    #(0.05);
+  endtask
+
+  task automatic ring_write_id(int id, string what);
+    ring_wait(id);
+    if (!host.by_id[id].ack_back || host.by_id[id].lost) begin
+      tb_error($sformatf("%s refused", what));
+    end
+    host.forget(id);
+  endtask
+
+  // A code written in the lane cycle in which the scan pointer reads its pin for a pending update.
+  // The update then carries the code read before the write, and the pin must stay pending, so that
+  // the new code follows on the next pass (Drift and the code-update port). A first write makes the
+  // pin pending early in a pass of the scan, and a second one lands near the scan's next visit of
+  // the pin. The lane clocks stand while each write crosses the ring, so that it lands a fixed number
+  // of cycles after they start again whatever the ring's phase, and the second write lands one lane
+  // cycle later in each attempt, from 7 to 4 cycles before the cycle in which the update would leave.
+  // Every attempt must end with the last code written sent. One pin per partition, spread over the
+  // pin range.
+  localparam int RACE_LEADS = 4;
+
+  function automatic int race_pin(int part);
+    return 4 + 19*part;
+  endfunction
+
+  task automatic code_race(int part);
+    int          pin;
+    bit          rate;
+    logic [15:0] addr;
+    int          visit;
+    int          code;
+    pin = race_pin(part);
+    rate = agent[part].rate_in_use;
+    addr = (rate ? REG_CODE_HI : REG_CODE_LO) + 16'(pin);
+
+    // The scan's phase, from the first update of the pin
+    code = 20 + part;
+    agent[part].watch_pin = pin;
+    agent[part].watch_cycle = -1;
+    agent[part].drift.code[rate][pin] = code;
+    agent[part].drift.pending[pin] = 1'b1;
+    reg_write(part + 1, addr, 16'(code));
+    while (agent[part].watch_cycle < 0) begin
+      phy_cycle(part);
+    end
+    visit = agent[part].watch_cycle;
+
+    for (int attempt = 0; attempt < RACE_LEADS; attempt++) begin
+      int first_id;
+      int second_id;
+      int first_code;
+      int second_code;
+      int lead;
+      first_code = 40 + 2*attempt + part;
+      second_code = first_code + 60;
+      lead = 7 - attempt;
+
+      // The first write lands early in the next pass of the scan, whose visits of the pin follow
+      // one another every 152 lane cycles
+      while (agent[part].cycle >= visit - 1) begin
+        visit += NPIN;
+      end
+      lane_hold_after(part, visit + 1);
+      agent[part].drift.code[rate][pin] = first_code;
+      agent[part].drift.pending[pin] = 1'b1;
+      first_id = host.post(4'(part + 1), RING_OP_WRITE, addr, 16'(first_code));
+      ring_write_id(first_id, $sformatf("p%0d first write of the race", part));
+      part_clock_on[part] = 1'b1;
+
+      // The second near the end of it
+      if (agent[part].verbose) begin
+        tb_note($sformatf("p%0d race %0d: code %0d, then %0d with a lead of %0d before the visit in cycle %0d",
+                          part, attempt, first_code, second_code, lead, visit + NPIN));
+      end
+      lane_hold_after(part, visit + NPIN - lead);
+      agent[part].code_overtaken[pin] = first_code;
+      agent[part].drift.code[rate][pin] = second_code;
+      second_id = host.post(4'(part + 1), RING_OP_WRITE, addr, 16'(second_code));
+      ring_write_id(second_id, $sformatf("p%0d second write of the race", part));
+      part_clock_on[part] = 1'b1;
+
+      // The last code goes out on this visit or the next
+      visit += 2*NPIN;
+      while (agent[part].cycle < visit + 4 && agent[part].drift.pending[pin]) begin
+        phy_cycle(part);
+      end
+      check_count++;
+      if (agent[part].drift.pending[pin]) begin
+        tb_error($sformatf("p%0d pin %0d: code %0d, written with the lane clocks stopped %0d cycles before the update's cycle, never sent",
+                           part, pin, second_code, lead));
+        agent[part].drift.pending[pin] = 1'b0;
+      end
+    end
+    tb_note($sformatf("p%0d pin %0d: the earlier code went out first in %0d of %0d races", part, pin,
+                      agent[part].overtaken_sent, RACE_LEADS));
+    // The second write landed after the scan had read the pin in some attempts and before in others
+    tb_check(agent[part].overtaken_sent > 0 && agent[part].overtaken_sent < RACE_LEADS,
+             $sformatf("p%0d the earlier code went out in %0d of %0d races", part, agent[part].overtaken_sent,
+                       RACE_LEADS));
+    agent[part].watch_pin = -1;
+  endtask
+
+  task automatic code_races(logic [7:0] parts);
+    int jobs;
+    jobs = 0;
+    for (int part = 0; part < NPART; part++) begin
+      if (parts[part]) begin
+        jobs++;
+        fork
+          automatic int p = part;
+          begin
+            code_race(p);
+            if (p > 1) begin
+              park(8'(1) << p);
+            end
+            jobs--;
+          end
+        join_none
+      end
+    end
+    while (jobs > 0) begin
+      @(negedge ring_clk);
+    end
   endtask
 
   // Register ring: every register kind, pass-through, refusals
@@ -2056,85 +2648,84 @@ module dsk_tb;
     logic [15:0] data;
     int          first;
     int          second;
+    logic [15:0] addrs [$];
+    logic [15:0] values [$];
+    logic [15:0] expected [$];
     release_resets();
-    park(8'h6C);
+    park(8'hFF);
 
-    // Every register kind in three partitions, with the data path idle
+    // Every register kind in three partitions, with the data path idle, one partition clocked at a
+    // time
     foreach (agent[part]) begin
       int pos;
       if (part != 0 && part != 4 && part != 7) begin
         continue;
       end
+      unpark(8'(1) << part);
       pos = part + 1;
-      expect_read(pos, REG_STATUS, 16'h0001, "STATUS at reset");
-      expect_read(pos, REG_DWELL, 16'd256, "DWELL at reset");
-      expect_read(pos, REG_CODE_LO + 16'd151, 16'd64, "CODE_LO at reset");
-      reg_write(pos, REG_CTRL, 16'hFFFE);
-      expect_read(pos, REG_CTRL, 16'h0002, "CTRL");
-      reg_write(pos, REG_CTRL, 16'h0000);
-      reg_write(pos, REG_DWELL, 16'd100);
-      expect_read(pos, REG_DWELL, 16'd256, "DWELL below 256");
-      reg_write(pos, REG_DWELL, 16'hFC00 | 16'd300);
-      expect_read(pos, REG_DWELL, 16'd300, "DWELL");
-      reg_write(pos, REG_DWELL, 16'd1023);
-      expect_read(pos, REG_DWELL, 16'd1023, "DWELL at 1023");
-      reg_write(pos, REG_LEAD, 16'hFFF5);
-      expect_read(pos, REG_LEAD, 16'h0005, "LEAD");
-      reg_write(pos, REG_DRIFT_K, 16'hFFFF);
-      expect_read(pos, REG_DRIFT_K, 16'h0007, "DRIFT_K");
-      reg_write(pos, REG_DRIFT_THR, 16'hFFFF);
-      expect_read(pos, REG_DRIFT_THR, 16'h0FFF, "DRIFT_THR");
-      reg_write(pos, REG_REPAIR0, 16'h8A85);
-      expect_read(pos, REG_REPAIR0, 16'h8A85, "REPAIR0");
-      reg_write(pos, REG_REPAIR1, 16'h7FFF);
-      expect_read(pos, REG_REPAIR1, 16'h7FFF, "REPAIR1");
-      reg_write(pos, REG_STATUS, 16'hFFFF);
-      expect_read(pos, REG_STATUS, 16'h0001, "STATUS is read-only");
-      reg_write(pos, REG_SKEW_HI + 16'd151, 16'hFFFF);
-      expect_read(pos, REG_SKEW_HI + 16'd151, 16'h000F, "SKEW_HI[151]");
-      reg_write(pos, REG_SKEW_LO, 16'h0009);
-      expect_read(pos, REG_SKEW_LO, 16'h0009, "SKEW_LO[0]");
+
+      // Reset values
+      addrs = '{REG_STATUS, REG_DWELL, REG_CODE_LO + 16'd151};
+      expected = '{16'h0001, 16'd256, 16'd64};
+      expect_list(pos, addrs, expected, $sformatf("p%0d at reset", part));
+
+      // Every register and a pin of each table written once, with all bits set where it takes them,
+      // then read back: widths, the DWELL floor, a read-only STATUS and unmapped addresses
+      addrs = '{REG_CTRL, REG_DWELL, REG_LEAD, REG_DRIFT_K, REG_DRIFT_THR, REG_REPAIR0, REG_REPAIR1,
+                REG_STATUS, REG_SKEW_HI + 16'd151, REG_SKEW_LO, REG_CODE_HI + 16'd37, REG_CODE_LO + 16'd37,
+                16'h0008, 16'h00FF, 16'h0198, 16'h0500, 16'h7FFF, 16'hFFFF};
+      values = '{16'hFFFE, 16'd100, 16'hFFF5, 16'hFFFF, 16'hFFFF, 16'h8A85, 16'h7FFF,
+                 16'hFFFF, 16'hFFFF, 16'h0009, 16'hFFFF, 16'h0011,
+                 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+      expected = '{16'h0002, 16'd256, 16'h0005, 16'h0007, 16'h0FFF, 16'h8A85, 16'h7FFF,
+                   16'h0001, 16'h000F, 16'h0009, 16'h007F, 16'h0011,
+                   16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
       agent[part].drift.code[1][37] = 127;
       agent[part].drift.pending[37] = 1'b1;
-      reg_write(pos, REG_CODE_HI + 16'd37, 16'hFFFF);
-      expect_read(pos, REG_CODE_HI + 16'd37, 16'h007F, "CODE_HI[37]");
       agent[part].drift.code[0][37] = 'h11;
-      reg_write(pos, REG_CODE_LO + 16'd37, 16'h0011);
-      expect_read(pos, REG_CODE_LO + 16'd37, 16'h0011, "CODE_LO[37]");
+      foreach (addrs[item]) begin
+        write_list.push_back('{pos, addrs[item], values[item]});
+      end
+      write_batch();
+      expect_list(pos, addrs, expected, $sformatf("p%0d registers", part));
       if (agent[part].drift.pending[37]) begin
         tb_error($sformatf("p%0d a code write at the rate in use sent no update", part));
       end
-      for (int item = 0; item < 6; item++) begin
-        logic [15:0] addr;
-        addr = (item == 0) ? 16'h0008 : (item == 1) ? 16'h00FF : (item == 2) ? 16'h0198 :
-               (item == 3) ? 16'h0500 : (item == 4) ? 16'h7FFF : 16'hFFFF;
-        reg_write(pos, addr, 16'hFFFF);
-        expect_read(pos, addr, 16'h0000, "unmapped address");
-      end
-      // Back to the reset values that the scoreboard expects
-      reg_write(pos, REG_DWELL, 16'd256);
-      reg_write(pos, REG_LEAD, 16'd0);
-      reg_write(pos, REG_DRIFT_K, 16'd0);
-      reg_write(pos, REG_DRIFT_THR, 16'd0);
-      reg_write(pos, REG_REPAIR0, 16'd0);
-      reg_write(pos, REG_REPAIR1, 16'd0);
-      reg_write(pos, REG_SKEW_HI + 16'd151, 16'd0);
-    end
 
-    // The register walk in every partition, one partition clocked at a time. Partitions 3, 5 and 7
-    // run at the low rate, where the local bus takes its fields at other phases of the ring clock.
-    park(8'hFF);
-    for (int part = 0; part < NPART; part++) begin
-      unpark(8'(1) << part);
-      if (part > 1 && part % 2 == 1) begin
-        switch_rates(part, 1);
+      // DWELL above the floor and at its top
+      for (int item = 0; item < 2; item++) begin
+        reg_write(pos, REG_DWELL, (item == 0) ? (16'hFC00 | 16'd300) : 16'd1023);
+        expect_read(pos, REG_DWELL, (item == 0) ? 16'd300 : 16'd1023, "DWELL");
       end
-      walk_registers(part);
+
+      // Back to the reset values that the scoreboard expects
+      addrs = '{REG_CTRL, REG_DWELL, REG_LEAD, REG_DRIFT_K, REG_DRIFT_THR, REG_REPAIR0, REG_REPAIR1,
+                REG_SKEW_HI + 16'd151};
+      foreach (addrs[item]) begin
+        write_list.push_back('{pos, addrs[item], (addrs[item] == REG_DWELL) ? 16'd256 : 16'd0});
+      end
+      write_batch();
       park(8'(1) << part);
     end
-    unpark(8'h03);
+
+    // The register walk in every partition, two partitions clocked at a time, whose accesses take
+    // turns on the ring. Partitions 3, 5 and 7 run at the low rate, where the local bus takes its
+    // fields at other phases of the ring clock.
+    for (int pair = 0; pair < NPART/2; pair++) begin
+      logic [7:0] parts;
+      parts = 8'b11 << (2*pair);
+      unpark(parts);
+      if (pair > 0) begin
+        switch_rates(2*pair + 1, 1);
+      end
+      walk_registers(parts);
+      park(parts);
+    end
+    unpark(8'hFF);
+    code_races(8'hFF);
 
     // A code update waits while its channel's write-parity flag is high, and the other channel's goes
+    park(8'h02);
     agent[0].wperr_drive = 2'b01;
     wait_lane(0, 8);
     expect_read(1, REG_STATUS, 16'h0005, "STATUS while channel 0 is held");
@@ -2151,8 +2742,9 @@ module dsk_tb;
     wait_lane(0, 2*NPIN);
     tb_check(!agent[0].drift.pending[5], "a held code update never left after the flag fell");
     expect_read(1, REG_STATUS, 16'h0001, "STATUS after the hold");
+    park(8'h01);
 
-    // Top node
+    // Top node, with every lane clock stopped
     expect_read(0, REG_HCLEAR, 16'h0000, "HCLEAR reads 0");
     clear_histograms(8'h80);
     hbin_write(7, 151, 15, 16'hBEEF);
@@ -2168,15 +2760,6 @@ module dsk_tb;
     ring_op(3, RING_OP_NONE, REG_DWELL, 16'h0000, ack, data);
 
     // Busy refusal: a second packet right behind the first
-    first = host.post(4'd2, RING_OP_WRITE, REG_DRIFT_K, 16'd3);
-    second = host.post(4'd2, RING_OP_WRITE, REG_DRIFT_K, 16'd4);
-    ring_wait(second);
-    if (!host.by_id[first].ack_back || host.by_id[second].ack_back) begin
-      tb_error("a packet right behind another to one node was not refused");
-    end
-    host.forget(first);
-    host.forget(second);
-    expect_read(2, REG_DRIFT_K, 16'd3, "DRIFT_K after a refused write");
     first = host.post(4'd0, RING_OP_WRITE, REG_HBIN + 16'(7*HBIN_PART_STRIDE + 3), 16'd9);
     second = host.post(4'd0, RING_OP_WRITE, REG_HBIN + 16'(7*HBIN_PART_STRIDE + 3), 16'd10);
     ring_wait(second);
@@ -2186,6 +2769,16 @@ module dsk_tb;
     host.forget(first);
     host.forget(second);
     agent[7].histogram.set(0, 3, 9);
+    unpark(8'h02);
+    first = host.post(4'd2, RING_OP_WRITE, REG_DRIFT_K, 16'd3);
+    second = host.post(4'd2, RING_OP_WRITE, REG_DRIFT_K, 16'd4);
+    ring_wait(second);
+    if (!host.by_id[first].ack_back || host.by_id[second].ack_back) begin
+      tb_error("a packet right behind another to one node was not refused");
+    end
+    host.forget(first);
+    host.forget(second);
+    expect_read(2, REG_DRIFT_K, 16'd3, "DRIFT_K after a refused write");
 
     // Fetch before the read completes
     first = host.post(4'd2, RING_OP_READ, REG_DRIFT_K, 16'h0000);
@@ -2202,6 +2795,8 @@ module dsk_tb;
     if (!ack || data != 16'd3) begin
       tb_error($sformatf("repeated fetch gave ack %0d data %h", ack, data));
     end
+    park(8'h02);
+    unpark(8'h01);
 
     // Overrun: a clear walk holds the flush link longer than one window
     all_traffic(TRAFFIC_CONTINUOUS);

@@ -98,6 +98,31 @@ package dsk_tb_pkg;
       nibbles_left--;
     endfunction
 
+    // The next count nibbles in a vector, first in the lowest bits, as that many calls of nibble()
+    // would give them
+    function logic [SAMPLE_BITS-1:0] nibbles(int count);
+      logic [SAMPLE_BITS-1:0] vector;
+      int                     item;
+      vector = '0;
+      item = 0;
+      while (item < count) begin
+        if (nibbles_left == 0 && count - item >= 16) begin
+          vector[4*item +: 64] = next64();
+          item += 16;
+        end else begin
+          if (nibbles_left == 0) begin
+            nibble_store = next64();
+            nibbles_left = 16;
+          end
+          vector[4*item +: 4] = nibble_store[3:0];
+          nibble_store >>= 4;
+          nibbles_left--;
+          item++;
+        end
+      end
+      return vector;
+    endfunction
+
     function bit chance(int percent);
       if (percent <= 0) begin
         return 1'b0;
@@ -198,7 +223,7 @@ package dsk_tb_pkg;
     // Stream state: source UIs of each pin, newest nibble at the top
     logic [31:0] stream [NPIN];
     bit          next_vld;
-    logic [3:0]  next_source [NPIN];
+    sample_t     next_source;
     logic [31:0] next_beat;
 
     // Port histories by cycle, modulo HISTORY
@@ -271,6 +296,10 @@ package dsk_tb_pkg;
     int          pin_updates [NPIN];
     int          cu_steps_seen;
     int          code_old_rate_until;
+    int          code_overtaken [NPIN];
+    int          watch_pin;
+    int          watch_cycle;
+    int          overtaken_sent;
     bit          cu_hold_check;
 
     // Reset tracking
@@ -310,7 +339,6 @@ package dsk_tb_pkg;
         phy_code[0][pin] = CODE_RESET;
         phy_code[1][pin] = CODE_RESET;
         stream[pin] = random.next32();
-        next_source[pin] = '0;
         for (int offset = 0; offset < OFFSETS; offset++) begin
           inject_count[pin][offset] = 0;
         end
@@ -361,6 +389,7 @@ package dsk_tb_pkg;
         wperr_history[slot] = '0;
         shoff_history[slot] = 0;
       end
+      next_source = '0;
       cycle = 0;
       main_out = '0;
       shdw_out = '0;
@@ -395,6 +424,12 @@ package dsk_tb_pkg;
       end
       cu_steps_seen = 0;
       code_old_rate_until = -1;
+      foreach (code_overtaken[pin]) begin
+        code_overtaken[pin] = -1;
+      end
+      watch_pin = -1;
+      watch_cycle = -1;
+      overtaken_sent = 0;
       cu_hold_check = 1'b1;
       in_reset = 1'b1;
       reset_seen_at = 0;
@@ -421,6 +456,13 @@ package dsk_tb_pkg;
       if (flight_ui[0][pin] > SKEW_MAX) begin
         flight_ui[0][pin] = SKEW_MAX;
       end
+    endfunction
+
+    // The latest arrival that the aligner covers, at both rates
+    function void set_latest(int pin);
+      flight_ps[pin] = -1;
+      flight_ui[0][pin] = SKEW_MAX;
+      flight_ui[1][pin] = SKEW_MAX;
     endfunction
 
     // Table value that lines the pin up with the earliest one
@@ -451,19 +493,6 @@ package dsk_tb_pkg;
 
     function bit mon_vld_at(int at);
       return vld_at(at - 2) && vld_at(at - 1) && vld_at(at) && vld_at(at + 1);
-    endfunction
-
-    // Shadow sampler: the eye edge is hard, one code moves the eye by one offset
-    function int eye_position(bit rate_hi, int pin, int offset);
-      int shift;
-      shift = eye_shift[pin] - (phy_code[rate_hi][pin] - CODE_RESET);
-      if (offset < eye_low[rate_hi][pin] + shift) begin
-        return -1;
-      end
-      if (offset > eye_high[rate_hi][pin] + shift) begin
-        return 1;
-      end
-      return 0;
     endfunction
 
     function int applied_offset();
@@ -497,58 +526,62 @@ package dsk_tb_pkg;
       endcase
     endfunction
 
+    // Even parity of 32 lanes, one nibble each
+    function logic [3:0] parity32(logic [127:0] lanes);
+      logic [63:0] fold64;
+      logic [31:0] fold32;
+      logic [15:0] fold16;
+      logic [7:0]  fold8;
+      fold64 = lanes[127:64] ^ lanes[63:0];
+      fold32 = fold64[63:32] ^ fold64[31:0];
+      fold16 = fold32[31:16] ^ fold32[15:0];
+      fold8 = fold16[15:8] ^ fold16[7:0];
+      return fold8[7:4] ^ fold8[3:0];
+    endfunction
+
     // Lane data of one beat, mapped onto the pins the PHY uses
     function void make_beat(output dq_t word, output logic [3:0] perr);
-      logic [3:0] lane_data [NCHANNEL][CHANNEL_LANES];
+      logic [UI*CHANNEL_LANES-1:0] lane_data [NCHANNEL];
+      int                          lane_pin [NCHANNEL][CHANNEL_LANES];
+      sample_t                     source;
       perr = '0;
       for (int channel = 0; channel < NCHANNEL; channel++) begin
-        for (int lane = 0; lane < CHANNEL_LANES; lane++) begin
-          lane_data[channel][lane] = random.nibble();
-        end
+        lane_data[channel] = (UI*CHANNEL_LANES)'(random.nibbles(CHANNEL_LANES));
         for (int half = 0; half < DPAR_LANES; half++) begin
           logic [3:0] sum;
-          sum = '0;
-          for (int lane = 32*half; lane < 32*half + 32; lane++) begin
-            sum ^= lane_data[channel][lane];
-          end
+          sum = parity32(lane_data[channel][128*half +: 128]);
           if (random.chance(parity_error_percent)) begin
             sum ^= 4'(1 << random.range(0, 3));
             perr[DPAR_LANES*channel + half] = 1'b1;
           end
-          lane_data[channel][DPAR_FIRST + half] = sum;
+          lane_data[channel][UI*(DPAR_FIRST + half) +: UI] = sum;
         end
       end
 
       // Beat number in channel 0, lanes 0 to 7
-      for (int lane = 0; lane < 8; lane++) begin
-        lane_data[0][lane] = next_beat[4*lane +: 4];
-      end
+      lane_data[0][31:0] = next_beat;
       for (int half = 0; half < DPAR_LANES; half++) begin
         logic [3:0] sum;
-        sum = '0;
-        for (int lane = 32*half; lane < 32*half + 32; lane++) begin
-          sum ^= lane_data[0][lane];
-        end
+        sum = parity32(lane_data[0][128*half +: 128]);
         if (perr[half]) begin
           sum ^= 4'b0001;
         end
-        lane_data[0][DPAR_FIRST + half] = sum;
+        lane_data[0][UI*(DPAR_FIRST + half) +: UI] = sum;
       end
 
-      for (int pin = 0; pin < NPIN; pin++) begin
-        next_source[pin] = random.nibble();
-      end
+      source = random.nibbles(NPIN);
+      lane_pin = phy_map.lane_pin;
       for (int channel = 0; channel < NCHANNEL; channel++) begin
         for (int lane = 0; lane < CHANNEL_LANES; lane++) begin
-          next_source[CHANNEL_PINS*channel + phy_map.lane_pin[channel][lane]] = lane_data[channel][lane];
-          if (lane < CHANNEL_DATA_LANES) begin
-            word[UI*(CHANNEL_DATA_LANES*channel + lane) +: UI] = lane_data[channel][lane];
-          end
+          source[UI*(CHANNEL_PINS*channel + lane_pin[channel][lane]) +: UI] = lane_data[channel][UI*lane +: UI];
         end
+        word[UI*CHANNEL_DATA_LANES*channel +: UI*CHANNEL_DATA_LANES] = lane_data[channel][UI*CHANNEL_DATA_LANES-1:0];
       end
+      next_source = source;
     endfunction
 
-    // Drive the port for this cycle and record it
+    // Drive the port for this cycle and record it. The shadow sampler sees a hard-edged eye that one
+    // code moves by one offset.
     function void drive(bit rate_hi);
       bit         vld_now;
       bit         inject_now;
@@ -568,9 +601,7 @@ package dsk_tb_pkg;
         next_beat++;
         beats_sent++;
       end else begin
-        for (int pin = 0; pin < NPIN; pin++) begin
-          next_source[pin] = random.nibble();
-        end
+        next_source = random.nibbles(NPIN);
       end
 
       offset = applied_offset();
@@ -578,20 +609,20 @@ package dsk_tb_pkg;
                    && shoff_stable_cycles() >= inject_margin;
       for (int pin = 0; pin < NPIN; pin++) begin
         int          flight;
+        int          shift;
         logic [31:0] history;
         logic [3:0]  main_nibble;
         logic [3:0]  shdw_nibble;
-        int          position;
-        history = (stream[pin] >> 4) | (32'(next_source[pin]) << 28);
+        history = (stream[pin] >> 4) | (32'(next_source[UI*pin +: UI]) << 28);
         stream[pin] = history;
         flight = flight_ui[rate_hi][pin];
         main_nibble = 4'(history >> (24 - flight));
-        position = eye_position(rate_hi, pin, offset);
+        shift = eye_shift[pin] - (phy_code[rate_hi][pin] - CODE_RESET);
         if (shadow_invert) begin
           shdw_nibble = ~main_nibble;
-        end else if (position < 0) begin
+        end else if (offset < eye_low[rate_hi][pin] + shift) begin
           shdw_nibble = 4'(history >> (23 - flight));
-        end else if (position > 0) begin
+        end else if (offset > eye_high[rate_hi][pin] + shift) begin
           shdw_nibble = 4'(history >> (25 - flight));
         end else begin
           shdw_nibble = main_nibble;
@@ -727,6 +758,9 @@ package dsk_tb_pkg;
       sweep_armed = 1'b0;
       shoff_learning = 1'b0;
       drift.reset();
+      foreach (code_overtaken[pin]) begin
+        code_overtaken[pin] = -1;
+      end
       pointer_known = 1'b0;
       beat_queue.delete();
       beat_perr_queue.delete();
@@ -906,6 +940,19 @@ package dsk_tb_pkg;
       pointer_pin = pin;
       pointer_cycle = cycle;
       pointer_known = 1'b1;
+      if (pin == watch_pin) begin
+        watch_cycle = cycle;
+      end
+
+      // A code overwritten while its update was under way may still go out once, and the pin stays
+      // pending for the code that replaced it
+      if (drift.pending[pin] && code_overtaken[pin] >= 0 && int'(cu_code) == code_overtaken[pin]
+          && int'(cu_code) != drift.code[rate_target][pin]) begin
+        code_overtaken[pin] = -1;
+        overtaken_sent++;
+        return;
+      end
+      code_overtaken[pin] = -1;
 
       if (!drift.pending[pin]) begin
         if (cycle <= code_old_rate_until && int'(cu_code) == drift.code[!rate_target][pin]) begin
