@@ -2,6 +2,8 @@ name,figure,value
 dsk_part,bench_monitor_slices,38
 dsk_part,bench_read_latency_cycles,5
 dsk_part,bench_sweep_cycles,16384
+dsk_part,bench_traffic_end_ns,19613
+dsk_part,bench_traffic_start_ns,7685
 dsk_part,cell_area_um2,7985.73
 dsk_part,core_area_um2,12940
 dsk_part,die_area_um2,13446.3
@@ -10,7 +12,7 @@ dsk_part,exceptions,25
 dsk_part,hold_slack_ns,0.007047
 dsk_part,max_delays_ns,2.4
 dsk_part,period_ns,0.714
-dsk_part,power_mw,15.7921
+dsk_part,power_mw,36.0793
 dsk_part,setup_slack_ns,0.005013
 dsk_part,synth_cells,43988
 dsk_part,timed_endpoints,35287
