@@ -522,9 +522,11 @@ Open items
   partitions' clock pins read as register clocks without a clock in the modes that leave those
   clocks idle, and the flush-word bound, then written through the models' ``fl_data`` pins,
   matched no path in the sign-off's timer. The held clocks and the bound's end at the receivers'
-  word registers answer both, and the run record on held clocks (top-constrained-1) shows the bound
-  binding the same 192 paths in both timers. No whole sign-off run of these constraints is on
-  record yet.
+  word registers answer both (run record top-constrained-1), and the closing run of commit
+  ``62816f5`` passed ``constrained`` and ``exceptions`` at both levels with these constraints.
+* The case analysis of the scan flip-flop's arcs in the top's shift mode (``CLK`` to ``D``
+  disabled) rests on the cell's function and on the partition's scan shift simulation. No
+  simulation shifts the top's own chains.
 * No mode times the capture cycle of a scan test (``test_mode`` high, ``scan_en`` low, on
   ``scan_clk``).
 

@@ -84,7 +84,8 @@ run on the design as committed with this table.
        branch for the port registers if still short.
      - Partition clock tree runs (``runs/part-cts-1.rst``), sign-off slack at both levels,
        flat timing across the levels (``make check-flat``)
-     - met: lane insertion 260 ps at SS, flat timing +11.8 ps at worst
+     - met: lane insertion at most 296.4 ps at SS in the high leg (312.2 ps in the low leg) and flat
+       timing +22.3 ps at worst, closing run of commit ``0795bef``
    * - DR-9
      - The SRAM centre draws about 4.8 W/mm\ :sup:`2`, so the top drops well over a 2% share of the
        static IR limit.

@@ -139,11 +139,9 @@ Instance     Lower-left x (um)  Instance     Lower-left x (um)
 ``u_part3``  457.056            ``u_part7``  1,350.000
 ============ ================== ============ ==================
 
-Every measured figure in this document comes from the whole sign-off runs recorded in commits
-``1a44921`` (partition) and ``d09a33a`` (top), or from the project's checks in the CI run of commit
-``c0d86d0``. Those ran before the partition took its present outline, on a partition of 144.18 x
-97.20 um (layout of commit ``b567f92``) and a top of 1,514.052 x 117.720 um (layout of commit
-``c0d86d0``), and before the constraints took their present form.
+Every measured figure in this document comes from one ``make signoff`` of commit ``0795bef`` from a
+clean build: the whole sign-off run of each level and the project's own checks that it runs, on the
+partition of 141.48 x 95.04 um and the top of 1,492.452 x 115.56 um described here.
 
 
 Pins
@@ -219,7 +217,7 @@ Supply and bumps
 ================
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power switches. The partition's supply
-pins are its M6 straps, which the top's M7 straps cross. The top's grid has M5 and M6 straps every
+pins are its M6 straps every 5.4 um, which the top's M7 straps cross, over M5 straps every 4.8 um. The top's grid has M5 and M6 straps every
 5.4 um, M7 straps of 0.544 um every 5.4 um, and M8 and M9 straps of 1.9 um every 5.8 um, and the
 abstract gives ``VDD`` and ``VSS`` as pins on that grid.
 
@@ -231,14 +229,13 @@ sites or closer ones (the specification, Top floorplan).
 
 The specification (Budgets, Power, cells and latency) allows a static drop of 3% per rail at TT,
 shared as 0.5% in the partition (3.5 mV at 0.7 V) and 2.5% at the top (17.5 mV). The drops of the
-two levels add, and the top's share counts 6 mW per SRAM. The sign-off measured 0.23% in the
-partition and 0.87% at the top, 1.10% in all (the whole runs of each level, recorded in commits
-``1a44921`` and ``d09a33a``). Those runs feed the grid at the bump sites, so whatever the chip's
-bumps and package drop comes on top of these figures.
+two levels add, and the top's share counts 6 mW per SRAM. The sign-off measured 0.488% in the
+partition on ``VSS`` (0.424% on ``VDD``) and 1.33% at the top, 1.82% in all, at the power of the
+workload's sustained traffic (36.2 mW a partition). Those runs feed the grid at the bump sites, so
+whatever the chip's bumps and package drop comes on top of these figures.
 
-The bump sites in the top's sign-off configuration were written from the top's earlier layout of
-1,514.052 um. Their last ``VSS`` column, at x = 1,506.36 um, lies beyond the present east edge, so
-the sites must be written again from the present layout before the chip's bump map follows them.
+The bump sites in the top's sign-off configuration are written by ``flow/bumps.py`` from the top's
+final DEF, and ``make check-bumps`` holds them to it.
 
 
 Clocks
@@ -261,12 +258,13 @@ leg's own clock (the specification, Lane clock mux).
    * - ``lclk_hi_pN``
      - 714 ps (1.40 GHz)
      - south, per partition
-     - High rate. Insertion from the top's pin at most 380 ps in both legs at SS and FF, planned and
-       measured at 260 ps at SS (partition sign-off). Skew at most 60 ps.
+     - High rate. Insertion from the top's pin at most 380 ps in both legs at SS and FF, measured
+       at 296.4 ps at SS (``make check-clocks``). Skew at most 60 ps.
    * - ``lclk_lo_pN``
      - 1428 ps (700 MHz)
      - south, per partition
-     - Low rate, from the same source as ``lclk_hi_pN``, with the same limits.
+     - Low rate, from the same source as ``lclk_hi_pN``, with the same limits. Insertion measured
+       at 312.2 ps at SS.
    * - ``ctl_clk``
      - 952 ps (1.05 GHz)
      - north centre
@@ -353,9 +351,8 @@ Every functional flip-flop is on a scan chain except the first two of each reset
 every chain shifts on ``scan_clk``. Each partition has 16 chains from ``scan_in_pN`` to
 ``scan_out_pN``, and the top has 8 of its own from ``scan_in`` to ``scan_out``, 136 in all. Each
 partition chain holds 691 flip-flops and its ``scan_out`` shows the inverse of what entered, because
-a scan flip-flop drives only ``QN`` and the chain length is odd (scan shift simulation in the CI run
-of commit ``c0d86d0``, on the partition's layout of commit ``b567f92``). The top's own final netlist
-on the layout of commit ``c0d86d0`` holds 2,607 scan flip-flops. No simulation has shifted the top's
+a scan flip-flop drives only ``QN`` and the chain length is odd (scan shift simulation of the final
+partition netlist in the closing run). The top's own final netlist holds 2,607 scan flip-flops. No simulation has shifted the top's
 chains, so their lengths and polarity have not been checked.
 
 ``test_mode`` high selects ``scan_clk`` at every clock root, holds the lane legs' clock gates open
@@ -428,9 +425,9 @@ The kit has only a typical Liberty view of ``fakeram_256x64``. The SRAMs are tim
 corner with a 10% derate, and their power is an estimate, so the following figures are estimates
 too.
 
-* Every timing figure on a path through an SRAM, at SS and at FF. The top's slack on record (setup
-  +16.7 ps at SS, hold +9.3 ps, whole top run recorded in commit ``d09a33a``) covers the SRAM read
-  paths into the bin engines, one of which set the worst setup slack in a trial run of the top.
+* Every timing figure on a path through an SRAM, at SS and at FF. The top's slack in the closing run
+  (setup +14.8 ps at SS, hold +14.8 ps) covers the SRAM read paths into the bin engines, one of
+  which set the worst setup slack in an earlier trial run of the top.
 * The SRAMs' 144 mW (6 mW each) and their 4.8 W/mm\ :sup:`2` in the centre, which the specification
-  gives as estimates, and from the same run the top's 356.5 mW with the SRAMs and its static IR drop
-  of 0.87%.
+  gives as estimates, and from the same run the top's 528 mW with the SRAMs and its static IR drop
+  of 1.33%.

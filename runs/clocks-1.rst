@@ -40,7 +40,9 @@ lo, SS         305.8       32.0        -             59.5
 lo, FF         192.5       21.4        -             38.7
 ============== =========== =========== ============ ================
 
-The trial build of commit ``e2d8630`` gave the same to within 3 ps (lo at SS: 304.7 ps insertion,
+The closing run of commit ``0795bef`` (``runs/signoff-close-2.rst``), on the partition's denser grid,
+gave 296.4 and 312.2 ps of insertion at SS, 31.6 and 32.3 ps of lane skew and 30.9 ps of ``ctl_clk``
+skew. The trial build of commit ``e2d8630`` gave the same as the table to within 3 ps (lo at SS: 304.7 ps insertion,
 32.9 ps skew; ``ctl_clk`` 34.0 ps).
 
 ``make check-clocks-fault`` times one leaf buffer of partition 3's lane tree three times as slow,

@@ -35,19 +35,22 @@ Results
 -------
 
 Own timing after the ECO stage (SS setup, FF hold), and the sign-off's where a whole run was made.
-The trial columns are scratch builds of the commits named; the final figures are those of the
-README's targets table.
+The trial column is a scratch build of the commit named.
 
-====================== ================= ======================= =====================
-Partition              commit c0d86d0    trial of ``e2d8630``    trial of ``a30118f``
-====================== ================= ======================= =====================
+====================== ================= ======================= =========================
+Partition              commit c0d86d0    trial of ``e2d8630``    closing run, ``62816f5``
+====================== ================= ======================= =========================
 Die (um2)              14,014            13,446                  13,446
-Logic cells (um2)      8,049             7,984                   see README
-Utilization            59.6%             61.7%                   see README
+Logic cells (um2)      8,049             7,984                   7,986
+Utilization            59.6%             61.7%                   61.7%
 Setup, own             -                 +7.4                    +4.2
-Setup, sign-off        +11.4             +17.3                   see README
-Hold, sign-off         +7.5              +7.2                    see README
-====================== ================= ======================= =====================
+Setup, sign-off        +11.4             +17.3                   +5.0
+Hold, sign-off         +7.5              +7.2                    +7.0
+====================== ================= ======================= =========================
 
 The trial of ``e2d8630`` passed every check of the partition's whole run up to coverage when it
-was stopped for the next change; its top failed electrical as above.
+was stopped for the next change; its top failed electrical as above. The closing run
+(``runs/signoff-close-1.rst``) passed every check at both levels, ``make check-util`` among them::
+
+    die 13446 um2, core 12940 um2, 51142 logic cells of 7986 um2, utilization 61.7% (band 61 to 63%)
+    UTILIZATION PASS

@@ -137,6 +137,105 @@ means the figure was not taken in that run.
      - 0 beyond stock
      - -
      - ``top-drc-1.rst``
+   * - part-outline-1
+     - GDS at the 62% outline, signoff
+     - +5.0
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 7,986
+     - ``part-outline-1.rst``
+   * - top-constrained-1, run 3
+     - global route, stopped
+     - -238.8
+     - -
+     - -
+     - none
+     - -
+     - -
+     - ``top-constrained-1.rst``
+   * - top-constrained-1, run 4
+     - GDS after ECO
+     - +14.3
+     - 0
+     - +16.1
+     - none
+     - 0
+     - -
+     - ``top-constrained-1.rst``
+   * - clocks-1
+     - clock targets, flat
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``clocks-1.rst``
+   * - signoff-close-1, partition
+     - make signoff, signoff PASS
+     - +5.0
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 7,986
+     - ``signoff-close-1.rst``
+   * - signoff-close-1, top
+     - make signoff, signoff PASS
+     - +22.1
+     - 0
+     - +7.6
+     - none
+     - 0
+     - 4,438 without macros
+     - ``signoff-close-1.rst``
+   * - part-ir-1, M5 at 5.4 um
+     - signoff power and ir, sustained traffic
+     - +5.0
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 7,986
+     - ``part-ir-1.rst``
+   * - part-ir-1, M5 at 3.6 um
+     - GDS after ECO, signoff power and ir
+     - -3.1
+     - -
+     - -
+     - none
+     - 0
+     - -
+     - ``part-ir-1.rst``
+   * - part-ir-1, M5 at 4.32 um
+     - GDS after ECO
+     - -3.1
+     - -
+     - -
+     - none
+     - 0
+     - -
+     - ``part-ir-1.rst``
+   * - signoff-close-2, partition
+     - make signoff, signoff PASS
+     - +0.9
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 7,997
+     - ``signoff-close-2.rst``
+   * - signoff-close-2, top
+     - make signoff, signoff PASS
+     - +14.8
+     - 0
+     - +14.8
+     - none
+     - 0
+     - 4,590 without macros
+     - ``signoff-close-2.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.

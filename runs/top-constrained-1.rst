@@ -70,8 +70,16 @@ previous trial, case analysis only                -112.3     -        -
 case analysis, SI disabled in func modes          stopped    -        -238.8
 D disabled in shift as well                       +14.3      +16.1    +11.2
 the same, partition with its design ECO round     +35.6      +16.2    +12.2
+``scan_clk`` port buffer by hand, closing run     +18.6      +15.4    +10.0
 =============================================== ========= ======== ===========================
 
-The third run was stopped at global route, once the path above showed the cause. The last row is
-the layout of this work; the partition's new ECO round changed its views slightly, and the top
-gained 21 ps from it. The whole sign-off of that layout is recorded in ``runs/signoff.csv``.
+The third run was stopped at global route, once the path above showed the cause. The partition's
+new ECO round changed its views slightly, and the top gained 21 ps from it. The last row is the
+layout of the closing run (``runs/signoff-close-1.rst``, commit ``62816f5``): the place step's own
+buffer on ``scan_clk`` (``runs/part-outline-1.rst``) moved the placement, and the top's own setup
+fell back to +18.6 ps. The sign-off read +22.1 ps of setup and +7.6 ps of hold on it, and passed
+``constrained`` and ``exceptions``::
+
+    PASS  exceptions   3 of 3 items passed, 4188 s
+    PASS  constrained  26 of 26 items passed, 4226 s
+    SIGNOFF PASS dsk_top: 30 passed; not applicable: frozen, antenna, faults, record
