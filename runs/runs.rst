@@ -236,6 +236,15 @@ means the figure was not taken in that run.
      - 0
      - 4,590 without macros
      - ``signoff-close-2.rst``
+   * - release-1
+     - signoff --release, both levels, PASS
+     - +0.9
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 7,997
+     - ``release-1.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
