@@ -69,12 +69,15 @@ place-part: $(PART)/placed.odb
 # Repair sessions after the tree and before routing, one mode each: hold in every mode (scan inputs
 # at their load pins), then setup at the slow corner. The partition's lane clock is generated at its
 # mux, so its sessions load one corner each; the top has no generated clock and repairs hold with
-# both corners loaded (SSFF), which keeps the slow corner's setup in view.
+# both corners loaded (SSFF), which keeps the slow corner's setup in view. The partition repairs
+# capture hold only in its ECO rounds: its capture misses are the ring node's held data into the lane
+# domain, beside the dq_ port registers, and 1,200 hold buffers placed there before routing cost the
+# port paths 3.5 ps of their 1 ps margin.
 # $(call repair_steps,LEVEL,FIRST_DB,WIRES,PREFIX,LAST_DB)
 REPAIR_STEPS_dsk_part := hold:FF:func_hi hold:SS:func_hi hold:FF:func_lo hold:SS:func_lo hold:FF:scan_shift \
 	hold:SS:scan_shift scan_hold:FF:scan_shift scan_hold:SS:scan_shift setup:SS:func_lo setup:SS:func_hi
 REPAIR_STEPS_dsk_top := hold:SSFF:func_hi hold:SSFF:func_lo hold:SSFF:scan_shift scan_hold:FF:scan_shift \
-	scan_hold:SS:scan_shift setup:SS:func_lo setup:SS:func_hi
+	scan_hold:SS:scan_shift scan_balance:FF:scan_capture hold:SSFF:scan_capture setup:SS:func_lo setup:SS:func_hi
 
 define repair_steps
 	@in=$(2); n=0; \
@@ -90,15 +93,17 @@ endef
 
 # ECO rounds on the routed database, one mode each, each routing what it changed. The design round
 # buffers scan_en, which case analysis hides from the earlier repairs, so that its slew at the port
-# registers' SE pins stays within the limit.
+# registers' SE pins stays within the limit. The partition's second capture round at FF takes what
+# the first left once its hold cells are routed (5.8 ps at FF).
 # $(call eco_steps,LEVEL,FIRST_DB,LAST_DB)
-ECO_STEPS_dsk_part := design:SS:func_hi hold:FF:scan_shift hold:SS:scan_shift hold:FF:func_hi hold:FF:func_lo setup:SS:func_hi
+ECO_STEPS_dsk_part := design:SS:func_hi hold:FF:scan_shift hold:SS:scan_shift hold:FF:scan_capture hold:SS:scan_capture \
+	hold:FF:scan_capture hold:FF:func_hi hold:FF:func_lo setup:SS:func_hi
 # A step may end in a hold margin for the scan inputs in ps (default 8). The top's last shift round
 # takes 20 there: chain hops from the ring's scan tree to the controller's cross 180 ps of skew behind
 # a dozen hold buffers, and the sign-off's extraction read one of them 11.5 ps worse than ours. Other
 # endpoints keep 5, since shift-mode hold buffers on functional inputs cost setup in func_hi.
-ECO_STEPS_dsk_top := design:SSFF:func_hi hold:SSFF:scan_shift hold:SSFF:func_hi hold:SSFF:func_lo setup:SSFF:func_hi \
-	hold:SSFF:scan_shift:20
+ECO_STEPS_dsk_top := design:SSFF:func_hi hold:SSFF:scan_shift hold:SSFF:scan_capture hold:SSFF:func_hi hold:SSFF:func_lo \
+	setup:SSFF:func_hi hold:SSFF:scan_shift:20
 
 define eco_steps
 	@in=$(2); n=0; \
@@ -183,14 +188,14 @@ place-top: $(TOP)/placed.odb
 
 # Top: clock trees, routing, fill and the final database, GDS with the partition's
 $(TOP)/cts.stamp: FORCE $(TOP)/placed.odb
-	$(call stamp,$(TOP)/placed.odb flow/cts.tcl flow/repair.tcl flow/scan.tcl tools/pnr_options.tcl)
+	$(call stamp,$(TOP)/placed.odb flow/cts.tcl flow/repair.tcl flow/scan.tcl flow/dsk_top/scan_balance.tcl tools/pnr_options.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/placed.odb
 	LEVEL=dsk_top $(call pnr,flow/cts.tcl,$(TOP)/cts.log)
 	$(call repair_steps,dsk_top,$(TOP)/cts_tree.odb,placement,cts,$@)
 
 $(TOP)/route.stamp: FORCE $(TOP)/cts.odb
-	$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/repair.tcl flow/scan.tcl)
+	$(call stamp,$(TOP)/cts.odb flow/route.tcl flow/repair.tcl flow/scan.tcl flow/dsk_top/scan_balance.tcl)
 
 $(TOP)/routed.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	@mkdir -p $(TOP)/reports
@@ -213,7 +218,7 @@ final-top: $(TOP)/final.gds
 
 # Timing reports of one stage in each mode, one corner a session: make reports-part STAGE=routed
 STAGE ?= eco
-MODES := func_hi func_lo scan_shift
+MODES := func_hi func_lo scan_shift scan_capture
 
 reports-%:
 	@mkdir -p build/dsk_$*/reports

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $build/placed.odb
 read_constraints
 set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
 
 # Trees from each clock's source; the lane tree starts at the lane mux's merge gate near the south
 # edge. SLVT buffers and clusters of up to 32 sinks keep insertion near 260 ps at SS across the
@@ -10,12 +11,45 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 32 -sink_clustering_max_diameter 60 {*}$cts_options
 
+# Scan clock at the top: it runs from its pin to the eight partitions and to the test muxes of the
+# controller and ring trees, some 700 um each way. The functional modes hold it low, so the trees
+# above leave it out and placement buffered it as data, in a chain that reached the far partition
+# 850 ps after the controller's test mux. In capture that skew lay across the flush and ring paths
+# into the partitions (680 ps of hold at SS). Its buffers go, and it gets a balanced tree of its own.
+if {$level eq "dsk_top"} {
+    set port_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+    set scan_root [[$port_buffer findITerm Y] getNet]
+    set scan_buffers {}
+    set nets [list $scan_root]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend scan_buffers [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    puts "cts: [llength $scan_buffers] data buffers removed from the scan clock"
+    if {[llength $scan_buffers] > 0} {
+        remove_buffers {*}$scan_buffers
+    }
+    unset_case_analysis [get_ports scan_clk]
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    clock_tree_synthesis -clk_nets [$scan_root getName] \
+        -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+        -root_buf BUFx12f_ASAP7_75t_SL {*}$cts_options
+}
+
 # Constraints again with the tree built, then setup repair on propagated clocks. Hold and the scan
 # inputs follow in sessions of their own at the fast corner.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -30,8 +30,23 @@ switch $::env(STEP) {
         repair_design
     }
     setup {
-        # 10 ps in hand, since the sign-off's extraction and ours differ by a few ps either way
+        # 10 ps in hand, since the sign-off's extraction and ours differ by a few ps either way.
+        # Placement fixed the port registers and their inverters in strong SLVT and kept them from
+        # the repairs, which would size them down for area. The partition's thinnest paths run
+        # through them to the dq_ ports, so this round may resize them for those paths (it took 61
+        # of the 576 dq_ inverters from x3 to x2, which loads the register less), and they are held
+        # again after it.
+        set port_cells {}
+        foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch]} {
+                lappend port_cells $inst
+                $inst setDoNotTouch 0
+            }
+        }
         repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+        foreach inst $port_cells {
+            $inst setDoNotTouch 1
+        }
     }
     hold {
         # Chain hops first, at their load pins, then the rest on wires extracted again
@@ -39,8 +54,85 @@ switch $::env(STEP) {
         set ::env(WIRES) placement
         scan_hold_buffers 1 $::env(SCAN_HOLD_MARGIN)
         extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+        # Scan clock into the partition's ring: the ring tree is shallow (about 20 ps behind its
+        # test mux against 230 for the lane tree at SS), and in capture the ring node's held address
+        # and data reached the lane side 115 ps inside hold at FF. Buffers ahead of every copy of the
+        # ring's test mux, on its scan input alone, bring the ring's registers up to the lane's mean
+        # arrival. The functional ring clock enters the mux on its other input and keeps its tree.
+        # This is done here, on the routed partition, because the same buffers placed with the tree
+        # moved the dq_ port paths by 2.8 ps. The fast corner, where the ring's paths are shortest,
+        # sets the count.
+        if {$level eq "dsk_part" && $mode eq "scan_capture" && $corner eq "FF"} {
+            proc clock_sinks {pin} {
+                set sinks {}
+                set nets [list [$pin getNet]]
+                while {[llength $nets] > 0} {
+                    set net [lindex $nets 0]
+                    set nets [lrange $nets 1 end]
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isInputSignal]} {
+                            continue
+                        }
+                        set inst [$iterm getInst]
+                        if {[string match BUF* [[$inst getMaster] getName]]} {
+                            lappend nets [[$inst findITerm Y] getNet]
+                        } else {
+                            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                        }
+                    }
+                }
+                return $sinks
+            }
+            proc mean_arrival {pins} {
+                set sum 0.0
+                foreach pin $pins {
+                    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+                }
+                return [expr {$sum / [llength $pins]}]
+            }
+            set lane_sinks [clock_sinks [[$block findInst u_clk_mux.u_merge.u_or] findITerm Y]]
+            set ring_muxes {}
+            set ring_sinks {}
+            foreach inst [$block getInsts] {
+                if {[string match *u_ring_tmux*u_mux [$inst getName]]} {
+                    lappend ring_muxes [$inst getName]
+                    set ring_sinks [concat $ring_sinks [clock_sinks [$inst findITerm Y]]]
+                }
+            }
+            set delays 0
+            while {$delays < 30} {
+                set lane_mean [mean_arrival $lane_sinks]
+                set ring_mean [mean_arrival $ring_sinks]
+                if {$lane_mean - $ring_mean < 10} {
+                    break
+                }
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [lmap mux $ring_muxes {string cat $mux /A1}] \
+                    -load_pins_on_diff_nets -buffer_name ring_scan_delay -net_name ring_scan_delay
+                incr delays
+                estimate_parasitics -placement
+            }
+            puts [format "eco: %d buffers ahead of the %d copies of the ring's test mux, mean arrival %.1f ps at the lane and %.1f at the ring" \
+                $delays [llength $ring_muxes] $lane_mean $ring_mean]
+            extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        }
+
+        # Capture: delay at the D pins of the crossings that miss (flow/scan.tcl). The repair's own
+        # choice at the partition buffered the read pointer's whole net, 210 ps over the bound of
+        # the flush read mux on the same pointer.
+        if {$mode eq "scan_capture"} {
+            puts "eco: [capture_hold_buffers 10] capture endpoints given hold delay at their D pins"
+            extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        }
         set_false_path -hold -from [all_registers -clock_pins] -to [get_pins */SI]
-        repair_timing -hold -hold_margin 5
+
+        # The repair also pads endpoints that meet hold narrowly, 292 buffers at the partition in
+        # capture, where those D pins already have 10 ps. A margin just under 0 leaves that out.
+        set hold_margin 5
+        if {$mode eq "scan_capture"} {
+            set hold_margin -0.001
+        }
+        repair_timing -hold -hold_margin $hold_margin
     }
 }
 

@@ -2,7 +2,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES := func_hi func_lo scan_shift
+HANDOFF_MODES := func_hi func_lo scan_shift scan_capture
 
 .PHONY: handoff handoff-fault
 

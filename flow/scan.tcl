@@ -188,6 +188,8 @@ proc scan_stitch {chains} {
         lassign [[lindex $band end 0] getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        # The chain as stitched, for the shift simulation of the block (make check-scan-top)
+        puts "scan: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], [llength $band] flip-flops"
     }
     puts "scan: $count scan flip-flops in $chains chains of up to $per_chain"
 }
@@ -238,4 +240,40 @@ proc scan_hold_buffers {rounds {margin 8}} {
             estimate_parasitics -placement
         }
     }
+}
+
+# Capture hold: in scan_capture the misses are short crossings between domains whose trees differ
+# in depth behind their test muxes. Each gets its delay at its own D pin, so that no other load of
+# the launching net is slowed, in hold cells: one HB4 for each 35 ps at the fast corner, or one HB1
+# for a miss under 20 ps. Returns the count of pins.
+proc capture_hold_buffers {margin} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
+            continue
+        }
+        set slack [get_property $path slack]
+        set name [get_full_name $pin]
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 end-2]]]
+        if {$inst eq "NULL"} {
+            error "scan: no instance for $name"
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set deficit [expr {$margin - $slack}]
+        if {$deficit > 20} {
+            for {set i 0} {$i < int(($deficit + 34) / 35)} {incr i} {
+                insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $name] -buffer_name capture_hold \
+                    -net_name capture_hold_net
+            }
+        } else {
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $name] -buffer_name capture_hold \
+                -net_name capture_hold_net
+        }
+        $inst setDoNotTouch $held
+        incr added
+    }
+    return $added
 }

@@ -10,7 +10,7 @@ import re
 import sys
 
 LEVELS = ("dsk_part", "dsk_top")
-MODES = ("func_hi", "func_lo", "scan_shift")
+MODES = ("func_hi", "func_lo", "scan_shift", "scan_capture")
 CORNERS = ("SS", "TT", "FF")
 CHECK_CORNERS = ("SS", "FF")
 CLOCK_MODES = ("func_hi", "func_lo")
@@ -540,7 +540,7 @@ def lane_mux(run):
     out += table(header + (["Gates and OR (ps)"] if at_cells else []), rows)
     if any(not run.facts["dsk_part", mode, corner].generated for mode, corner, _ in run.cases("dsk_part")):
         out += paragraph(
-            "In ``scan_shift`` no generated clock marks the lane domain, because ``scan_clk`` clocks every",
+            "In ``scan_shift`` and ``scan_capture`` no generated clock marks the lane domain, because ``scan_clk`` clocks every",
             "register, so the last column covers every register outside the mux.")
 
     out += section("Pulse width at the top", "-")
@@ -759,7 +759,7 @@ def document(run):
     corners = sorted({corner for corners in run.corners.values() for corner in corners}, key=CORNERS.index)
     out += paragraph(
         "The block is timed at two levels, the lane partition ``dsk_part`` and the top ``dsk_top``, in the",
-        "modes ``func_hi``, ``func_lo`` and ``scan_shift`` at the corners %s. The sign-off times each mode" %
+        "modes ``func_hi``, ``func_lo``, ``scan_shift`` and ``scan_capture`` at the corners %s. The sign-off times each mode" %
         series(corners),
         "and corner of a level in a session of its own, on the routed layout with fresh extraction. We",
         "take its per-endpoint slack lists and check reports, and the project's own checks add the",

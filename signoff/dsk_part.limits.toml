@@ -31,8 +31,8 @@ uncertainty_ns = [0.008, 0.12]
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["scan_shift"]
-period_ns = 10.0               # 100 MHz, shift only
+modes = ["scan_shift", "scan_capture"]
+period_ns = 10.0               # 100 MHz, scan shift and capture
 uncertainty_ns = [0.008, 0.30]
 
 [[timing.clock]]

@@ -19,6 +19,10 @@ sdc = ["constraints/dsk_part/func_lo.sdc"]
 name = "scan_shift"
 sdc = ["constraints/dsk_part/scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/dsk_part/scan_capture.sdc"]
+
 # Partition budgets: the top's limits less the top's port buffer and wire (doc/spec.rst, budgets)
 [[timing.port]]
 name = ["phy_*"]
@@ -62,6 +66,33 @@ name = ["*"]
 modes = ["scan_shift"]
 input_ns = [2.0, 2.0]           # functional ports driven 2 ns after the edge during shift
 output_ns = [2.0, 2.0]          # and strobed 2 ns before the next
+
+[[timing.port]]
+name = ["fl_rptr*"]
+modes = ["scan_capture"]
+input_ns = [-0.06, 2.0]         # the receivers' read pointer, up to 60 ps ahead of the mean here
+
+[[timing.port]]
+name = ["fl_crst"]
+modes = ["scan_capture"]
+input_ns = [0.04, 2.0]          # the top's link reset, over a long net
+
+[[timing.port]]
+name = ["fl_data*", "fl_wptr*", "fl_lrst"]
+modes = ["scan_capture"]
+output_ns = [0.06, 2.0]         # the receivers take the edge up to 60 ps ahead of the mean here
+
+[[timing.port]]
+name = ["ring_din*", "ring_dout*"]
+modes = ["scan_capture"]
+input_ns = [-0.06, 2.0]         # ring flip-flops on scan_clk, within 60 ps of the mean here
+output_ns = [0.06, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_capture"]
+input_ns = [2.0, 2.0]           # the tester applies inputs 2 ns after the edge before the capture pulse
+output_ns = [2.0, 2.0]          # and strobes outputs 2 ns before the next
 
 [[timing.port]]
 name = ["*"]

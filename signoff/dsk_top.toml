@@ -21,6 +21,10 @@ sdc = ["constraints/dsk_top/func_lo.sdc"]
 name = "scan_shift"
 sdc = ["constraints/dsk_top/scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/dsk_top/scan_capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.v"]
@@ -48,6 +52,12 @@ name = ["*"]
 modes = ["scan_shift"]
 input_ns = [2.0, 2.0]           # functional ports driven 2 ns after the edge during shift
 output_ns = [2.0, 2.0]          # and strobed 2 ns before the next
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_capture"]
+input_ns = [2.0, 2.0]           # the tester applies inputs 2 ns after the edge before the capture pulse
+output_ns = [2.0, 2.0]          # and strobes outputs 2 ns before the next
 
 [[timing.port]]
 name = ["*"]
