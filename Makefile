@@ -302,7 +302,7 @@ signoff:
 	signoff run signoff/dsk_top.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
-	    check-scan check-x
+	    check-scan check-scan-top check-x
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
@@ -388,7 +388,7 @@ ci: function mutants
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
 	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
-	    check-scan-fault check-x early early-fault
+	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault
 
 clean:
 	rm -rf build/dsk_part build/dsk_top build/pins build/phy

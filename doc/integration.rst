@@ -38,7 +38,8 @@ need the partition's files as well.
      - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - Extracted resistance and capacitance of the routed nets, for timing with the netlist
    * - Constraints
-     - ``LEVEL_func_hi.sdc``, ``LEVEL_func_lo.sdc``, ``LEVEL_scan_shift.sdc``
+     - ``LEVEL_func_hi.sdc``, ``LEVEL_func_lo.sdc``, ``LEVEL_scan_shift.sdc``,
+       ``LEVEL_scan_capture.sdc``
      - The constraints of each mode, for timing the block with its netlist and SPEF
 
 Every file is made from the final database of its level, and ``make handoff`` first brings those
@@ -67,7 +68,7 @@ The models are written from an SDC with every clock live (``constraints/LEVEL/vi
 a mode's SDC. The functional modes define no scan clock and hold ``scan_en`` and ``test_mode`` by
 case analysis, and shift defines ``scan_clk`` alone, so a model written in one mode would have no
 arcs for the clocks and pins that the mode leaves out. With every clock live, one model serves the
-chip in all three modes, which pick their clocks in the chip's own constraints, as the partition's
+chip in all four modes, which pick their clocks in the chip's own constraints, as the partition's
 model serves the top. The SDC has no driving cell and no derate, because the model counts both into
 every arc, and the chip's constraints derate the model as they do any cell.
 
@@ -349,11 +350,34 @@ Scan
 
 Every functional flip-flop is on a scan chain except the first two of each reset synchronizer, and
 every chain shifts on ``scan_clk``. Each partition has 16 chains from ``scan_in_pN`` to
-``scan_out_pN``, and the top has 8 of its own from ``scan_in`` to ``scan_out``, 136 in all. Each
-partition chain holds 691 flip-flops and its ``scan_out`` shows the inverse of what entered, because
-a scan flip-flop drives only ``QN`` and the chain length is odd (scan shift simulation of the final
-partition netlist in the closing run). The top's own final netlist holds 2,607 scan flip-flops. No simulation has shifted the top's
-chains, so their lengths and polarity have not been checked.
+``scan_out_pN``, and the top has 8 of its own from ``scan_in`` to ``scan_out``, 136 in all. A scan
+flip-flop drives only ``QN``, so a chain of odd length shows at its scan output the inverse of what
+entered and a chain of even length shows it true.
+
+* Each partition chain holds 691 flip-flops (11,056 a partition), and every ``scan_out_pN`` bit shows
+  the inverse of what entered.
+* The top's chains 0 to 6 hold 326 flip-flops each and chain 7 holds 325 (2,607 in all), so
+  ``scan_out[0]`` to ``scan_out[6]`` show what entered and ``scan_out[7]`` its inverse.
+* The block holds 91,055 scan flip-flops (2,607 + 8 x 11,056). A pattern takes 691 shift cycles, the
+  longest chain, or 6.91 us at the 10 ns of ``scan_clk``, and the top's shorter chains take 365 or
+  366 bits of padding at the start of each load.
+
+``make check-scan-top`` shifts all 136 chains from the top's pins in the simulator, on the top's final
+netlist with the partition's final netlist under it (bench ``scan_shift_top_tb``). ``test_mode`` and
+``scan_en`` are high, every ``lclk_hi_pN``, ``lclk_lo_pN``, ``ctl_clk`` and ``ring_clk`` is low, the
+resets are inactive and every functional input is redrawn each cycle. Each chain must repeat its own
+scan input at its own scan output after exactly one delay, equal to the chain's length as the
+placement log of its level reports the stitching, and the chains together must hold every scan
+flip-flop of both netlists. So the lengths, the polarity and the partitions' hook-up at the top are
+checked. ``make check-scan`` shifts the partition's 16 chains on its netlist alone. The figures above
+come from ``make check-scan-top`` on copies of the final netlists of the closing run (``make
+signoff`` of commit ``0795bef``, ``runs/signoff-close-2.rst``), which are release 1.0's, with that
+run's placement logs: 136 of 136 chains at their stitched lengths, 1,414 cycles (a flush of 723 and
+a window of 691), about 2 s of simulation at ``THREADS=4``. Those logs come from before the
+stitching printed one line per chain, so the lengths came from their summary lines (``16 chains of
+up to 691``, ``8 chains of up to 326``), in which the stitching gives every chain but the last that
+many flip-flops and the last the rest. A placement log of the present flow names each chain's
+length itself.
 
 ``test_mode`` high selects ``scan_clk`` at every clock root, holds the lane legs' clock gates open
 and bypasses the reset synchronizers. ``scan_en`` high makes every flip-flop take its scan input.
@@ -376,12 +400,27 @@ Both are static in each mode and carry no timing.
      - ``scan_clk`` at 10 ns. The tester drives the scan inputs and strobes the scan outputs at
        mid-cycle, 5 ns after the edge. Every other input is driven 2 ns after the edge and every
        other output strobed 2 ns before the next.
+   * - ``scan_capture``
+     - ``test_mode`` high, ``scan_en`` low, every ``lclk_hi_pN``, ``lclk_lo_pN``, ``ctl_clk`` and
+       ``ring_clk`` low
+     - ``scan_clk`` at 10 ns, one pulse. Every input, the scan inputs included, is applied 2 ns after
+       the edge before the pulse and held through it, and every output is strobed 2 ns before the
+       next edge.
 
 The scan budgets count from the mean clock arrival at the registers, not from the clock pin. The
 hand-off SDC writes them against the register whose arrival is nearest that mean (Hand-off views,
 Constraints). The shift constraints neither define nor hold ``ctl_clk``, whose test mux at the top
-passes ``scan_clk`` while ``test_mode`` is high. No mode constrains the capture cycle (``test_mode``
-high, ``scan_en`` low), so capture timing on ``scan_clk`` is unchecked.
+passes ``scan_clk`` while ``test_mode`` is high, and capture holds it low.
+
+In capture every flip-flop takes its functional input on one edge of ``scan_clk``, which then
+clocks every domain of both levels. The paths between the domains (the flush words, pointers and
+resets between each partition and the receivers, the ring's handshakes, the lane legs' enable
+synchronizers) are timed for setup and hold like any other path in that mode, and the layout
+balances the scan clock's arrival in each domain so that they meet hold without delay on the
+functional paths (the timing constraints document, Modes). A pattern set from the chip's test
+tools must therefore use one capture pulse per pattern, with ``scan_en`` low for that pulse only.
+No flip-flop's capture needs a mask. The capture figures of the release run stand in the timing
+summary.
 
 
 Register ring
