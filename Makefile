@@ -20,7 +20,8 @@ TOP  := build/dsk_top
 TOP_SDC := $(filter-out constraints/dsk_top/views.sdc,$(wildcard constraints/dsk_top/*.sdc))
 
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
-	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures
+	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures \
+	proof-mux proof-mux-fault
 
 all: part top
 part: place-part
@@ -271,6 +272,7 @@ FLAT_INPUTS = PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v PART_SPEF=
 include checks/clocks.mk
 include flow/pins.mk
 include checks/docs.mk
+include checks/formal.mk
 include flow/timing.mk
 
 check-flat: $(PART)/final.spef $(TOP)/final.spef
@@ -302,7 +304,7 @@ signoff:
 	signoff run signoff/dsk_top.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
-	    check-scan check-scan-top check-x
+	    check-scan check-scan-top check-x proof-mux proof-mux-fault
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
@@ -388,7 +390,7 @@ ci: function mutants
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
 	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
-	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault
+	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault proof-mux proof-mux-fault
 
 clean:
 	rm -rf build/dsk_part build/dsk_top build/pins build/phy

@@ -3,10 +3,10 @@ Read deskew and margin monitor, timing constraints
 ==================================================
 
 Both levels of the block, the lane partition ``dsk_part`` and the top ``dsk_top``, are timed on one
-layout in three modes: ``func_hi``, ``func_lo`` and ``scan_shift``. Each level keeps its SDC in
-``constraints/LEVEL/``, one file per mode plus a shared functional file and a views file, in ps and
-fF. The sign-off configuration of each level names the three mode files, and the layout's repair
-sessions time one mode each. This document describes how each mode is set up and lists every timing
+layout in four modes: ``func_hi``, ``func_lo``, ``scan_shift`` and ``scan_capture``. Each level keeps
+its SDC in ``constraints/LEVEL/``, one file per mode plus a shared functional file and a views file,
+in ps and fF. The sign-off configuration of each level names the four mode files, and the layout's
+repair sessions time one mode each. This document describes how each mode is set up and lists every timing
 exception with its reason, and for an exception inside one clock, the proof or bench assertion that
 holds it.
 
@@ -17,7 +17,8 @@ Modes
 The two functional modes share one file. ``func_hi.sdc`` sets the Tcl variable ``lane_leg`` to
 ``hi`` and sources ``functional.sdc``, and ``func_lo.sdc`` does the same with ``lo``. Everything that
 differs between the rates follows from that variable: which lane leg is held off, the name of the
-lane domain's clock and the clock that the port delays refer to. ``scan_shift.sdc`` stands alone.
+lane domain's clock and the clock that the port delays refer to. ``scan_shift.sdc`` and
+``scan_capture.sdc`` stand alone.
 
 In the partition the lane clock mux is visible, so the functional file holds the output of the
 closed leg's clock gate at 0 by case analysis and defines the lane domain's clock as a generated
@@ -64,8 +65,33 @@ cuts the closed leg's paths to the output ports with a false path per partition.
        at 0
      - Against ``scan_clk``
 
+   * - ``dsk_part``
+     - ``scan_capture``
+     - ``scan_clk`` (10,000 ps) only
+     - ``test_mode`` at 1, ``scan_en`` at 0, ``lclk_hi``, ``lclk_lo`` and ``ring_clk`` at 0
+     - Against ``scan_clk``
+   * - ``dsk_top``
+     - ``scan_capture``
+     - ``scan_clk`` only
+     - ``test_mode`` at 1, ``scan_en`` at 0, every ``lclk_hi_pN`` and ``lclk_lo_pN``, ``ctl_clk``
+       and ``ring_clk`` at 0
+     - Against ``scan_clk``
+
 ``ctl_clk`` is neither defined nor held in the top's shift mode. It passes a test mux at the top,
-which hands its root to ``scan_clk`` while ``test_mode`` is high.
+which hands its root to ``scan_clk`` while ``test_mode`` is high. The top holds it at 0 in capture,
+where the tester keeps it low too.
+
+Capture is the one cycle of a scan test in which every flip-flop takes its functional input, with
+``scan_clk`` at the root of every domain. Every crossing between the lane legs, the lane domain, the
+ring and ``ctl_clk`` is then a path inside ``scan_clk``, timed for setup and hold, with no exception.
+The trees of those domains differ in depth (at the partition about 230 ps behind its test mux for the
+lane domain and 20 ps for the ring, at the top 265 ps for ``ctl_clk``), so the layout adds buffers
+on the scan clock alone, ahead of the ring's test mux in the partition and ahead of each partition's
+scan clock pin and each copy of the ring's test mux at the top, until the capture paths between
+those domains meet hold. The functional clocks enter those muxes on their other input and keep
+their trees. The port budgets in capture follow the tester (inputs applied 2 ns after the edge,
+outputs strobed 2 ns before the next), and at the partition the flush and ring ports take the
+arrivals that the top's balanced trees give them.
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Cells and nets take a 5% derate
 each way, and the top derates the SRAMs by 10%, because the kit has only a typical view of them.
@@ -100,7 +126,8 @@ of each level lists the synchronizers and the held data behind these bounds.
 Only a few exceptions lie inside one clock, where a false path or a disabled check could hide a real
 failure:
 
-* the scan flip-flops' ``CLK`` to ``SI`` checks, disabled in the functional modes at both levels,
+* the scan flip-flops' ``CLK`` to ``SI`` checks, disabled in the functional modes and in capture at
+  both levels,
 * their ``CLK`` to ``D`` checks, disabled in shift at both levels,
 * the top's cut of shift hold into the partitions' flush and ring inputs, all on ``scan_clk``,
 * the clock groups of the partition's views file.
@@ -284,13 +311,42 @@ Partition
        there would slow the functional modes.
      - The scan shift simulation of the final netlist (``SCAN SHIFT PASS``).
    * - dsk_part
+     - scan_capture
+     - ``dsk_part/scan_capture.sdc:13``
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - Every clock root passes ``scan_clk``, the leg gates are held open and the reset
+       synchronizers are bypassed, as in shift.
+     - The tester.
+   * - dsk_part
+     - scan_capture
+     - ``dsk_part/scan_capture.sdc:14``
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - Every scan mux takes its functional input for the capture pulse.
+     - The tester.
+   * - dsk_part
+     - scan_capture
+     - ``dsk_part/scan_capture.sdc:15``
+     - ``set_case_analysis 0 [get_ports {lclk_hi lclk_lo ring_clk}]``
+     - The functional inputs of the test muxes carry no clock in capture.
+     - The tester.
+   * - dsk_part
+     - scan_capture
+     - ``dsk_part/scan_capture.sdc:20``
+     - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
+     - As in the functional modes: ``scan_en`` is low, but the scan flip-flop checks ``SI`` whatever
+       ``SE`` is, which would time every chain hop as a capture path.
+     - The equivalence check of the final netlist against the RTL with ``scan_en`` held low. It
+       holds ``test_mode`` low as well, so it does not cover capture's ``test_mode`` high.
+   * - dsk_part
      - views
      - ``dsk_part/views.sdc:11``
      - ``set_clock_groups -physically_exclusive -group [get_clocks lclk_hi] -group [get_clocks
        lclk_lo] -group [get_clocks scan_clk]``
      - The two lane legs and ``scan_clk`` reach the lane domain through one merge gate, one at a
        time.
-     - Between the legs, no assertion. Against ``scan_clk``, the bench's test mode hold in
+     - Between the legs, the interlock proof (``make proof-mux``). The leg enables are never high
+       together, and the gate outputs never are either while no high phase of one leg clock holds
+       more than two rising edges of the other. Against ``scan_clk``, the bench's test mode hold in
        ``dwell_max``, for ``test_mode`` high only.
 
 Top
@@ -446,8 +502,8 @@ Top
      - ``dsk_top/scan_shift.sdc:20``
      - ``set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]``
      - As in the partition.
-     - None for the top's own flip-flops. The scan shift simulation covers the partition's netlist
-       only.
+     - The block's scan shift simulation from the top's pins (``SCAN SHIFT TOP PASS``), which
+       redraws every functional input of the top each cycle.
    * - dsk_top
      - scan_shift
      - ``dsk_top/scan_shift.sdc:58``
@@ -456,7 +512,35 @@ Top
      - Every partition flip-flop takes ``SI`` in shift, so what the top passes in is not captured.
        ``scan_clk`` reaches the partitions later than the top's flip-flops, and hold delay on these
        nets would slow the functional flush read loop.
-     - The partition's scan shift simulation, which redraws all four inputs every cycle.
+     - The partition's scan shift simulation, which redraws all four inputs every cycle, and the
+       block's from the top's pins, in which the top's flip-flops drive them.
+   * - dsk_top
+     - scan_capture
+     - ``dsk_top/scan_capture.sdc:14``
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - Every clock root passes ``scan_clk``, the leg gates are held open and the reset
+       synchronizers are bypassed, as in shift.
+     - The tester.
+   * - dsk_top
+     - scan_capture
+     - ``dsk_top/scan_capture.sdc:15``
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - Every scan mux takes its functional input for the capture pulse.
+     - The tester.
+   * - dsk_top
+     - scan_capture
+     - ``dsk_top/scan_capture.sdc:16``
+     - ``set_case_analysis 0 [get_ports {lclk_hi_p* lclk_lo_p* ctl_clk ring_clk}]``
+     - The functional inputs of the test muxes carry no clock in capture.
+     - The tester.
+   * - dsk_top
+     - scan_capture
+     - ``dsk_top/scan_capture.sdc:21``
+     - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
+     - As in the functional modes: ``scan_en`` is low, but the scan flip-flop checks ``SI`` whatever
+       ``SE`` is, which would time every chain hop as a capture path.
+     - The equivalence check of the final netlist against the RTL with ``scan_en`` held low. It
+       holds ``test_mode`` low as well, so it does not cover capture's ``test_mode`` high.
 
 
 What holds the exceptions inside one clock
@@ -487,22 +571,41 @@ redrawn input disturbs a chain, the ``D`` paths cannot matter in shift, which ho
 ``ring_din_frm``. ``make check-scan-fault`` ties one chain's scan input to 0 and must see 15 of 16
 chains pass.
 
+``make check-scan-top`` does the same for the whole block from the top's pins, on the top's final
+netlist with the partition's under it (bench ``scan_shift_top_tb``): every ``lclk_hi_pN``,
+``lclk_lo_pN``, ``ctl_clk`` and ``ring_clk`` low, every functional input of the top redrawn each
+cycle, and all 136 chains each at one delay equal to its stitched length, together holding every
+scan flip-flop of both levels. That holds the top's ``CLK`` to ``D`` disable too.
+``make check-scan-top-fault`` cuts one of the top's chains in one copy of the netlist and crosses
+two of one partition's scan inputs at the top in another, and must see the bench fail on each.
+
 What it does not cover:
 
-* ``lane_rst_n`` and ``ring_rst_n`` are held inactive in the bench, as the tester holds them in
-  shift.
-* No simulation shifts the top's own eight chains or the top's netlist, so the top's ``CLK`` to
-  ``D`` disable rests on the scan flip-flop's behaviour alone (``SE`` high selects ``SI``).
+* ``lane_rst_n_pN``, ``ctl_rst_n`` and ``ring_rst_n`` are held inactive in the benches, as the
+  tester holds them in shift.
 
 Clock groups of the partition's views
 -------------------------------------
 
 The groups tell the model writer that ``lclk_hi``, ``lclk_lo`` and ``scan_clk`` never reach the lane
-domain together. Between the two legs this rests on the mux's interlock, in which each leg's enable
-synchronizer waits for the other leg's enable to fall (the specification, Lane clock mux). No bench
-assertion watches the two gates. The bench's ``rate_switch`` run checks that no beat is lost or
-repeated across each switch and that ``dq_vld`` stays low during it ("dq_vld high during a rate
-switch"), which a glitch at the merge would likely break but need not.
+domain together. Between the two legs this rests on the mux's interlock (the specification, Lane
+clock mux). ``make proof-mux`` proves it without a depth bound, on the mux with its rate sequencer
+and lane reset synchronizer wired as in the partition with ``test_mode`` low. Both leg clocks,
+``rate_hi`` and, after a first reset, ``lane_rst_n`` may change in any step, so every phase ratio is
+covered. For every ratio, ``en_hi`` and ``en_lo`` are never high together. A leg enable rises at the
+earliest on the second rising edge of its own clock after the other enable fell, and the leg's gate
+passes its first pulse on the third.
+
+The gate outputs are proved apart only while no high phase of one leg clock holds more than two
+rising edges of the other, because the interlock waits for the other leg's enable and not for its
+gate's output. The specification's clocks meet this at a 50% duty cycle, which the specification
+does not state. With at most one such edge, the other gate's output has also been low for a full
+period of the opening leg's clock. Without the limit, a cover in the same job reaches both gates
+high together, and a witness run keeps a switch to the low leg and back reachable under the limit.
+``make proof-mux-fault`` runs the proof on a copy of the mux whose high leg does not wait for
+``en_lo``, and passes only when the enable assertion fails. The cell models of the proof have no
+delay, so latch setup, clock-to-output and hazards at the merge gate are outside it, and so are
+``test_mode`` high and ``scan_clk`` against the legs.
 
 Against ``scan_clk``, the bench's ``dwell_max`` run raises ``test_mode`` with ``scan_clk`` held low
 while every lane clock, ``ctl_clk`` and ``ring_clk`` run and the inputs change, and fails if any
@@ -524,11 +627,10 @@ Open items
   matched no path in the sign-off's timer. The held clocks and the bound's end at the receivers'
   word registers answer both (run record top-constrained-1), and the closing run of commit
   ``62816f5`` passed ``constrained`` and ``exceptions`` at both levels with these constraints.
-* The case analysis of the scan flip-flop's arcs in the top's shift mode (``CLK`` to ``D``
-  disabled) rests on the cell's function and on the partition's scan shift simulation. No
-  simulation shifts the top's own chains.
-* No mode times the capture cycle of a scan test (``test_mode`` high, ``scan_en`` low, on
-  ``scan_clk``).
+* The gate outputs of the lane mux are proved apart only under the duty-cycle condition above,
+  which the specification does not state.
+* In capture, ``CLK`` to ``SI`` is disabled on the strength of the equivalence check, which holds
+  ``test_mode`` low as well as ``scan_en``.
 
 
 Checking this document against the SDC
