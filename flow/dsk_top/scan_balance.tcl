@@ -7,7 +7,10 @@
 # the functional bounds of the flush link and ring, so buffers on the scan clock alone, ahead of
 # each partition's pin and of each copy of the ring's test mux, move those registers instead. A
 # buffer goes in only while the path it helps is under 30 ps of hold slack and the paths it takes
-# from keep more than 45.
+# from keep more than 75. The partitions' views read the flush link reset into a partition 44 ps
+# better than flat timing at FF, and with 45 here it missed hold by 2.9 ps flat at SS. The buffers are SLVT, as the trees are, so that the balance set here at FF
+# holds at SS too: with RVT buffers the partitions came out later at SS, and the read pointer into
+# one missed hold by 13 ps there in flat timing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -23,7 +26,7 @@ proc delay_scan_pin {pin name} {
     global block dbu
     set box [$pin getBBox]
     set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
         -buffer_name $name -net_name $name -location $location
 }
 
@@ -46,7 +49,7 @@ for {set round 0} {$round < 40} {incr round} {
     foreach name $partitions {
         set out [worst_hold -through [get_pins "$name/fl_wptr* $name/fl_lrst $name/fl_data*"]]
         set in [worst_hold -through [get_pins "$name/fl_rptr* $name/fl_crst"]]
-        if {$out < 30 && $in > 45} {
+        if {$out < 30 && $in > 75} {
             delay_scan_pin [[$block findInst $name] findITerm scan_clk] ${name}_scan_delay
             incr added($name)
             incr changed
@@ -54,7 +57,7 @@ for {set round 0} {$round < 40} {incr round} {
     }
     set into_controller [worst_hold -from [get_pins u_ring.u_port.*/CLK] -to [get_pins u_ring.u_far.*/D]]
     set into_ring [worst_hold -from [get_pins u_ring.u_far.*/CLK] -to [get_pins u_ring.u_port.*/D]]
-    if {$into_controller < 30 && $into_ring > 45} {
+    if {$into_controller < 30 && $into_ring > 75} {
         foreach mux $ring_muxes {
             delay_scan_pin [[$block findInst $mux] findITerm A1] ring_scan_delay
         }
