@@ -202,7 +202,7 @@ North edge
      - 1
      - in
      - clock
-     - 10,000 ps, ``scan_shift`` only.
+     - 10,000 ps, ``scan_shift`` and ``scan_capture`` only.
    * - ``scan_en``
      - 1
      - in
@@ -631,6 +631,12 @@ Where requests meet
        RELOAD is kept for the next change back. A write to the new rate before RELOAD goes out with
        the reload, and one during RELOAD is sent before DONE. Every code of the new rate that was
        written before DONE is in the PHY when ``cu_rate`` changes.
+   * - A lane reset while a rate switch has stopped the lane clock
+     - The lane outputs keep the values that the old leg left until the clock returns after the
+       release, and they show their reset values from 20 ns after it. The partition restarts at the
+       high rate. A change to the high rate is then complete and sends no code update. A change to
+       the low rate is made again from the start and sends all 152 low-rate codes at 64. The words in
+       the flush FIFO are dropped, and none of those left in its storage is read again.
    * - A ring code write and a drift step on one pin in one lane cycle
      - The ring write wins, and the step is lost. The next sweep of the group decides again.
    * - ``HCLEAR`` against flush words

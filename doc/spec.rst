@@ -447,16 +447,18 @@ The ring clock passes the same kind of test mux in each partition (``ck_ring``),
 Modes
 -----
 
-All three modes run on one layout.
+All four modes run on one layout.
 
-============== ================================================================================
-Mode           Settings
-============== ================================================================================
-``func_hi``    Both lane clocks run and the mux selects ``lclk_hi``. This is the main mode.
-``func_lo``    Both lane clocks run and the mux selects ``lclk_lo``.
-``scan_shift`` ``test_mode`` and ``scan_en`` are high, and ``scan_clk`` replaces the functional
-               clocks.
-============== ================================================================================
+================ ================================================================================
+Mode             Settings
+================ ================================================================================
+``func_hi``      Both lane clocks run and the mux selects ``lclk_hi``. This is the main mode.
+``func_lo``      Both lane clocks run and the mux selects ``lclk_lo``.
+``scan_shift``   ``test_mode`` and ``scan_en`` are high, and ``scan_clk`` replaces the functional
+                 clocks.
+``scan_capture`` ``test_mode`` is high and ``scan_en`` low, and one pulse of ``scan_clk`` at every
+                 clock root captures through the functional paths.
+================ ================================================================================
 
 Setup is checked at SS (0.63 V, 100 C), and hold at SS and FF.
 
@@ -544,10 +546,8 @@ lane domain therefore runs again about 8 ns after ``lane_rst_n`` rises, and in a
 20 ns.
 
 A lane reset can also begin while ``clk_lane`` is stopped between the two legs of a rate switch. The
-lane logic then takes its reset only when the clock returns after the release, for two or three
-cycles. Nothing is in flight at that moment because a switch follows a drain. To make sure that the
-top sees such a short reset, ``fl_lrst`` stays high for 8 lane cycles after the lane reset ends, which
-is at least 5.7 ns, or six ``ctl_clk`` cycles.
+lane logic then takes its reset only when the clock returns after the release, as described in
+`Lane reset in a rate switch`_.
 
 What a reset of one domain alone does
 -------------------------------------
@@ -623,6 +623,56 @@ A ring reset:
 In all three cases no port takes a transfer while the logic behind it is in reset. The ring node
 refuses packets once its synchronizer shows the far reset, the flush link is held at both ends, and
 the PHY must keep ``phy_vld`` low while the lane domain is in reset (see `PHY black-box view`_).
+
+Lane reset in a rate switch
+---------------------------
+
+A rate switch stops ``clk_lane`` between its legs. The old leg's enable falls two of its cycles after
+the sequencer enters SWITCH, with the old leg's last edge, and the new leg's enable rises two edges of
+the new leg later, so the clock stands for two to three cycles of the new leg. The lane logic takes a
+reset on the third edge of ``clk_lane`` after ``lane_rst_n`` falls, and a leg synchronizer closes its
+leg on that leg's third edge. A lane reset that meets fewer than three edges before the clock stops
+therefore leaves the lane logic out of reset while the clock stands, and the logic takes the reset
+only when the clock returns after the release, for two to four cycles.
+
+This is the case for a reset that begins in the old leg's last cycle or in the gap before the new
+leg's enable rises, a window longer than one cycle of each leg (2.1 ns). A reset in the old leg's
+second-last cycle also leaves the logic out of reset if an edge of the new leg comes between it and
+the old leg's last edge. That is always so in a change to the high rate, whose window is therefore at
+least 3.6 ns. A reset that begins earlier, or after the new leg's enable has risen, is taken while a leg
+runs, as in mid-run, and the clock then stops with the logic in reset.
+
+While the clock stands with the logic out of reset, every lane output keeps the value that it had
+when the old leg closed. ``dq_vld``, ``st_perr`` and ``cu_vld`` are low, because the switch follows
+the drain and holds code updates. ``cu_rate`` and ``st_rate`` show the old rate, and ``cu_shoff``,
+``st_busy`` and ``st_hold`` keep their values. After the release the leg that the switch selected
+opens about seven of its cycles later, and the lane logic takes the reset. From 20 ns after the
+release every lane output shows its reset value, as after any lane reset. If the new leg is the low
+one, the mux then closes it and opens the high leg, so the partition restarts at the high rate in
+every case.
+
+What follows comes from the rate sequencer's row in the table above, because ``rate_hi`` still asks
+for the new rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Change cut by the reset
+     - What follows
+   * - To the high rate
+     - Nothing more. ``cu_rate`` shows the requested rate once the logic has taken the reset, the PHY
+       resumes, and no code update is sent.
+   * - To the low rate
+     - A normal change. The sequencer waits for ``phy_halted``, which the PHY still holds, drains,
+       switches to the low leg and sends all 152 low-rate codes, now at their reset value of 64,
+       before ``cu_rate`` shows the low rate.
+
+Nothing is in flight in the gap, because a switch follows a drain, so no sample is lost. The flush
+link drops the words in its FIFO as after any lane reset, and the receiver at the top reads none of
+the words left in FIFO storage again. To make sure that the top sees the short reset of the lane
+logic, ``fl_lrst`` stays high for 8 lane cycles after the lane reset ends, which is at least 5.7 ns,
+or six ``ctl_clk`` cycles.
 
 Minimum reset lengths
 ---------------------

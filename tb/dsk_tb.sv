@@ -237,10 +237,15 @@ module dsk_tb;
   end
 
   // PHY and scoreboard of each partition, on the lane clock that the PHY uses
+  realtime halt_at [NPART];
+
   function automatic void lane_tick(int part, bit on_hi);
     agent[part].tick(on_hi, lane_rst_n[part], rate_hi[part], dq_data[part], dq_vld[part], st_perr[part],
                      st_hold[part], st_rate[part], st_busy[part], cu_vld[part], cu_pin[part], cu_code[part],
                      cu_shoff[part], cu_rate[part]);
+    if (agent[part].halted_out && phy_halted[part] !== 1'b1) begin
+      halt_at[part] = $realtime;
+    end
     phy_main[part] = agent[part].main_out;
     phy_shdw[part] = agent[part].shdw_out;
     phy_vld[part] = agent[part].vld_out;
@@ -1272,23 +1277,98 @@ module dsk_tb;
              $sformatf("p%0d rate change in the lead of a window never completed", part));
   endtask
 
-  // Partitions 3 to 7 make two switches each, are checked and then parked
-  task automatic retire_after_switches(int part);
+  // A rate switch with a lane reset of the minimum length around its clock gap (Resets, "Lane reset
+  // in a rate switch"). The old leg's last edge comes 11.5 of its cycles after phy_halted rises: the
+  // flag is registered, the sequencer leaves WAIT_HALT, drains for eight cycles and enters SWITCH,
+  // and the old leg's enable synchronizer takes two more edges. Start 0 lies in the old leg's
+  // third-last cycle, where the logic still takes the reset while the leg runs. Each further start
+  // comes one high-rate cycle later, plus a random part of a cycle, through the old leg's last two
+  // cycles and the gap into the first cycles of the new leg.
+  task automatic switch_with_reset(int part, int point);
+    int      done;
+    int      limit;
+    realtime old_period;
+    realtime start;
+    wait_lane(part, agent[part].random.range(80, 240));
+    #(real'(agent[part].random.range(0, 1500)) / 1000.0);
+    done = agent[part].switches_done;
+    old_period = rate_hi[part] ? 2.0*hi_half : 2.0*lo_half;
+    rate_hi[part] = ~rate_hi[part];
+    limit = 0;
+    while (!agent[part].halted_out && limit < 400) begin
+      phy_cycle(part);
+      limit++;
+    end
+    start = halt_at[part] + 9.5*old_period + real'(point - 1)*2.0*hi_half
+            + real'(agent[part].random.range(0, 700))/1000.0;
+    if (!agent[part].halted_out || start <= $realtime) begin
+      tb_error($sformatf("p%0d the PHY did not halt in time for the lane reset of switch point %0d", part, point));
+      return;
+    end
+    #(start - $realtime);
+    lane_reset(part, 40.0);
+    limit = 0;
+    while (agent[part].switches_done == done && limit < 4000) begin
+      @(negedge ring_clk);
+      limit++;
+    end
+    if (agent[part].switches_done == done) begin
+      tb_error($sformatf("p%0d rate switch with a lane reset at point %0d never completed", part, point));
+    end
+  endtask
+
+  // After a lane reset the sweep waits for CTRL, and LEAD is back at 0. DWELL is back at 256, which
+  // the run uses anyway. Drift stays off.
+  task automatic restart_sweep(int part);
+    part_write(part, REG_LEAD, 16'(agent[part].sweep.lead));
+    agent[part].arm_sweep();
+    part_write(part, REG_CTRL, 16'h0001);
+    wait_locked(8'(1) << part);
+  endtask
+
+  // Partitions 4 to 7 switch to the low rate with their own skews, and then back and forth four times
+  // with a lane reset in each switch. Each partition takes two neighbouring start points, so that
+  // every start point of both directions is used once.
+  task automatic switches_with_resets(int part);
+    switch_rates(part, 1);
+    for (int switch_index = 0; switch_index < 4; switch_index++) begin
+      switch_with_reset(part, 2*(part - 4) + switch_index/2);
+      if (switch_index < 3) begin
+        restart_sweep(part);
+      end
+    end
+  endtask
+
+  // Partitions 3 to 7 are checked and parked after their switches
+  task automatic retire_after_switches(int part, int switches);
     quiesce(8'(1) << part);
     tb_check(agent[part].beat_queue.size() == 0,
              $sformatf("p%0d %0d beats never reached dq_", part, agent[part].beat_queue.size()));
     tb_check(agent[part].drift.steps == 0, $sformatf("p%0d the model stepped %0d codes", part, agent[part].drift.steps));
-    tb_check(agent[part].switches_done == 2, $sformatf("p%0d made %0d rate switches", part, agent[part].switches_done));
+    tb_check(agent[part].switches_done == switches,
+             $sformatf("p%0d made %0d rate switches, expected %0d", part, agent[part].switches_done, switches));
     park(8'(1) << part);
   endtask
 
   task automatic test_rate_switch();
+    int held_low;
+    int held_high;
+    held_low = 0;
+    held_high = 0;
     bring_up(24, 8, 1'b1);
     for (int part = 0; part < NPART; part++) begin
       // A group that mixed rates would step its codes: early 2 is about 512 at the high rate and 0 at the low
       for (int pin = 0; pin < NPIN; pin++) begin
         agent[part].set_eye(1'b1, pin, 3, 12);
         agent[part].set_eye(1'b0, pin, 0, OFFSETS - 1);
+      end
+      // Partitions 4 to 7 count at 12 of the 16 offsets at both rates, so that the words left in the
+      // FIFO at a lane reset carry counts
+      if (part >= 4) begin
+        for (int pin = 0; pin < NPIN; pin++) begin
+          agent[part].set_eye(1'b1, pin, 6, 9);
+          agent[part].set_eye(1'b0, pin, 6, 9);
+        end
       end
       // Partition 3's PHY has the largest offset latency, so a change can begin inside a long lead
       agent[part].offset_latency = (part == 3) ? 13 : 0;
@@ -1309,7 +1389,11 @@ module dsk_tb;
           if (p == 3) begin
             switch_in_lead(p);
           end
-          switch_rates(p, (p == 0) ? 16 : (p < 3) ? 6 : (p == 3) ? 1 : 2);
+          if (p >= 4) begin
+            switches_with_resets(p);
+          end else begin
+            switch_rates(p, (p == 0) ? 16 : (p < 3) ? 6 : 1);
+          end
           if (p == 0) begin
             withdraw_rate(p, 1'b1);
             switch_rates(p, 1);
@@ -1318,7 +1402,7 @@ module dsk_tb;
             switch_rates(p, 1);
           end
           if (p >= 3) begin
-            retire_after_switches(p);
+            retire_after_switches(p, (p == 3) ? 2 : 5);
           end
           switch_jobs--;
         end
@@ -1344,6 +1428,26 @@ module dsk_tb;
     expect_read(1, REG_CODE_HI + 16'd5, 16'd64, "code after switches");
     expect_read(1, REG_CODE_LO + 16'd5, 16'd64, "code after switches");
     check_histograms(8'h01, 19, 16);
+
+    // Lane resets inside switches. A reset meets the stopped clock at least if it starts in the old
+    // leg's last cycle or in the gap before the new leg's enable rises, more than one cycle of each
+    // leg, which holds starts 2 to 4 of either direction whatever their random parts. The words left
+    // in FIFO storage at each reset must not have been read again.
+    for (int part = 4; part < NPART; part++) begin
+      tb_check(agent[part].switch_resets == 4,
+               $sformatf("p%0d saw %0d lane resets inside switches, expected 4", part, agent[part].switch_resets));
+      held_low += agent[part].held_resets[0];
+      held_high += agent[part].held_resets[1];
+    end
+    tb_note($sformatf("lane resets that met the stopped clock: %0d of 8 in changes to the low rate, %0d of 8 to the high rate",
+                      held_low, held_high));
+    tb_check(held_low >= 3 && held_high >= 3,
+             $sformatf("only %0d and %0d lane resets met the stopped clock", held_low, held_high));
+    lane_clocks_on = 1'b0;
+    for (int part = 4; part < NPART; part++) begin
+      compare_bins(part, agent[part].fifo_pins, agent[part].fifo_offsets);
+    end
+    lane_clocks_on = 1'b1;
     checks_required = 80000;
   endtask
 

@@ -310,6 +310,20 @@ package dsk_tb_pkg;
     bit          reset_mid_run;
     int          reset_window_checks;
 
+    // Lane reset inside a rate change
+    bit          switch_reset;
+    bit          switch_reset_known;
+    bit          switch_reset_held;
+    bit          held_busy;
+    logic [3:0]  held_shoff;
+    bit          held_cu_rate;
+    bit          held_st_rate;
+    logic [1:0]  held_hold;
+    int          switch_resets;
+    int          held_resets [2];
+    int          fifo_pins [$];
+    int          fifo_offsets [$];
+
     // Figures
     int          latency_marker_cycle;
     logic [31:0] latency_beat;
@@ -437,6 +451,12 @@ package dsk_tb_pkg;
       rst_prev = 1'b0;
       reset_mid_run = 1'b0;
       reset_window_checks = 0;
+      switch_reset = 1'b0;
+      switch_reset_known = 1'b0;
+      switch_reset_held = 1'b0;
+      switch_resets = 0;
+      held_resets[0] = 0;
+      held_resets[1] = 0;
       latency_marker_cycle = -1;
       latency_measured = -1;
       latency_armed = 1'b0;
@@ -716,7 +736,14 @@ package dsk_tb_pkg;
         check_status(st_hold, st_rate, cu_rate);
         check_code_port(cu_vld, cu_pin, cu_code);
       end else begin
+        // After a reset inside a rate change the change that follows may send its codes before the
+        // settling ends, so the data and code ports are judged from the release on
+        if (switch_reset && !in_reset) begin
+          check_data(dq_data, dq_vld, st_perr);
+          check_code_port(cu_vld, cu_pin, cu_code);
+        end
         check_reset_outputs(dq_vld, st_perr, st_hold, st_rate, st_busy, cu_vld, cu_shoff, cu_rate);
+        check_switch_reset(dq_vld, st_perr, st_hold, st_rate, st_busy, cu_vld, cu_shoff, cu_rate);
       end
       track_sweep(st_busy, int'(cu_shoff));
       phy_rate_control(rate_request, cu_rate);
@@ -730,15 +757,25 @@ package dsk_tb_pkg;
         // Only a reset that meets a running, defined lane domain outside a rate switch is judged
         // while it lasts (see check_reset_outputs)
         reset_mid_run = outputs_defined() && phy_state == PHY_RUN;
+        // A reset after the PHY has halted for a switch may meet the stopped lane clock
+        switch_reset = outputs_defined() && !change_withdrawn
+                       && (phy_state == PHY_HALTED || phy_state == PHY_WAIT_RATE);
+        switch_reset_known = 1'b0;
         in_reset = 1'b1;
         reset_seen_at = cycle;
-        tb_note($sformatf("%s lane reset seen in cycle %0d", name, cycle));
+        tb_note($sformatf("%s lane reset seen in cycle %0d%s", name, cycle,
+                          switch_reset ? $sformatf(", in a change to rate %0d", rate_target) : ""));
         lane_reset_effects();
       end else if (lane_rst_n && in_reset) begin
         in_reset = 1'b0;
         release_seen_at = cycle;
         // The tables went back to their reset values while the clock stood
         datapath.reset();
+        // The partition restarts at the high rate, and a change to the low rate that the reset cut
+        // follows as a normal one, with all 152 low-rate codes at their reset value
+        if (switch_reset && rate_target == 1'b0) begin
+          drift.reload_all();
+        end
       end
       in_reset_drive = in_reset || cycle <= release_seen_at + (phy_on_hi ? 29 : 15);
     endfunction
@@ -750,9 +787,22 @@ package dsk_tb_pkg;
           accept_history[cycle_slot(cycle - back)] = ACCEPT_EITHER;
         end
       end
-      // Words of recent windows may or may not have reached the bins
+      // Words of recent windows may or may not have reached the bins. Inside a rate change no window
+      // has closed since the change began, so only those that closed within a flush span are in doubt.
       mark_uncertain(cycle - 4, cycle + 8);
-      flush_commits(1'b1);
+      flush_commits(!switch_reset);
+      if (switch_reset) begin
+        switch_resets++;
+        // The last eight words of the last window are still in FIFO storage
+        if (last_record != null) begin
+          for (int slice = MON_SLICES - FLUSH_DEPTH; slice < MON_SLICES; slice++) begin
+            fifo_pins.push_back(last_record.pin(slice));
+            fifo_offsets.push_back(last_record.offset);
+          end
+        end
+        change_open = 1'b0;
+        shoff_loose = 1'b0;
+      end
       sweep.state = sweep_model::OFF;
       sweep_tracking = 1'b0;
       sweep_armed = 1'b0;
@@ -766,7 +816,10 @@ package dsk_tb_pkg;
       beat_perr_queue.delete();
       beat_check = 1'b0;
       rate_in_use = 1'b1;
-      rate_target = 1'b1;
+      // The PHY keeps the request for which it halted
+      if (!switch_reset) begin
+        rate_target = 1'b1;
+      end
     endfunction
 
     // Lane outputs through a lane reset that meets a running lane domain (Resets, "What a reset of
@@ -810,6 +863,92 @@ package dsk_tb_pkg;
         tb_error($sformatf("%s during a lane reset: cu_shoff %0d st_hold %b, reset values 0 expected", name,
                            cu_shoff, st_hold));
         reset_mid_run = 1'b0;
+      end
+    endfunction
+
+    // The reach in cycles of the old leg. A PHY that ticks at the high rate in a change from the low
+    // rate counts two of its cycles for each cycle of the old leg.
+    function int switch_reach();
+      return (phy_on_hi && rate_target) ? 2*RESET_REACH_CYCLES : RESET_REACH_CYCLES;
+    endfunction
+
+    // Lane outputs through a lane reset that meets a rate change after the PHY has halted (Resets).
+    // If the lane logic takes the reset while a leg runs, the outputs sit at their reset values from
+    // the fifth cycle of the old leg on, as in mid-run. If the clock stops, or stays stopped, before
+    // the logic has taken it, the outputs keep the values that the old leg left until the clock
+    // returns after the release. In both cases dq_vld, st_perr and cu_vld are low, and from 20 ns
+    // after the release to the end of the settling every output shows its reset value. Where the
+    // values that the old leg left equal the reset values, the two cases look alike.
+    function void check_switch_reset(bit dq_vld, logic [3:0] st_perr, logic [1:0] st_hold, bit st_rate,
+                                     bit st_busy, bit cu_vld, logic [3:0] cu_shoff, bit cu_rate);
+      bit at_reset;
+      bit at_held;
+      if (!switch_reset) begin
+        return;
+      end
+      at_reset = st_busy === 1'b0 && cu_shoff === 4'd0 && st_hold === 2'b00 && cu_rate === 1'b1
+                 && st_rate === 1'b1;
+      at_held = st_busy === held_busy && cu_shoff === held_shoff && st_hold === held_hold
+                && cu_rate === held_cu_rate && st_rate === held_st_rate;
+
+      // Values as the old leg left them
+      if (in_reset && cycle == reset_seen_at) begin
+        held_busy = st_busy;
+        held_shoff = cu_shoff;
+        held_hold = st_hold;
+        held_cu_rate = cu_rate;
+        held_st_rate = st_rate;
+        return;
+      end
+      if (in_reset && cycle < reset_seen_at + switch_reach()) begin
+        return;
+      end
+
+      if (in_reset) begin
+        check_count++;
+        reset_window_checks++;
+        if (dq_vld !== 1'b0 || st_perr !== 4'b0000 || cu_vld !== 1'b0) begin
+          tb_error($sformatf("%s during a lane reset in a rate change: dq_vld %b st_perr %b cu_vld %b, all expected low",
+                             name, dq_vld, st_perr, cu_vld));
+          switch_reset = 1'b0;
+          return;
+        end
+        if (cycle == reset_seen_at + switch_reach()) begin
+          switch_reset_known = at_held != at_reset;
+          switch_reset_held = at_held && !at_reset;
+          if (!at_held && !at_reset) begin
+            tb_error($sformatf("%s during a lane reset in a rate change: st_busy %b cu_shoff %0d st_hold %b cu_rate %b st_rate %b, neither the values before it nor the reset values",
+                               name, st_busy, cu_shoff, st_hold, cu_rate, st_rate));
+            switch_reset = 1'b0;
+          end else if (switch_reset_held) begin
+            held_resets[rate_target]++;
+          end
+          if (verbose) begin
+            tb_note($sformatf("%s lane reset in a rate change %s", name,
+                              !switch_reset_known ? "with reset values held" :
+                              switch_reset_held ? "met the stopped clock" : "met the running clock"));
+          end
+          return;
+        end
+        if (switch_reset_known ? (switch_reset_held ? !at_held : !at_reset) : !(at_held && at_reset)) begin
+          tb_error($sformatf("%s during a lane reset in a rate change: st_busy %b cu_shoff %0d st_hold %b cu_rate %b st_rate %b moved from the %s values",
+                             name, st_busy, cu_shoff, st_hold, cu_rate, st_rate,
+                             (switch_reset_known && switch_reset_held) ? "held" : "reset"));
+          switch_reset = 1'b0;
+        end
+        return;
+      end
+
+      // The new leg opens, and the logic takes the reset, within 20 ns of the release
+      if (cycle < release_seen_at + (phy_on_hi ? 29 : 15) || cycle >= release_seen_at + SETTLE_CYCLES) begin
+        return;
+      end
+      check_count++;
+      reset_window_checks++;
+      if (!at_reset) begin
+        tb_error($sformatf("%s after a lane reset in a rate change: st_busy %b cu_shoff %0d st_hold %b cu_rate %b st_rate %b, reset values expected",
+                           name, st_busy, cu_shoff, st_hold, cu_rate, st_rate));
+        switch_reset = 1'b0;
       end
     endfunction
 
