@@ -245,6 +245,24 @@ means the figure was not taken in that run.
      - 0
      - 7,997
      - ``release-1.rst``
+   * - capture-1, release 1.0 layout in capture
+     - timing only (router's extraction)
+     - +5,845.6
+     - 0
+     - -115.0 partition, -309 top (FF); -671.5 flat (SS)
+     - -
+     - -
+     - -
+     - ``capture-1.rst``
+   * - capture-1, last layout run (commit ``1f9c077``)
+     - GDS after ECO
+     - +0.6 partition, +14.1 top
+     - -
+     - capture +3.7 partition, +16.1 top (FF); flat +2.2 (SS)
+     - none
+     - -
+     - -
+     - ``capture-1.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
