@@ -370,14 +370,10 @@ scan input at its own scan output after exactly one delay, equal to the chain's 
 placement log of its level reports the stitching, and the chains together must hold every scan
 flip-flop of both netlists. So the lengths, the polarity and the partitions' hook-up at the top are
 checked. ``make check-scan`` shifts the partition's 16 chains on its netlist alone. The figures above
-come from ``make check-scan-top`` on copies of the final netlists of the closing run (``make
-signoff`` of commit ``0795bef``, ``runs/signoff-close-2.rst``), which are release 1.0's, with that
-run's placement logs: 136 of 136 chains at their stitched lengths, 1,414 cycles (a flush of 723 and
-a window of 691), about 2 s of simulation at ``THREADS=4``. Those logs come from before the
-stitching printed one line per chain, so the lengths came from their summary lines (``16 chains of
-up to 691``, ``8 chains of up to 326``), in which the stitching gives every chain but the last that
-many flip-flops and the last the rest. A placement log of the present flow names each chain's
-length itself.
+come from ``make check-scan-top`` in the closing run of release 1.1 (``make signoff`` of commit
+``001fab0``, ``runs/signoff-close-3.rst``): 136 of 136 chains at the lengths that the placement logs
+report, 91,055 scan flip-flops, 1,414 cycles (a flush of 723 and a window of 691). The same bench
+gave the same figures on release 1.0's netlists.
 
 ``test_mode`` high selects ``scan_clk`` at every clock root, holds the lane legs' clock gates open
 and bypasses the reset synchronizers. ``scan_en`` high makes every flip-flop take its scan input.
