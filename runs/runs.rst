@@ -263,6 +263,24 @@ means the figure was not taken in that run.
      - -
      - -
      - ``capture-1.rst``
+   * - signoff-close-3, partition
+     - make signoff, signoff PASS (four modes)
+     - +0.86
+     - 0
+     - +7.4 (capture +12.3)
+     - none
+     - 0
+     - 8,007
+     - ``signoff-close-3.rst``
+   * - signoff-close-3, top
+     - make signoff, signoff PASS (four modes)
+     - +19.8
+     - 0
+     - +13.7 (capture +13.7)
+     - none
+     - 0
+     - 4,597 without macros
+     - ``signoff-close-3.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
