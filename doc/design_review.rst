@@ -74,8 +74,10 @@ run on the design as committed with this table.
      - serious
      - A test mux on each leg ahead of its gate and synchronizers, both gates held open in
        ``test_mode``.
-     - Scan shift simulation of every chain (``make check-scan``) and ``scan_shift`` timing
-     - passes (16 chains of 691 shift through, sign-off slack in ``scan_shift``)
+     - Scan shift simulation of every chain (``make check-scan`` for the partition, ``make
+       check-scan-top`` for all 136 from the top's pins) and ``scan_shift`` timing
+     - passes (16 chains of 691 in the partition, 136 of 136 in the block at their stitched lengths,
+       sign-off slack in ``scan_shift``)
    * - DR-8
      - ``dq_`` at SS and the high rate needed 502 ps against the 442.6 ps left by the 250 ps output
        budget.
