@@ -218,6 +218,10 @@ waits ``T`` lane cycles, and the window is repeated. Under traffic whose gaps fa
 cycles of the end of each window, windows keep repeating and the sweep makes no progress. It resumes
 as soon as the traffic allows.
 
+A discarded window is repeated only while ``sweep_run`` is set. If the bit is clear during a lead,
+at the start of a sweep or before a repeat, the sweep returns to idle at once without waiting out the
+lead. ``st_busy`` falls, ``cu_shoff`` keeps its value, no window opens and nothing more is flushed.
+
 Rate changes inside a sweep
 ---------------------------
 

@@ -117,6 +117,7 @@ module dsk_tb;
   int        switch_jobs = 0;
   int        probe_id;
   int        hold_jobs = 0;
+  int        stopped_in_lead = 0;
   bit        agents_frozen = 1'b0;
 
   // Run settings
@@ -1108,6 +1109,83 @@ module dsk_tb;
   endtask
 
   // Sustained traffic at the high rate through one full sweep
+  // Clear sweep_run once the next offset has gone out, with the lane clocks stopped while the write
+  // crosses the ring, and then stop the traffic, so that the window is discarded and the write lands
+  // in the lead of its repeat or just before it. The sweep must then be idle (Sweep): st_busy low,
+  // cu_shoff back at the window's offset and no window opening for a whole dwell of traffic.
+  task automatic stop_in_lead(int part);
+    int id;
+    int limit;
+    int offset;
+    limit = 0;
+    while (!(agent[part].sweep_tracking && agent[part].sweep.state == sweep_model::OPEN
+             && agent[part].sweep.next_sent && agent[part].phy_state == PHY_RUN) && limit < 20000) begin
+      phy_cycle(part);
+      limit++;
+    end
+    lane_hold_after(part, agent[part].cycle + 1);
+    agent[part].pause = 1'b1;
+    id = host.post(4'(part + 1), RING_OP_WRITE, REG_CTRL, 16'h0002);
+    ring_write_id(id, $sformatf("p%0d write that stops the sweep in a lead", part));
+    part_clock_on[part] = 1'b1;
+
+    limit = 0;
+    while (agent[part].sweep.state != sweep_model::WAIT_OPEN && limit < 64) begin
+      phy_cycle(part);
+      limit++;
+    end
+    if (agent[part].sweep.state != sweep_model::WAIT_OPEN) begin
+      tb_error($sformatf("p%0d the gap after the stop discarded no window", part));
+    end
+    offset = agent[part].sweep.offset;
+    agent[part].sweep.state = sweep_model::STOPPED;
+    agent[part].sweep_tracking = 1'b0;
+    agent[part].pause = 1'b0;
+    wait_lane(part, 20);
+
+    // A window that opened would hold st_busy high until it closed
+    for (int cycle = 0; cycle < agent[part].sweep.dwell + 40; cycle++) begin
+      phy_cycle(part);
+      check_count++;
+      if (st_busy[part] !== 1'b0 || cu_shoff[part] !== 4'(offset)) begin
+        tb_error($sformatf("p%0d after a stop in a lead: st_busy %b cu_shoff %0d, expected 0 and %0d", part,
+                           st_busy[part], cu_shoff[part], offset));
+        break;
+      end
+    end
+    stopped_in_lead++;
+  endtask
+
+  // The sweeps of every partition stopped in a lead, then started again
+  task automatic stops_in_lead();
+    int jobs;
+    for (int part = 0; part < NPART; part++) begin
+      write_list.push_back('{part + 1, REG_LEAD, 16'd15});
+      agent[part].sweep.lead = 15;
+    end
+    write_batch();
+    start_sweeps(active, 1'b1);
+    wait_locked(active);
+    jobs = 0;
+    for (int part = 0; part < NPART; part++) begin
+      jobs++;
+      fork
+        automatic int p = part;
+        begin
+          stop_in_lead(p);
+          jobs--;
+        end
+      join_none
+    end
+    while (jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    tb_check(stopped_in_lead == NPART, $sformatf("only %0d of %0d sweeps stopped in a lead", stopped_in_lead, NPART));
+    start_sweeps(active, 1'b1);
+    wait_locked(active);
+    stop_sweeps(active, -1, 0, 1'b1);
+  endtask
+
   task automatic test_workload();
     int longest_latency;
     realtime traffic_start;
@@ -1164,6 +1242,7 @@ module dsk_tb;
     // The span of sustained traffic, over which the sign-off takes the power
     $display("FIGURE traffic_start_ns %0d", $rtoi(traffic_start));
     $display("FIGURE traffic_end_ns %0d", $rtoi(traffic_end));
+    stops_in_lead();
     check_histograms(8'h01, MON_SLICES, 8);
     check_slices(8'hFE);
     checks_required = 500000;
