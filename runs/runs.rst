@@ -281,6 +281,15 @@ means the figure was not taken in that run.
      - 0
      - 4,597 without macros
      - ``signoff-close-3.rst``
+   * - release-2
+     - signoff --release, both levels, PASS
+     - +0.86 partition, +19.8 top
+     - 0
+     - +7.4 partition, +13.7 top
+     - none
+     - 0
+     - 8,007
+     - ``release-2.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
