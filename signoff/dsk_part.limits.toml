@@ -43,3 +43,9 @@ uncertainty_ns = [0.008, 0.0215]   # any other clock: the tightest of the above
 [[goal]]
 figure = "die_area_um2"
 max = 13500
+
+# Power recovery from release 1.2: power over the bench's sustained traffic at TT, at most 31.5 mW,
+# 13% below release 1.1's 36.2 mW
+[[goal]]
+figure = "power_mw"
+max = 31.5

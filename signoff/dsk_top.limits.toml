@@ -84,3 +84,9 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 173500
+
+# Power recovery from release 1.2: power over the bench's sustained traffic at TT, the eight
+# partitions and the SRAMs included, at most 495 mW, against release 1.1's 529 mW
+[[goal]]
+figure = "power_mw"
+max = 495
