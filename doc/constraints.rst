@@ -345,9 +345,9 @@ Partition
      - The two lane legs and ``scan_clk`` reach the lane domain through one merge gate, one at a
        time.
      - Between the legs, the interlock proof (``make proof-mux``). The leg enables are never high
-       together, and the gate outputs never are either while no high phase of one leg clock holds
-       more than two rising edges of the other. Against ``scan_clk``, the bench's test mode hold in
-       ``dwell_max``, for ``test_mode`` high only.
+       together, and the gate outputs never are either under the lane clocks' duty cycle in the
+       specification. Against ``scan_clk``, the bench's test mode hold in ``dwell_max``, for
+       ``test_mode`` high only.
 
 Top
 ---
@@ -596,12 +596,22 @@ covered. For every ratio, ``en_hi`` and ``en_lo`` are never high together. A leg
 earliest on the second rising edge of its own clock after the other enable fell, and the leg's gate
 passes its first pulse on the third.
 
-The gate outputs are proved apart only while no high phase of one leg clock holds more than two
-rising edges of the other, because the interlock waits for the other leg's enable and not for its
-gate's output. The specification's clocks meet this at a 50% duty cycle, which the specification
-does not state. With at most one such edge, the other gate's output has also been low for a full
-period of the opening leg's clock. Without the limit, a cover in the same job reaches both gates
-high together, and a witness run keeps a switch to the low leg and back reachable under the limit.
+The gate outputs are proved apart under the lane clocks' duty cycle, which the specification asks of
+the PHY (Clocks and modes, Lane clock mux). The interlock waits for the other leg's enable and not
+for its gate's output, so the closing gate still passes the rest of the high phase in which its
+enable falls. The harness has no notion of time, so it takes the duty cycle as the two counts that
+follow from it. With each lane clock high for at most 60% of its period, a high phase of ``lclk_lo``
+(857 ps) holds at most two rising edges of ``lclk_hi``, and a high phase of ``lclk_hi`` (428 ps) at
+most one of ``lclk_lo``. The ``gates`` task assumes these two counts and nothing more, so it covers
+every duty cycle and phase that they admit, the specification's range among them. Under them, when
+the low leg opens, the high gate's output has also been low for a full period of ``lclk_lo``.
+
+The ``margin`` task allows at most one such edge either way, which needs ``lclk_lo`` high for less
+than one ``lclk_hi`` period and so goes beyond the specification. There the other gate's output has
+been low for a full period of the opening leg's clock whichever leg opens, and the two gates' enable
+latches never hold 1 together. Without the counts, a cover in the same job reaches both gates high
+together, and a witness run keeps a switch to the low leg and back reachable under the tightest
+counts.
 ``make proof-mux-fault`` runs the proof on a copy of the mux whose high leg does not wait for
 ``en_lo``, and passes only when the enable assertion fails. The cell models of the proof have no
 delay, so latch setup, clock-to-output and hazards at the merge gate are outside it, and so are
@@ -627,8 +637,6 @@ Open items
   matched no path in the sign-off's timer. The held clocks and the bound's end at the receivers'
   word registers answer both (run record top-constrained-1), and the closing run of commit
   ``62816f5`` passed ``constrained`` and ``exceptions`` at both levels with these constraints.
-* The gate outputs of the lane mux are proved apart only under the duty-cycle condition above,
-  which the specification does not state.
 * In capture, ``CLK`` to ``SI`` is disabled on the strength of the equivalence check, which holds
   ``test_mode`` low as well as ``scan_en``.
 

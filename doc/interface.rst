@@ -27,7 +27,8 @@ South edge
      - 1
      - in
      - clock
-     - 714 ps, from the PHY. Insertion to every lane flop at most 380 ps, skew at most 60 ps.
+     - 714 ps, from the PHY, high for 40% to 60% of every period at the top's pins. Insertion to
+       every lane flop at most 380 ps, skew at most 60 ps.
    * - ``lclk_lo``
      - 1
      - in
@@ -250,7 +251,8 @@ edge.
      - 1
      - in
      - clock
-     - 714 ps and 1428 ps. Insertion from this pin at most 380 ps, planned 260 ps at SS.
+     - 714 ps and 1428 ps, each high for 40% to 60% of every period, jitter included. Insertion
+       from this pin at most 380 ps, planned 260 ps at SS.
    * - ``lane_rst_n_pN``
      - 1
      - in

@@ -439,6 +439,19 @@ the output ``clk_lane`` is the OR of the two gated clocks (``dsk_clk_or``). The 
 0, and both gates are held open in ``test_mode``. The mux is built from kit cells behind the
 wrappers, and its root sits just inside the south edge at the clock pins.
 
+The PHY must keep each lane clock high for 40% to 60% of every period at the top's pins, jitter
+included. The closing leg's gate still passes the rest of the high phase in which its enable falls,
+and the opening leg's gate passes its first pulse no earlier than the third rising edge of its own
+clock after that fall. The gate outputs therefore stay apart as long as no high phase of one lane
+clock holds more than two rising edges of the other. At 60% a high phase of ``lclk_lo`` lasts at most
+857 ps, and three rising edges of ``lclk_hi`` span two of its periods, 1428 ps, so at most two fit.
+A high phase of ``lclk_hi`` lasts at most 428 ps and holds at most one rising edge of ``lclk_lo``,
+whose edges are 1428 ps apart. Both counts hold with more than 500 ps to spare, far beyond the
+jitter of a PHY clock and the distortion of our clock paths, and the interlock proof assumes exactly
+these two counts (the timing constraints, Clock groups of the partition's views). The lower bound is
+for the pulse-width checks. The constraints time both clocks at 50%, and the pulse-width slack of
+the lane clocks covers several times over the 71 ps by which a 40% phase of ``lclk_hi`` is shorter.
+
 In ``func_hi`` the output of the low leg's gate is held at 0 by case analysis and the generated clock
 ``lclk_hi_mux`` is defined on the OR output, and in ``func_lo`` likewise ``lclk_lo_mux``. A generated
 clock keeps its master's name as a prefix. Clock gating checks apply at the OR in both modes, and

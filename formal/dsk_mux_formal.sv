@@ -1,11 +1,13 @@
 // Formal harness of the lane clock mux with its rate sequencer, wired as in dsk_part with test_mode
 // low. Every input is free in each solver step, the leg clocks included, so every phase ratio and
-// duty cycle occurs unless RISE_LIMIT bounds them. After a first reset that both leg clocks see for
-// four rising edges, lane_rst_n may change in any step.
+// duty cycle occurs unless HI_RISE_LIMIT and LO_RISE_LIMIT bound them. After a first reset that
+// both leg clocks see for four rising edges, lane_rst_n may change in any step.
 module dsk_mux_formal #(
-  // Most rising edges of one leg clock within a high phase of the other, 0 for no limit
-  parameter int RISE_LIMIT = 0,
-  parameter bit WITNESS    = 1'b0
+  // Most rising edges of lclk_hi within a high phase of lclk_lo, 0 for no limit
+  parameter int HI_RISE_LIMIT = 0,
+  // Most rising edges of lclk_lo within a high phase of lclk_hi, 0 for no limit
+  parameter int LO_RISE_LIMIT = 0,
+  parameter bit WITNESS       = 1'b0
 ) (
   (* gclk *) input logic global_clock,
   input  logic lclk_hi,
@@ -212,11 +214,20 @@ module dsk_mux_formal #(
     lo_rises_hi_high_q     <= lo_rises_hi_high;
   end
 
-  // Leg clocks
+  // Leg clocks, within the duty cycle that the specification asks of the PHY (Clocks and modes,
+  // Lane clock mux). With each lane clock high for at most 60% of its period, a high phase of
+  // lclk_lo (857 ps) is shorter than the two lclk_hi periods that three of its rising edges span,
+  // so it holds at most two of them. A high phase of lclk_hi (428 ps) holds at most one rising edge
+  // of lclk_lo. The gates task assumes these two counts and no timing, so it covers every duty
+  // cycle and phase that they admit.
+  localparam bit LIMITED = HI_RISE_LIMIT != 0 && LO_RISE_LIMIT != 0;
+
   always_comb begin
-    if (RISE_LIMIT != 0) begin
-      assume (hi_rises_lo_high <= 2'(RISE_LIMIT));
-      assume (lo_rises_hi_high <= 2'(RISE_LIMIT));
+    if (HI_RISE_LIMIT != 0) begin
+      assume (hi_rises_lo_high <= 2'(HI_RISE_LIMIT));
+    end
+    if (LO_RISE_LIMIT != 0) begin
+      assume (lo_rises_hi_high <= 2'(LO_RISE_LIMIT));
     end
   end
 
@@ -231,21 +242,23 @@ module dsk_mux_formal #(
     end
   end
 
-  // Gate outputs, for leg clocks within the limit
+  // Gate outputs, for leg clocks within the limits
   always_comb begin
-    if (armed && RISE_LIMIT != 0) begin
+    if (armed && LIMITED) begin
       gates_apart: assert (!(gated_hi && gated_lo));
-      hi_gate_after_lo: assert (!(gated_hi && !gated_hi_q) || hi_rises_gate_lo_low >= 2'(3 - RISE_LIMIT));
-      lo_gate_after_hi: assert (!(gated_lo && !gated_lo_q) || lo_rises_gate_hi_low >= 2'(3 - RISE_LIMIT));
+      hi_gate_after_lo: assert (!(gated_hi && !gated_hi_q)
+                                || hi_rises_gate_lo_low >= 2'(3 - HI_RISE_LIMIT));
+      lo_gate_after_hi: assert (!(gated_lo && !gated_lo_q)
+                                || lo_rises_gate_hi_low >= 2'(3 - LO_RISE_LIMIT));
     end
-    if (armed && RISE_LIMIT == 1) begin
+    if (armed && HI_RISE_LIMIT == 1 && LO_RISE_LIMIT == 1) begin
       latches_apart: assert (!(latch_hi && latch_lo));
     end
   end
 
   // Both gates high at once, reachable only without a limit on the leg clocks
   always_comb begin
-    if (armed && RISE_LIMIT == 0) begin
+    if (armed && HI_RISE_LIMIT == 0 && LO_RISE_LIMIT == 0) begin
       gates_overlap: cover (gated_hi && gated_lo);
     end
   end

@@ -22,10 +22,11 @@ cover: smtbmc yices
 bmc: abc bmc3
 
 [script]
-free: read_slang -G RISE_LIMIT=0 --top dsk_mux_formal -f files.f
-gates: read_slang -G RISE_LIMIT=2 --top dsk_mux_formal -f files.f
-margin: read_slang -G RISE_LIMIT=1 --top dsk_mux_formal -f files.f
-witness: read_slang -G RISE_LIMIT=1 -G WITNESS=1 --top dsk_mux_formal -f files.f
+# The gates task's limits follow from the lane clocks' duty cycle in the specification
+free: read_slang -G HI_RISE_LIMIT=0 -G LO_RISE_LIMIT=0 --top dsk_mux_formal -f files.f
+gates: read_slang -G HI_RISE_LIMIT=2 -G LO_RISE_LIMIT=1 --top dsk_mux_formal -f files.f
+margin: read_slang -G HI_RISE_LIMIT=1 -G LO_RISE_LIMIT=1 --top dsk_mux_formal -f files.f
+witness: read_slang -G HI_RISE_LIMIT=1 -G LO_RISE_LIMIT=1 -G WITNESS=1 --top dsk_mux_formal -f files.f
 prep -top dsk_mux_formal
 # Harness registers step with the solver; clk2fflogic then takes the leg clocks
 formalff -clk2ff w:global_clock %co:+[CLK] t:$dff %i
