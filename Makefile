@@ -164,7 +164,7 @@ synth-top: $(TOP)/synth/dsk_top.v
 # Partition abstract for the top: outline, pins and blockages from the placed partition
 PART_VIEWS := $(PART)/views/dsk_part.lef $(foreach c,ss tt ff,$(PART)/views/dsk_part_$(c).lib)
 
-$(PART_VIEWS) &: $(PART)/eco.odb flow/abstract.tcl constraints/dsk_part/views.sdc
+$(PART_VIEWS) &: $(PART)/eco.odb flow/abstract.tcl flow/view_checks.tcl constraints/dsk_part/views.sdc
 	@mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	    STAGE=eco CORNER=$$corner LEVEL=dsk_part $(call pnr,flow/abstract.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
@@ -257,6 +257,7 @@ doc/pictures/dsk_part_units.png: $(PART)/final.def flow/unit_map.py
 include checks/sim.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include flow/power.mk
 
 # Flat timing of the paths between the levels, each mode at SS and FF, on the final databases
 $(PART)/final.spef: $(PART)/final.def flow/spef.tcl

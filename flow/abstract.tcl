@@ -21,4 +21,18 @@ if {$stage eq "placed"} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 set view dsk_part_[string tolower $corner]
-write_timing_model -library_name $view -cell_name dsk_part $build/views/$view.lib
+write_timing_model -library_name $view -cell_name dsk_part $build/views/$view.arcs.lib
+
+# Checks at the top's derates
+# The model folds the partition's clock tree and input paths into its setup and hold checks, which
+# the top's 5% derates on cells and nets then miss. The hold check of the flush reset synchronizer
+# read 22 ps better at SS than flat timing for that. We take the checks from a second model written
+# under the top's derates, and keep the delay arcs of the first, which the top derates as any cell.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+write_timing_model -library_name $view -cell_name dsk_part $build/views/$view.checks.lib
+source flow/view_checks.tcl
+set checks [merge_view_checks $build/views/$view.arcs.lib $build/views/$view.checks.lib \
+    $build/views/$view.lib "Checks under derates of 0.95 and 1.05, arcs without (flow/abstract.tcl)"]
+puts "abstract: $checks checks of $view taken at the top's derates"
+file delete $build/views/$view.arcs.lib $build/views/$view.checks.lib
