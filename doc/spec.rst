@@ -490,6 +490,64 @@ mux, which ``test_mode`` holds open. Because the test muxes sit ahead of the leg
 synchronizers, all chains shift on ``scan_clk`` alone. The chain flush runs with both lane clocks
 held low.
 
+Clock gates
+-----------
+
+Most of a partition's flops hold state between rare writes, but at 1.40 GHz a flop's clock pin and
+internal clock nodes draw power in every cycle whether or not its data moves. We therefore put each
+table and register group that loads only on a write behind one clock gate (``dsk_icg``), which opens
+for exactly the cycles in which some flop of the group may load. The entry select stays on the D
+side, so a gate never decides which entry loads, only whether any can. A gate costs about as much
+clock-pin load as seven flops, so only groups of dozens of flops or more are gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 8 44
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enabled in a cycle with
+   * - ``u_drift.u_code_hi_icg``
+     - high-rate delay codes
+     - 1,064
+     - lane reset is asserted, a ring write to the high-rate code page, or a drift step of a high-rate
+       code
+   * - ``u_drift.u_code_lo_icg``
+     - low-rate delay codes
+     - 1,064
+     - lane reset, a ring write to the low-rate code page, or a drift step of a low-rate code
+   * - ``u_drift.u_pending_icg``
+     - pending bits
+     - 152
+     - lane reset, a reload, a ring write or drift step to the rate in use, or a send that clears a
+       pending bit
+   * - ``u_cfg.u_skew_hi_icg``
+     - high-rate skews
+     - 608
+     - lane reset or a ring write to the high-rate skew page
+   * - ``u_cfg.u_skew_lo_icg``
+     - low-rate skews
+     - 608
+     - lane reset or a ring write to the low-rate skew page
+   * - ``u_cfg.u_control_icg``
+     - control registers and repair map
+     - 63
+     - lane reset or a ring write to the register page
+   * - ``u_repair.u_shift_icg``
+     - repair shift decode
+     - 296
+     - lane reset or the cycle after a ring write to ``REPAIR0`` or ``REPAIR1``
+
+The repair decode registers take the map one cycle after it is written, so their gate opens one cycle
+late, on a flop (``repair_load``) that the write sets. The monitor has its own gates (see Monitor),
+and the lane clock mux has its leg gates.
+
+No output port register is gated, even where it loads on an enable (``cu_pin``, ``cu_code``,
+``cu_shoff``, the rate and busy status), because a gate adds 26 to 38 ps of insertion to its branch
+and those registers' ``func_hi`` setup margin is a few ps. Every gate takes ``scan_en`` as its test
+enable, so all flops shift, and in capture each gate follows its functional enable.
+
 
 Rate changes
 ============

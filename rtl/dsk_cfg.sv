@@ -4,6 +4,7 @@ module dsk_cfg
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_en,
   input  logic                      lb_req,
   input  logic                      lb_we,
   input  logic [15:0]               lb_addr,
@@ -17,6 +18,7 @@ module dsk_cfg
   output logic [DRIFT_THR_BITS-1:0] drift_thr,
   output logic [15:0]               repair0,
   output logic [15:0]               repair1,
+  output logic                      repair_load,
   input  logic                      rate_cur,
   output logic [SAMPLE_BITS-1:0]    skew,
   input  logic                      rate_out,
@@ -47,8 +49,36 @@ module dsk_cfg
   assign write = lb_req && lb_we;
   assign read = lb_req && !lb_we;
 
+  // Register clock gates
+  // The control registers and each rate's skew table load only on a ring write to their page, so they
+  // sit behind one gate each and stop in every other cycle.
+  logic control_clk;
+  logic skew_hi_clk;
+  logic skew_lo_clk;
+
+  dsk_icg u_control_icg (
+    .clk     (clk),
+    .en      (rst || (write && register_page)),
+    .test_en (test_en),
+    .gclk    (control_clk)
+  );
+
+  dsk_icg u_skew_hi_icg (
+    .clk     (clk),
+    .en      (rst || (write && skew_page && skew_rate)),
+    .test_en (test_en),
+    .gclk    (skew_hi_clk)
+  );
+
+  dsk_icg u_skew_lo_icg (
+    .clk     (clk),
+    .en      (rst || (write && skew_page && !skew_rate)),
+    .test_en (test_en),
+    .gclk    (skew_lo_clk)
+  );
+
   // Control registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       sweep_run <= 1'b0;
       drift_en <= 1'b0;
@@ -88,6 +118,17 @@ module dsk_cfg
     end
   end
 
+  // Repair map load
+  // The repair decode registers follow the map one cycle late, so their gate opens in the cycle after
+  // a map write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      repair_load <= 1'b0;
+    end else begin
+      repair_load <= write && register_page && ((lb_addr[7:0] == ADDR_REPAIR0[7:0]) || (lb_addr[7:0] == ADDR_REPAIR1[7:0]));
+    end
+  end
+
   // Flush overrun, sticky, write 1 to clear
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,15 +141,23 @@ module dsk_cfg
   end
 
   // Skew tables
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skew_hi_clk) begin
     if (rst) begin
       skew_hi <= '0;
-      skew_lo <= '0;
     end else begin
       for (int p = 0; p < NPIN; p++) begin
         if (write && skew_page && skew_rate && (skew_pin == 8'(p))) begin
           skew_hi[p] <= lb_wdata[SKEW_BITS-1:0];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge skew_lo_clk) begin
+    if (rst) begin
+      skew_lo <= '0;
+    end else begin
+      for (int p = 0; p < NPIN; p++) begin
         if (write && skew_page && !skew_rate && (skew_pin == 8'(p))) begin
           skew_lo[p] <= lb_wdata[SKEW_BITS-1:0];
         end

@@ -8,6 +8,7 @@ module dsk_drift
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          test_en,
   input  logic                          drift_en,
   input  logic [DRIFT_THR_BITS-1:0]     drift_thr,
   input  logic [15:0]                   repair0,
@@ -207,11 +208,30 @@ module dsk_drift
   assign step_code = step_raise ? port_code + CODE_BITS'(1) : port_code - CODE_BITS'(1);
   assign step_write = step_valid && (step_raise ? (port_code != CODE_TOP) : (port_code != '0)) && !step_ring_hit && !(ring_write && (ring_rate == step_rate) && (ring_pin == step_pin));
 
+  // Table clock gates
+  // Each table loads only on a ring write or a drift step to its own rate, so one gate per table stops
+  // its 1,064 flops in every other cycle. The entry select stays on the D side.
+  logic code_hi_clk;
+  logic code_lo_clk;
+
+  dsk_icg u_code_hi_icg (
+    .clk     (clk),
+    .en      (rst || (ring_write && ring_rate) || (step_write && step_rate)),
+    .test_en (test_en),
+    .gclk    (code_hi_clk)
+  );
+
+  dsk_icg u_code_lo_icg (
+    .clk     (clk),
+    .en      (rst || (ring_write && !ring_rate) || (step_write && !step_rate)),
+    .test_en (test_en),
+    .gclk    (code_lo_clk)
+  );
+
   // Code tables
-  always_ff @(posedge clk) begin
+  always_ff @(posedge code_hi_clk) begin
     if (rst) begin
       code_hi <= {NPIN{CODE_BITS'(CODE_RESET)}};
-      code_lo <= {NPIN{CODE_BITS'(CODE_RESET)}};
     end else begin
       for (int p = 0; p < NPIN; p++) begin
         if (ring_write && ring_rate && (ring_pin == 8'(p))) begin
@@ -219,6 +239,15 @@ module dsk_drift
         end else if (step_write && step_rate && (step_pin == 8'(p))) begin
           code_hi[p] <= step_code;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge code_lo_clk) begin
+    if (rst) begin
+      code_lo <= {NPIN{CODE_BITS'(CODE_RESET)}};
+    end else begin
+      for (int p = 0; p < NPIN; p++) begin
         if (ring_write && !ring_rate && (ring_pin == 8'(p))) begin
           code_lo[p] <= lb_wdata;
         end else if (step_write && !step_rate && (step_pin == 8'(p))) begin
@@ -274,6 +303,16 @@ module dsk_drift
   end
 
   // Pending pins
+  // The bits change only on a mark, a reload or a clearing send, so they share one gate.
+  logic pending_clk;
+
+  dsk_icg u_pending_icg (
+    .clk     (clk),
+    .en      (rst || reload_req || mark_ring || mark_step || (send && !issue_stale)),
+    .test_en (test_en),
+    .gclk    (pending_clk)
+  );
+
   for (genvar p = 0; p < NPIN; p++) begin : g_pending
     logic set_pin;
     logic clear_pin;
@@ -281,7 +320,7 @@ module dsk_drift
     assign set_pin = reload_req || (mark_ring && (ring_pin == 8'(p))) || (mark_step && (step_pin == 8'(p)));
     assign clear_pin = send && !issue_stale && (issue_pin == 8'(p));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pending_clk) begin
       if (rst) begin
         pending[p] <= 1'b0;
       end else begin

@@ -126,6 +126,7 @@ module dsk_part
   logic [LANE_BITS-1:0]   lanes;
   logic [15:0]            repair0;
   logic [15:0]            repair1;
+  logic                   repair_load;
 
   dsk_align u_align (
     .clk     (clk_lane),
@@ -135,12 +136,14 @@ module dsk_part
   );
 
   dsk_repair u_repair (
-    .clk     (clk_lane),
-    .rst     (lane_rst),
-    .repair0 (repair0),
-    .repair1 (repair1),
-    .aligned (aligned),
-    .lanes   (lanes)
+    .clk         (clk_lane),
+    .rst         (lane_rst),
+    .test_en     (scan_en),
+    .repair_load (repair_load),
+    .repair0     (repair0),
+    .repair1     (repair1),
+    .aligned     (aligned),
+    .lanes       (lanes)
   );
 
   dsk_dqout u_dqout (
@@ -222,6 +225,7 @@ module dsk_part
   dsk_cfg u_cfg (
     .clk           (clk_lane),
     .rst           (lane_rst),
+    .test_en       (scan_en),
     .lb_req        (lb_req),
     .lb_we         (lb_we),
     .lb_addr       (lb_addr),
@@ -235,6 +239,7 @@ module dsk_part
     .drift_thr     (drift_thr),
     .repair0       (repair0),
     .repair1       (repair1),
+    .repair_load   (repair_load),
     .rate_cur      (rate_cur),
     .skew          (skew),
     .rate_out      (rate_out),
@@ -315,6 +320,7 @@ module dsk_part
   dsk_drift u_drift (
     .clk           (clk_lane),
     .rst           (lane_rst),
+    .test_en       (scan_en),
     .drift_en      (drift_en),
     .drift_thr     (drift_thr),
     .repair0       (repair0),

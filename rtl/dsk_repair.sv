@@ -1,12 +1,15 @@
 // Lane repair of both channels. The repair map names up to two failed pins per channel, and lane l
 // of a channel takes the l-th pin of that channel that has not failed, so each lane reads its own pin
-// or one of the next two. The shift of every lane is decoded from the map into registers, and the
-// lane mux itself is combinational from the aligned data into the output register stage.
+// or one of the next two. The shift of every lane is decoded from the map into registers, which load
+// only in the cycle after a map write, and the lane mux itself is combinational from the aligned data
+// into the output register stage.
 module dsk_repair
   import dsk_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_en,
+  input  logic                   repair_load,
   input  logic [15:0]            repair0,
   input  logic [15:0]            repair1,
   input  logic [SAMPLE_BITS-1:0] aligned,
@@ -14,6 +17,15 @@ module dsk_repair
 );
 
   logic [NCHANNEL-1:0][15:0] repair_map;
+  logic                      shift_clk;
+
+  // Decode clock gate
+  dsk_icg u_shift_icg (
+    .clk     (clk),
+    .en      (rst || repair_load),
+    .test_en (test_en),
+    .gclk    (shift_clk)
+  );
 
   assign repair_map[0] = repair0;
   assign repair_map[1] = repair1;
@@ -45,7 +57,7 @@ module dsk_repair
       assign shift_one = (failed_a & (pin_a <= 7'(lane))) | (failed_b & (pin_b <= 7'(lane)));
       assign shift_two = failed_two & (pin_a <= 7'(lane + 1)) & (pin_b <= 7'(lane + 1));
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge shift_clk) begin
         if (rst) begin
           shift_one_q <= 1'b0;
           shift_two_q <= 1'b0;
