@@ -11,6 +11,33 @@ set block [ord::get_db_block]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 32 -sink_clustering_max_diameter 60 {*}$cts_options
 
+# Port register leaves at full strength
+# The clock gates' subtrees changed the tree's clustering, and two leaves of dq_ port registers came
+# out as BUFx8 buffers 45 ps long, 7 ps behind the other port leaves. The output budget leaves those
+# paths about 1 ps, so every leaf that clocks a port register (dont_touch since placement) takes the
+# strongest buffer.
+if {$level eq "dsk_part"} {
+    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set port_leaves {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        if {[string match BUF* [[$leaf getMaster] getName]]} {
+            dict set port_leaves [$leaf getName] $leaf
+        }
+    }
+    set resized 0
+    foreach leaf [dict values $port_leaves] {
+        if {[$leaf getMaster] ne $strong} {
+            $leaf swapMaster $strong
+            incr resized
+        }
+    }
+    puts "cts: $resized of [dict size $port_leaves] port register leaves resized to BUFx12f"
+}
+
 # Scan clock at the top: it runs from its pin to the eight partitions and to the test muxes of the
 # controller and ring trees, some 700 um each way. The functional modes hold it low, so the trees
 # above leave it out and placement buffered it as data, in a chain that reached the far partition
