@@ -227,6 +227,7 @@ reports-%:
 	    STAGE=$(STAGE) CORNER=$$corner SIGNOFF_MODE=$$mode LEVEL=dsk_$* \
 	        $(call pnr,flow/report.tcl,build/dsk_$*/reports/$(STAGE)_$${mode}_$$corner.log) || exit 1; \
 	    head -3 build/dsk_$*/reports/$(STAGE)_$${mode}_$$(echo $$corner | tr A-Z a-z).summary; \
+	    grep -h '^clock gates' build/dsk_$*/reports/$(STAGE)_$${mode}_$$corner.log; \
 	done; done
 
 # Layout pictures for the README and the run records, from the final DEFs

@@ -30,3 +30,23 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $name.hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $name.drv
 puts [exec head -3 $name.summary]
+
+# Clock gates: setup and hold of each gate's enable
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set out [open $name.gates w]
+set worst_setup ""
+set worst_hold ""
+foreach gate $gates {
+    set pin [get_pins [get_full_name $gate]/ENA]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts $out [format "%-48s setup %s hold %s" [get_full_name $gate] $setup $hold]
+    if {[string is double -strict $setup] && ($worst_setup eq "" || $setup < $worst_setup)} {
+        set worst_setup $setup
+    }
+    if {[string is double -strict $hold] && ($worst_hold eq "" || $hold < $worst_hold)} {
+        set worst_hold $hold
+    }
+}
+close $out
+puts "clock gates [llength $gates]: worst enable setup $worst_setup, hold $worst_hold"
