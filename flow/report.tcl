@@ -50,3 +50,13 @@ foreach gate $gates {
 }
 close $out
 puts "clock gates [llength $gates]: worst enable setup $worst_setup, hold $worst_hold"
+
+# Output port groups: worst setup slack
+foreach group {dq_ st_ cu_} {
+    set ports [get_ports -quiet ${group}*]
+    if {[llength $ports] == 0} {
+        continue
+    }
+    set path [find_timing_paths -to $ports -path_delay max -group_path_count 1]
+    puts [format "ports %s: worst setup %.2f" $group [get_property $path slack]]
+}
