@@ -38,12 +38,47 @@ if {$level eq "dsk_part"} {
     puts "cts: $resized of [dict size $port_leaves] port register leaves resized to BUFx12f"
 }
 
+# Cells that drive a clock, from each clock's source through buffers, gates and muxes
+proc clock_network_cells {} {
+    set cells [dict create]
+    foreach clock [all_clocks] {
+        set queue [get_property $clock sources]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue driver]
+            foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+                if {[get_property $pin is_hierarchical]} {
+                    continue
+                }
+                set inst [get_property $pin instance]
+                if {[dict exists $cells [get_full_name $inst]]} {
+                    continue
+                }
+                foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                    if {[sta::is_clock $out]} {
+                        dict set cells [get_full_name $inst] 1
+                        lappend queue $out
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $cells]
+}
+
 # Scan clock at the top: it runs from its pin to the eight partitions and to the test muxes of the
 # controller and ring trees, some 700 um each way. The functional modes hold it low, so the trees
 # above leave it out and placement buffered it as data, in a chain that reached the far partition
 # 850 ps after the controller's test mux. In capture that skew lay across the flush and ring paths
 # into the partitions (680 ps of hold at SS). Its buffers go, and it gets a balanced tree of its own.
+# The scan tree's build follows scan_clk through the test muxes down to the controller's and the
+# ring's registers, and balancing those ways for scan_clk resized 154 of the 207 cells of the ctl_clk
+# tree, which took its skew from 26 to 57 ps at SS before routing. We hold the functional trees
+# (every cell that drives a clock so far, test muxes included) while it builds.
 if {$level eq "dsk_top"} {
+    set functional_cells [get_cells [clock_network_cells]]
+    puts "cts: [llength $functional_cells] cells of the functional trees held during the scan tree"
+    set_dont_touch $functional_cells
+
     set port_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
     set scan_root [[$port_buffer findITerm Y] getNet]
     set scan_buffers {}
@@ -68,6 +103,7 @@ if {$level eq "dsk_top"} {
     clock_tree_synthesis -clk_nets [$scan_root getName] \
         -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
         -root_buf BUFx12f_ASAP7_75t_SL {*}$cts_options
+    unset_dont_touch $functional_cells
 }
 
 # Constraints again with the tree built, then setup repair on propagated clocks. Hold and the scan
