@@ -306,7 +306,8 @@ signoff:
 	signoff run signoff/dsk_top.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
-	    check-scan check-scan-top check-x proof-mux proof-mux-fault
+	    check-scan check-scan-top check-x proof-mux proof-mux-fault power-breakdown-part power-breakdown-top \
+	    power-breakdown-fault
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
