@@ -57,6 +57,6 @@ foreach group {dq_ st_ cu_} {
     if {[llength $ports] == 0} {
         continue
     }
-    set path [find_timing_paths -to $ports -path_delay max -group_path_count 1]
+    set path [lindex [find_timing_paths -to $ports -path_delay max -sort_by_slack -group_path_count 1] 0]
     puts [format "ports %s: worst setup %.2f" $group [get_property $path slack]]
 }
