@@ -7,8 +7,10 @@ reports=$1
 level=$2
 pending=${3:-signoff/pending}
 
+# A miss is listed under the sign-off's key, or under this check's own key, flow-LEVEL-CHECK, where
+# the sign-off itself passes the item
 listed() {
-    [ -f "$pending" ] && grep -Eq "^${level}:$1([: ]|$)" "$pending"
+    [ -f "$pending" ] && grep -Eq "^(${level}:$1([: ]|$)|flow-${level}-$1( |$))" "$pending"
 }
 
 failures=0
