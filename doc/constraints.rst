@@ -101,14 +101,23 @@ from the mean clock arrival at the registers rather than from the clock pin, by 
 sign-off command installs (``at_mean_arrival``). The budgets themselves are those of the interface
 specification (Partition ports, Top ports).
 
+The clock gates of the partition's tables (the specification, Clocks and modes, Clock gates) add no
+constraint. Each is a kit ICG cell, whose Liberty view carries the setup and hold of its enable
+against its clock, so the tools time every gate's enable in every mode without a line of SDC. In
+shift ``scan_en`` holds them open by case analysis, and in capture they follow their functional
+enables. The timing reports list each gate's enable slack (``flow/report.tcl``).
+
 Views
 -----
 
 ``views.sdc`` is not a mode. The Liberty models of each level are written from it, and it defines
 every clock at once so that one model serves all three modes. The partition's views file has one
 exception, the clock groups of its lane legs and ``scan_clk``. The top's views file has none. It
-holds no case analysis, derate or driving cell either, because case analysis would drop the arcs of
-the clocks that a mode holds and the model would count a derate and a driving cell into every arc.
+holds no case analysis or driving cell either, because case analysis would drop the arcs of the
+clocks that a mode holds and the model would count a driving cell into every arc. The partition's
+model takes its setup and hold checks from a second model written under the top's derates, since
+those checks fold in the partition's own tree and input paths, which the top's derates would not
+reach (``runs/views-1.rst``).
 The chip's own constraints must therefore add the case analysis and the exceptions of the mode they
 time (the chip integration document, What the views leave out).
 

@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work began. Each reviewer got only the requirements and the plan
 and worked concrete cases through it. Findings DR-1 to DR-11 came from the first review, and R2-1 to
-R2-6 from a second review that read the plan and the requirements again. Every fix below is part of
+R2-6 from a second review that read the plan and the requirements again, and PR-1 to PR-5 from a
+reading of the power-recovery plan of release 1.2 against the released design. Every fix below is part of
 the specification. Bench runs are named by their plusarg and run the testbench ``tb/dsk_tb.sv``, and
 layout runs are recorded in ``runs/``. The status column gives the result of the covering test or
 run on the design as committed with this table.
@@ -159,3 +160,48 @@ run on the design as committed with this table.
        the synchronized ``fl_lrst`` is seen, and both paths are bounded.
      - ``+test=reset_lane``
      - passes (sign-off bench, all twelve runs)
+
+   * - PR-1
+     - Gating registers that hold between writes would reach the output port registers (``cu_pin`` and
+       ``cu_code`` on ``send``, ``cu_shoff``, the rate and busy status). A gate adds 26 to 38 ps to its
+       branch, and those paths had +0.9 to +3.3 ps at ``func_hi`` SS.
+     - serious
+     - No output port register is gated (specification, Clocks and modes, Clock gates). The gated
+       subtrees changed the tree's clustering and two ``dq_`` leaves came out 7 ps late, so every
+       leaf that clocks a port register takes ``BUFx12f`` (``flow/cts.tcl``).
+     - Port slack of ``dq_``, ``st_`` and ``cu_`` in ``flow/report.tcl`` on every gated layout
+       (``runs/power-2.rst``), the closing run's slack
+     - passes (closing run ``signoff-close-4``: ``dq_`` +20.8, ``st_`` +21.8, ``cu_`` +24.0 ps at SS, against +0.86 in release 1.1)
+   * - PR-2
+     - The top's power is eight partitions, 24 SRAMs and the top's own logic; skipping an SRAM access
+       that changes no word saves nothing in the kit's view.
+     - serious
+     - The top's goal follows from the partitions. SRAM access skipping was not done, and stopping the
+       SRAMs' clock was left out, since the partitions meet both goals.
+     - Power breakdown of both levels before and after (``runs/power-1.rst``, ``runs/power-2.rst``)
+     - passes (top 455.8 mW against the goal of 495, partitions 8 x 27.12 mW)
+   * - PR-3
+     - A gate per entry would load the leaves as much as the flops it stops, so the tree would save
+       nothing.
+     - serious
+     - One gate per table and rate, the entry select kept on the D side, the pending bits, the control
+       registers and the repair decode each behind one gate.
+     - Breakdown's clock tree group before and after, enable slack of each gate in
+       ``flow/report.tcl`` at SS and FF
+     - passes (tree 6.45 to 4.17 mW; worst gate enable setup +112 ps at SS and hold +52 ps at FF, own report)
+   * - PR-4
+     - The partition's outline is fixed and its cells must stay in 61 to 63% of the core; gates and
+       removed enables move the area.
+     - moderate
+     - Table-level gates keep the per-entry enables, so only the gates add cells. The outline stays.
+     - ``make check-util`` on every gated layout (``runs/power-2.rst``)
+     - passes (61.7 to 61.8% on every gated layout, 8,001 um\ :sup:`2` in the closing run)
+   * - PR-5
+     - The partition's views read the flush reset synchronizer's capture hold about 22 ps better at
+       SS than flat timing (the plan's reading said 44), because the view folds the partition's tree
+       and input path into its checks, which the top's 5% derates then miss.
+     - serious
+     - The views take their setup and hold checks from a model written under the top's derates
+       (``flow/abstract.tcl``, ``runs/views-1.rst``).
+     - ``make check-flat`` in every mode, capture included, on each gated layout
+     - passes (flat capture hold +9.5 ps at SS and +23.7 at FF in the closing run, every mode passing)

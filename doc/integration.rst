@@ -230,10 +230,18 @@ sites or closer ones (the specification, Top floorplan).
 
 The specification (Budgets, Power, cells and latency) allows a static drop of 3% per rail at TT,
 shared as 0.5% in the partition (3.5 mV at 0.7 V) and 2.5% at the top (17.5 mV). The drops of the
-two levels add, and the top's share counts 6 mW per SRAM. The sign-off measured 0.488% in the
-partition on ``VSS`` (0.424% on ``VDD``) and 1.33% at the top, 1.82% in all, at the power of the
-workload's sustained traffic (36.2 mW a partition). Those runs feed the grid at the bump sites, so
-whatever the chip's bumps and package drop comes on top of these figures.
+two levels add, and the top's share counts 6 mW per SRAM. In the closing run of release 1.2 the
+sign-off measured 0.365% in the partition on ``VDD`` (0.327% on ``VSS``) and 1.00% at the top,
+1.37% in all, at the power of the workload's sustained traffic. Those runs feed the grid at the bump
+sites, so whatever the chip's bumps and package drop comes on top of these figures.
+
+The block draws 455.8 mW at TT over the bench's sustained traffic at the high rate: 27.1 mW in each
+partition, 215 mW in the 24 SRAMs and 23.8 mW in the rest of the top (``runs/power-2.rst``). Release
+1.1 drew 528.8 mW. Most of the partition's registers that hold between writes (the delay codes and
+skews of both rates, the pending bits, the control registers and the repair decode) sit behind
+clock gates since release 1.2 (the specification, Clocks and modes, Clock gates). The gates take
+``scan_en`` as their test enable and need nothing from the chip. Glitch power is not included,
+and the SRAMs' share rests on the kit's typical view and the specification's 6 mW each.
 
 The bump sites in the top's sign-off configuration are written by ``flow/bumps.py`` from the top's
 final DEF, and ``make check-bumps`` holds them to it.
@@ -370,10 +378,10 @@ scan input at its own scan output after exactly one delay, equal to the chain's 
 placement log of its level reports the stitching, and the chains together must hold every scan
 flip-flop of both netlists. So the lengths, the polarity and the partitions' hook-up at the top are
 checked. ``make check-scan`` shifts the partition's 16 chains on its netlist alone. The figures above
-come from ``make check-scan-top`` in the closing run of release 1.1 (``make signoff`` of commit
-``001fab0``, ``runs/signoff-close-3.rst``): 136 of 136 chains at the lengths that the placement logs
-report, 91,055 scan flip-flops, 1,414 cycles (a flush of 723 and a window of 691). The same bench
-gave the same figures on release 1.0's netlists.
+come from ``make check-scan-top`` on the layouts of the closing run of release 1.2 (``make
+signoff`` of commit ``cd8523e``, ``runs/signoff-close-4.rst``): 136 of 136 chains at the lengths
+that the placement logs report, 91,063 scan flip-flops, 1,416 cycles (a flush of 724 and a window
+of 692). Release 1.1 had 91,055, and the eight more are the partitions' ``repair_load`` flops.
 
 ``test_mode`` high selects ``scan_clk`` at every clock root, holds the lane legs' clock gates open
 and bypasses the reset synchronizers. ``scan_en`` high makes every flip-flop take its scan input.
@@ -461,8 +469,8 @@ corner with a 10% derate, and their power is an estimate, so the following figur
 too.
 
 * Every timing figure on a path through an SRAM, at SS and at FF. The top's slack in the closing run
-  (setup +14.8 ps at SS, hold +14.8 ps) covers the SRAM read paths into the bin engines, one of
-  which set the worst setup slack in an earlier trial run of the top.
+  of release 1.2 (setup +22.3 ps at SS, hold +14.7 ps at FF) covers the SRAM read paths into the bin
+  engines, one of which set the worst setup slack in an earlier trial run of the top.
 * The SRAMs' 144 mW (6 mW each) and their 4.8 W/mm\ :sup:`2` in the centre, which the specification
-  gives as estimates, and from the same run the top's 528 mW with the SRAMs and its static IR drop
-  of 1.33%.
+  gives as estimates, and from the closing run of release 1.2 the top's 455.8 mW with the SRAMs and
+  its static IR drop of 1.00%.

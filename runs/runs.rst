@@ -290,6 +290,105 @@ means the figure was not taken in that run.
      - 0
      - 8,007
      - ``release-2.rst``
+   * - power-1
+     - breakdown of signoff-close-3, both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,007
+     - ``power-1.rst``
+   * - views-1
+     - partition views with checks at the top's derates, top timed on release 1.1
+     - +20.6 top
+     - 0
+     - +16.1 top (capture +2.7 SS, flat +2.2)
+     - -
+     - -
+     - -
+     - ``views-1.rst``
+   * - ctl-skew-1
+     - top of release 1.1 rebuilt from its tree, functional trees held
+     - +11.7 top, signoff +14.6
+     - 0
+     - +16.4 top, signoff +14.3
+     - none
+     - 0
+     - -
+     - ``ctl-skew-1.rst``
+   * - power-2, clock gates
+     - partition to GDS, sign-off power 27.28 mW
+     - -0.02
+     - -0.0
+     - +2.1 (capture FF)
+     - none
+     - 0
+     - 7,987
+     - ``power-2.rst``
+   * - power-2, port register leaves
+     - partition to GDS
+     - +5.3, signoff +7.4
+     - 0
+     - +2.1 (capture FF), signoff +6.9
+     - none
+     - 0
+     - 8,000
+     - ``power-2.rst``
+   * - power-2, power recovery round
+     - partition to GDS, sign-off power 27.45 mW, not kept
+     - +4.3
+     - 0
+     - +2.6 (capture FF)
+     - none
+     - 0
+     - 7,979
+     - ``power-2.rst``
+   * - first closing run of release 1.2
+     - make signoff of ``6d5142a``, partition sign-off FAIL on ir (0.555%), stopped
+     - +5.3, signoff +7.4
+     - 0
+     - signoff +6.9
+     - none
+     - 0
+     - 8,000
+     - ``part-ir-2.rst``
+   * - part-ir-2, M5 every 4.0 um
+     - partition to GDS, sign-off power, ir and slack
+     - +9.5, signoff +11.1
+     - 0
+     - signoff +1.1 (capture FF)
+     - none
+     - 0
+     - -
+     - ``part-ir-2.rst``
+   * - part-ir-2, local M5 straps
+     - partition to GDS, sign-off power, ir and slack
+     - +19.7, signoff +20.8
+     - 0
+     - signoff +0.53 (capture FF)
+     - none
+     - 0
+     - 8,001
+     - ``part-ir-2.rst``
+   * - signoff-close-4, partition
+     - make signoff of ``cd8523e``, signoff PASS (four modes), 27.12 mW
+     - +20.8
+     - 0
+     - +18.6 (capture +0.53; own -3.75, listed)
+     - none
+     - 0
+     - 8,001
+     - ``signoff-close-4.rst``
+   * - signoff-close-4, top
+     - make signoff of ``cd8523e``, signoff PASS (four modes), 455.8 mW
+     - +22.3
+     - 0
+     - +14.7 (capture +8.0 SS)
+     - none
+     - 0
+     - 4,538 without macros
+     - ``signoff-close-4.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.

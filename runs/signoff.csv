@@ -4,35 +4,35 @@ dsk_part,bench_read_latency_cycles,5
 dsk_part,bench_sweep_cycles,16384
 dsk_part,bench_traffic_end_ns,19613
 dsk_part,bench_traffic_start_ns,7685
-dsk_part,cell_area_um2,8006.9
+dsk_part,cell_area_um2,8000.86
 dsk_part,core_area_um2,12940
 dsk_part,die_area_um2,13446.3
 dsk_part,excepted_endpoints,536
 dsk_part,exceptions,29
-dsk_part,hold_slack_ns,0.007427
+dsk_part,hold_slack_ns,0.000531
 dsk_part,max_delays_ns,2.4
 dsk_part,period_ns,0.714
-dsk_part,power_mw,36.2372
-dsk_part,setup_slack_ns,0.000855
-dsk_part,synth_cells,43988
-dsk_part,timed_endpoints,47041
-dsk_part,wire_length_um,383586
+dsk_part,power_mw,27.1195
+dsk_part,setup_slack_ns,0.020836
+dsk_part,synth_cells,43778
+dsk_part,timed_endpoints,47073
+dsk_part,wire_length_um,348874
 dsk_top,bench_monitor_slices,38
 dsk_top,bench_read_latency_cycles,5
 dsk_top,bench_sweep_cycles,16384
 dsk_top,bench_traffic_end_ns,19613
 dsk_top,bench_traffic_start_ns,7685
-dsk_top,cell_area_um2,4596.97
+dsk_top,cell_area_um2,4538.42
 dsk_top,core_area_um2,165540
 dsk_top,die_area_um2,172468
-dsk_top,excepted_endpoints,71776
+dsk_top,excepted_endpoints,71712
 dsk_top,exceptions,26
-dsk_top,hold_slack_ns,0.013716
+dsk_top,hold_slack_ns,0.008022
 dsk_top,max_delays_ns,3.92
 dsk_top,period_ns,0.714
-dsk_top,power_mw,528.835
-dsk_top,setup_slack_ns,0.019817
+dsk_top,power_mw,455.839
+dsk_top,setup_slack_ns,0.022324
 dsk_top,sweep_slice_cycles,622592
 dsk_top,synth_cells,11530
 dsk_top,timed_endpoints,77616
-dsk_top,wire_length_um,431162
+dsk_top,wire_length_um,430285
