@@ -114,6 +114,25 @@ its combinational logic rose by 0.89 mW, mostly in port buffers that the setup r
 (the top's SLVT share is now 16.3%, against 6.8%, inside the 28% limit). The SRAMs are unchanged,
 and they are the largest share of the top now, 215 mW of 456.
 
+Placement of the gates
+----------------------
+
+The placer put every new gate within 4 um of the centroid of the flops that it clocks, in the
+closing run's layout (``build/dsk_part/final.def``), and the tree builder built a subtree below each
+gate's output, so the gates need no placement constraint.
+
+============================ ============= ====== ==================
+Gate                         Gate (um)     Flops  Centroid (um)
+============================ ============= ====== ==================
+``u_drift.u_code_hi_icg``    18.3, 50.2    1,064  18.8, 51.4
+``u_drift.u_code_lo_icg``    21.9, 51.0    1,064  22.8, 50.6
+``u_drift.u_pending_icg``    23.5, 51.8    152    24.4, 52.2
+``u_cfg.u_skew_hi_icg``      68.5, 44.5    608    71.6, 47.3
+``u_cfg.u_skew_lo_icg``      69.0, 45.4    608    71.9, 47.4
+``u_cfg.u_control_icg``      74.9, 74.0    63     75.2, 77.1
+``u_repair.u_shift_icg``     76.0, 82.1    296    77.3, 82.2
+============================ ============= ====== ==================
+
 Cell area against the band
 --------------------------
 
