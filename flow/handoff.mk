@@ -46,7 +46,7 @@ $(HANDOFF)/%.lef: flow/handoff/lef.tcl flow/common.tcl
 	LEVEL=$(*D) $(call pnr,flow/handoff/lef.tcl,$(@D)/log/lef.log)
 
 # Liberty, one corner a session
-$(HANDOFF)/%.lib: flow/handoff/views.tcl flow/common.tcl
+$(HANDOFF)/%.lib: flow/handoff/views.tcl flow/view_checks.tcl flow/common.tcl
 	@mkdir -p $(@D)/log
 	CORNER=$$(echo $(lastword $(subst _, ,$(*F))) | tr a-z A-Z) LEVEL=$(*D) \
 	    $(call pnr,flow/handoff/views.tcl,$(@D)/log/views_$(lastword $(subst _, ,$(*F))).log)
