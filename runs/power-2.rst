@@ -166,6 +166,11 @@ and are estimates.
 Not done
 --------
 
-The shadow samples and the SRAMs' clock were not gated. The power recovery round was tried once,
+Flat timing in every mode (``make check-flat``) was run on the three gated layouts that reached
+the top (the gates with the port register leaves, the same with the held trees of the top, and the
+closing run), and passed on each, with
+capture hold at SS of +75.7, +40.5 and +9.5 ps. The partition-only trials (the power recovery round
+and the two grids of ``runs/part-ir-2.rst``) were not taken to the top and not timed flat. The
+shadow samples and the SRAMs' clock were not gated. The power recovery round was tried once,
 with one margin, and not tuned further. Glitch power is not in any figure, since the sign-off's
 activity comes from a simulation without cell delays.
