@@ -4,7 +4,10 @@ Power recovery of release 1.2 (power-2)
 The fixes of ``runs/power-1.rst`` were taken one class at a time, in the order of their expected
 share, and each was judged with the sign-off's power check (``--only power``, the same bench,
 window and activity as a whole run) and the breakdown script on the partition's layout before the
-next was added. The closing run then rebuilt both levels with the classes that were kept.
+next was added. Each class was judged on the routed partition rather than at placement or global
+route, because the sign-off's activity comes from a simulation of the final netlist, and the
+partition takes about five minutes from its floorplan to GDS here. The closing run then rebuilt
+both levels with the classes that were kept.
 
 Steps
 -----
