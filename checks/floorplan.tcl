@@ -146,13 +146,17 @@ foreach inst [$block getInsts] {
 }
 
 # Scan: every flip-flop but the reset synchronizers' first two stages is a scan flop on a chain.
-# Chains are followed through the buffers that port buffering and repair put on them.
+# Chains are followed through the buffers that port buffering and repair put on them. Repair can
+# hang a chain's next scan input behind a functional output's inverter, beside that output's port
+# buffer, so the whole buffer tree is searched for a scan input before a port ends the chain, and a
+# scan output port wins over a functional one.
 proc buffer_cell {inst} {
     return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 proc chain_next {net} {
     set front [list $net]
     set seen [dict create]
+    set ports {}
     while {[llength $front]} {
         set net [lindex $front 0]
         set front [lrange $front 1 end]
@@ -178,9 +182,17 @@ proc chain_next {net} {
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
-                return [list port $bterm]
+                lappend ports $bterm
             }
         }
+    }
+    foreach bterm $ports {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $bterm]
+        }
+    }
+    if {[llength $ports] > 0} {
+        return [list port [lindex $ports 0]]
     }
     return {}
 }
