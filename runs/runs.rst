@@ -389,6 +389,15 @@ means the figure was not taken in that run.
      - 0
      - 4,538 without macros
      - ``signoff-close-4.rst``
+   * - release-3
+     - signoff --release, both levels, PASS
+     - +20.8 partition, +22.3 top
+     - 0
+     - +0.53 partition, +8.0 top (both capture)
+     - none
+     - 0
+     - 8,001
+     - ``release-3.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
