@@ -29,6 +29,10 @@ in ``u_part4`` twice: control mutant 96, the arm ``if (!sweep_run)`` never taken
 1.1 left alive, by ``workload``, and mutant 5 by ``dwell_max``. So the check added to ``workload``
 after release 1.1 kills that survivor in the sign-off's own mutant check.
 
+The commits between ``cd8523e`` and this record change no layout script or RTL: they mend the
+report script, the flow check's key for a listed miss, the floorplan check's chain walk and the
+hand-off views, and add the documents.
+
 Not covered by the release: the items that the README lists as open. Of them only the partition's
 capture hold at FF by the flow's own extraction (-3.75 ps, where the sign-off reads +0.53 ps) is a
 miss of one of the project's own checks, and it stands in ``signoff/pending`` under that check's key.
