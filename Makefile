@@ -17,8 +17,20 @@ PART := build/dsk_part
 TOP  := build/dsk_top
 
 # The top's mode constraints; its views file serves only the hand-off and rebuilds nothing
-TOP_SDC := $(filter-out constraints/dsk_top/views.sdc,$(wildcard constraints/dsk_top/*.sdc))
+TOP_SDC := $(filter-out constraints/dsk_top/views.sdc,$(wildcard constraints/dsk_top/*.sdc)) constraints/grade.sdc
 
+# Speed grades (constraints/grade.sdc). Every layout stage is built at the 6.4 Gb/s grade, whatever the
+# caller's environment holds; the sign-off judges the layout at SIGNOFF_GRADE, 6400 or 5600 (the
+# requirements' grade), into a folder of its own.
+export GRADE := 6400
+SIGNOFF_GRADE ?= 6400
+SIGNOFF_DIR ?= build/signoff-$(SIGNOFF_GRADE)
+
+# Design descriptions of each grade (designs/grades.py)
+check-grades:
+	python3 designs/grades.py --check
+
+.PHONY: check-grades signoff-grade
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
 	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures \
 	proof-mux proof-mux-fault
@@ -39,7 +51,7 @@ FORCE:
 
 # Partition: synthesis
 $(PART)/synth.stamp: FORCE
-	$(call stamp,$(PART_RTL) constraints/dsk_part/*.sdc tools/synth.tcl)
+	$(call stamp,$(PART_RTL) constraints/dsk_part/*.sdc constraints/grade.sdc tools/synth.tcl)
 
 $(PART)/synth/dsk_part.v: $(PART)/synth.stamp
 	@mkdir -p $(@D)
@@ -51,7 +63,7 @@ synth-part: $(PART)/synth/dsk_part.v
 
 # Partition: floorplan with pins, taps, grid and scan flops
 $(PART)/floorplan.stamp: FORCE $(PART)/synth/dsk_part.v
-	$(call stamp,$(PART)/synth/dsk_part.v flow/common.tcl flow/scan.tcl flow/dsk_part/floorplan.tcl flow/dsk_part/pins.tcl flow/dsk_part/grid.tcl constraints/dsk_part/*.sdc)
+	$(call stamp,$(PART)/synth/dsk_part.v flow/common.tcl flow/scan.tcl flow/dsk_part/floorplan.tcl flow/dsk_part/pins.tcl flow/dsk_part/grid.tcl constraints/dsk_part/*.sdc constraints/grade.sdc)
 
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp $(PART)/synth/dsk_part.v
 	LEVEL=dsk_part $(call pnr,flow/dsk_part/floorplan.tcl,$(PART)/floorplan.log)
@@ -164,7 +176,7 @@ synth-top: $(TOP)/synth/dsk_top.v
 # Partition abstract for the top: outline, pins and blockages from the placed partition
 PART_VIEWS := $(PART)/views/dsk_part.lef $(foreach c,ss tt ff,$(PART)/views/dsk_part_$(c).lib)
 
-$(PART_VIEWS) &: $(PART)/eco.odb flow/abstract.tcl flow/view_checks.tcl constraints/dsk_part/views.sdc
+$(PART_VIEWS) &: $(PART)/eco.odb flow/abstract.tcl flow/view_checks.tcl constraints/dsk_part/views.sdc constraints/grade.sdc
 	@mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	    STAGE=eco CORNER=$$corner LEVEL=dsk_part $(call pnr,flow/abstract.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
@@ -293,30 +305,36 @@ check-flat-fault: $(PART)/final.spef $(TOP)/final.spef
 	grep -q '^FLAT TIMING FAIL func_hi SS' $(TOP)/flat/fault.log
 	@echo "flat fault caught"
 
-# Every level from a clean build to GDS, ECOs included, then the whole sign-off of each, and the
-# project's own checks of the final layouts. After a change that moves the recorded figures, give
-# SIGNOFF_RECORD=--record and commit runs/signoff.csv.
+# Every level from a clean build to GDS, ECOs included, then the whole sign-off of each at
+# SIGNOFF_GRADE, and the project's own checks of the final layouts. After a change that moves the
+# recorded figures, give SIGNOFF_RECORD=--record and commit runs/signoff.csv (one row set a grade).
+# signoff-grade signs off the layout as built, at SIGNOFF_GRADE, without building anything.
 SIGNOFF_RECORD ?=
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) final-part final-top
 	$(MAKE) handoff-pins
-	signoff run signoff/dsk_part.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_part
-	signoff run signoff/dsk_top.toml $(SIGNOFF_RECORD) --out build/signoff/dsk_top
+	$(MAKE) signoff-grade
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
 	    check-scan check-scan-top check-x proof-mux proof-mux-fault power-breakdown-part power-breakdown-top \
 	    power-breakdown-fault
 
+signoff-grade:
+	signoff run signoff/dsk_part.toml -D grade=$(SIGNOFF_GRADE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/dsk_part
+	signoff run signoff/dsk_top.toml -D grade=$(SIGNOFF_GRADE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/dsk_top
+
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
 SIGNOFF_OUT := build/signoff-ci
 
-function:
+function: check-grades
 	signoff lock
-	signoff run signoff/dsk_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dsk_top
-	signoff run signoff/dsk_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dsk_part
+	for grade in 6400 5600; do \
+	    signoff run signoff/dsk_top.toml -D grade=$$grade --only lock,design,bench --out $(SIGNOFF_OUT)/dsk_top-$$grade || exit 1; \
+	    signoff run signoff/dsk_part.toml -D grade=$$grade --only lock,design,bench --out $(SIGNOFF_OUT)/dsk_part-$$grade || exit 1; \
+	done
 
 # An early run takes no pending row, so the top's report is held to signoff/pending here: it fails
 # on any item that the list does not name

@@ -1,6 +1,6 @@
-# Power of each level of a sign-off run by group and by unit, as build/LEVEL/power_breakdown.rst.
-# For example: make power-breakdown-part POWER_RUN=build/signoff-release
-POWER_RUN ?= build/signoff
+# Power of each level of a sign-off run by group and by unit, as build/LEVEL/power_breakdown_GRADE.rst.
+# For example: make power-breakdown-part SIGNOFF_GRADE=5600 POWER_RUN=build/signoff-release-5600
+POWER_RUN ?= $(SIGNOFF_DIR)
 NETLIST_DIR ?= build
 POWER_FAULT ?= build/power-fault
 
@@ -11,10 +11,10 @@ power_breakdown = python3 flow/power_breakdown.py --level $(1) --power $(2)/$(1)
 .PHONY: power-breakdown-part power-breakdown-top power-breakdown-fault
 
 power-breakdown-part:
-	$(call power_breakdown,dsk_part,$(POWER_RUN),$(NETLIST_DIR)/dsk_part/power_breakdown.rst)
+	$(call power_breakdown,dsk_part,$(POWER_RUN),$(NETLIST_DIR)/dsk_part/power_breakdown_$(SIGNOFF_GRADE).rst)
 
 power-breakdown-top:
-	$(call power_breakdown,dsk_top,$(POWER_RUN),$(NETLIST_DIR)/dsk_top/power_breakdown.rst)
+	$(call power_breakdown,dsk_top,$(POWER_RUN),$(NETLIST_DIR)/dsk_top/power_breakdown_$(SIGNOFF_GRADE).rst)
 
 # The breakdown must stop, and write nothing, on a copy of the partition's power table that has lost
 # its last lines. The copy links the rest of the run.

@@ -1,8 +1,8 @@
 # Timing summary of one sign-off run and of the project's own timing checks, as doc/timing.rst.
 # For example: make timing-summary TIMING_RUN="make signoff of commit HASH"
 TIMING_RUN ?=
-TIMING_PART ?= build/signoff/dsk_part
-TIMING_TOP ?= build/signoff/dsk_top
+TIMING_PART ?= $(SIGNOFF_DIR)/dsk_part
+TIMING_TOP ?= $(SIGNOFF_DIR)/dsk_top
 TIMING_FLAT ?= build/dsk_top/flat
 TIMING_CLOCKS ?= build/dsk_top/clocks
 TIMING_REPORTS_PART ?= build/dsk_part/reports

@@ -1,6 +1,13 @@
 # Lane partition: one hardened database, placed eight times in the top
 include = "signoff/dsk_part.limits.toml"
-design = "designs/dsk_part.json"
+# One configuration for both speed grades: the grade (Mb/s per pin) picks the design description,
+# whose lane clock periods the bench runs, and the constraints' lane periods (constraints/grade.sdc).
+# The layout is built at 6400; "-D grade=5600" signs off the requirements' grade on the same databases.
+name = "dsk_part-$grade"                 # one record a grade (runs/signoff.csv)
+design = "designs/dsk_part-$grade.json"
+
+[vars]
+grade = "6400"
 
 [files]
 synth = "build/dsk_part/synth/dsk_part.v"
@@ -10,20 +17,24 @@ gds = "build/dsk_part/final.gds"
 [[mode]]
 name = "func_hi"
 sdc = ["constraints/dsk_part/func_hi.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "func_lo"
 sdc = ["constraints/dsk_part/func_lo.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/dsk_part/scan_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "scan_capture"
 sdc = ["constraints/dsk_part/scan_capture.sdc"]
+vars = { GRADE = "$grade" }
 
-# Partition budgets: the top's limits less the top's port buffer and wire (doc/spec.rst, budgets)
+# Partition budgets: the top's limits less the top's port buffer and wire (specification, Budgets)
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func_hi", "func_lo"]
@@ -35,7 +46,7 @@ load_ff = 3
 [[timing.port]]
 name = ["cu_*", "dq_*", "st_*"]
 modes = ["func_hi", "func_lo"]
-output_ns = [0.0, 0.320]
+output_ns = [0.0, 0.290]         # 250 ps at the top's pins and 40 ps for its port buffer and wire
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3

@@ -1,8 +1,15 @@
 # Top: eight lane partitions, shared logic and 24 SRAMs
 include = "signoff/dsk_top.limits.toml"
-design = "design.json"
+# One configuration for both speed grades: the grade (Mb/s per pin) picks the design description,
+# whose lane clock periods the bench runs, and the constraints' lane periods (constraints/grade.sdc).
+# The layout is built at 6400; "-D grade=5600" signs off the requirements' grade on the same databases.
+name = "dsk_top-$grade"                 # one record a grade (runs/signoff.csv)
+design = "designs/dsk_top-$grade.json"
 # The timing audit of 20 clocks over the flat top took over an hour on a loaded machine
 patience = 6
+
+[vars]
+grade = "6400"
 
 [files]
 synth = "build/dsk_top/synth/dsk_top.v"
@@ -12,18 +19,22 @@ gds = "build/dsk_top/final.gds"
 [[mode]]
 name = "func_hi"
 sdc = ["constraints/dsk_top/func_hi.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "func_lo"
 sdc = ["constraints/dsk_top/func_lo.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/dsk_top/scan_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "scan_capture"
 sdc = ["constraints/dsk_top/scan_capture.sdc"]
+vars = { GRADE = "$grade" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,9 +1,10 @@
 # Lane partition, functional modes. The mode file sets lane_leg (hi or lo) before sourcing this one.
 # Units: ps and fF.
 
-# Clocks
-create_clock -name lclk_hi -period 714 [get_ports lclk_hi]
-create_clock -name lclk_lo -period 1428 [get_ports lclk_lo]
+# Clocks: the lane periods follow the speed grade
+source constraints/grade.sdc
+create_clock -name lclk_hi -period $lane_hi_period [get_ports lclk_hi]
+create_clock -name lclk_lo -period $lane_lo_period [get_ports lclk_lo]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
 # Test logic off in functional modes, scan_clk held low by the tester
@@ -46,10 +47,11 @@ set phy_inputs [get_ports {phy_main[*] phy_shdw[*] phy_vld phy_wperr[*] phy_halt
 set_input_delay -clock $lane_clock -max 534 $phy_inputs
 set_input_delay -clock $lane_clock -min 400 $phy_inputs
 
-# Code update (south), data and status (north): 250 ps outside at the top's pins, plus the top's
-# port buffer and wire (70 ps), so 320 ps outside the partition's pins
+# Code update (south), data and status (north): 250 ps outside at the top's pins, plus 40 ps for the
+# top's port buffer and wire (28.3 ps measured at SS, doc/constraints.rst), so 290 ps outside the
+# partition's pins
 set lane_outputs [get_ports {cu_* dq_* st_*}]
-set_output_delay -clock $lane_clock -max 320 $lane_outputs
+set_output_delay -clock $lane_clock -max 290 $lane_outputs
 set_output_delay -clock $lane_clock -min 0 $lane_outputs
 
 # Register ring: 2.0 ns each way, as at the top's pins
@@ -60,9 +62,10 @@ set_input_delay -clock ring_clk -min 0 $ring_inputs
 set_output_delay -clock ring_clk -max 2000 $ring_outputs
 set_output_delay -clock ring_clk -min 0 $ring_outputs
 
-# Asynchronous inputs: each enters a synchronizer, so it is bounded to one lane period and has no hold check
+# Asynchronous inputs: each enters a synchronizer, so it is bounded to about one lane period
+# (constraints/grade.sdc) and has no hold check
 set async_inputs [get_ports {rate_hi lane_rst_n ring_rst_n fl_crst fl_rptr[*]}]
-set_max_delay 700 -from $async_inputs
+set_max_delay $lane_sync_bound -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Flush read mux: the top's Gray read pointer selects a held FIFO word combinationally; the top's
@@ -78,14 +81,15 @@ set_max_delay 900 -from [get_clocks ${lane_clock}_mux] -to [get_ports {fl_data[*
 set_false_path -hold -to [get_ports {fl_data[*]}]
 
 # Crossings between the lane legs, the lane domain and the ring: every one enters a synchronizer or
-# is held data behind a synchronized request, so each is bounded to about one lane period without hold
+# is held data behind a synchronized request, so each is bounded without hold: into the lane domain to
+# about one lane period (constraints/grade.sdc), into the ring domain to 700 ps
 set hi_clocks [get_clocks lclk_hi*]
 set lo_clocks [get_clocks lclk_lo*]
 set lane_clocks [get_clocks lclk_*]
-set_max_delay 700 -ignore_clock_latency -from $hi_clocks -to $lo_clocks
-set_max_delay 700 -ignore_clock_latency -from $lo_clocks -to $hi_clocks
+set_max_delay $lane_sync_bound -ignore_clock_latency -from $hi_clocks -to $lo_clocks
+set_max_delay $lane_sync_bound -ignore_clock_latency -from $lo_clocks -to $hi_clocks
 set_max_delay 700 -ignore_clock_latency -from $lane_clocks -to [get_clocks ring_clk]
-set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to $lane_clocks
+set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $lane_clocks
 set_false_path -hold -from $hi_clocks -to $lo_clocks
 set_false_path -hold -from $lo_clocks -to $hi_clocks
 set_false_path -hold -from $lane_clocks -to [get_clocks ring_clk]

@@ -1,9 +1,10 @@
 # Lane partition, for its timing views only: every clock live at once, so that one view serves the
 # top in all three modes, which then pick their own clocks. Not a sign-off mode. Units: ps and fF.
 
-# Clocks
-create_clock -name lclk_hi -period 714 [get_ports lclk_hi]
-create_clock -name lclk_lo -period 1428 [get_ports lclk_lo]
+# Clocks: the lane periods follow the speed grade
+source constraints/grade.sdc
+create_clock -name lclk_hi -period $lane_hi_period [get_ports lclk_hi]
+create_clock -name lclk_lo -period $lane_lo_period [get_ports lclk_lo]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 

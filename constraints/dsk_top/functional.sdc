@@ -5,9 +5,10 @@ set partitions {0 1 2 3 4 5 6 7}
 set other_leg [expr {$lane_leg eq "hi" ? "lo" : "hi"}]
 
 # Clocks: the lane clocks of each partition, the controller clock and the ring
+source constraints/grade.sdc
 foreach n $partitions {
-    create_clock -name lclk_hi_p$n -period 714 [get_ports lclk_hi_p$n]
-    create_clock -name lclk_lo_p$n -period 1428 [get_ports lclk_lo_p$n]
+    create_clock -name lclk_hi_p$n -period $lane_hi_period [get_ports lclk_hi_p$n]
+    create_clock -name lclk_lo_p$n -period $lane_lo_period [get_ports lclk_lo_p$n]
 }
 create_clock -name ctl_clk -period 952 [get_ports ctl_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
@@ -59,17 +60,23 @@ set_input_delay -clock ring_clk -min 0 $ring_inputs
 set_output_delay -clock ring_clk -max 2000 $ring_outputs
 set_output_delay -clock ring_clk -min 0 $ring_outputs
 
-# Asynchronous inputs: each enters a synchronizer, so it is bounded and has no hold check
+# Asynchronous inputs: each enters a synchronizer, so it is bounded and has no hold check. The lane
+# ports' bound is the grade's crossing bound into the lane domain (constraints/grade.sdc), the
+# controller's and the ring's resets keep 700 ps.
+set lane_async_inputs [get_ports {rate_hi_p* lane_rst_n_p*}]
 set async_inputs [get_ports {rate_hi_p* lane_rst_n_p* ctl_rst_n ring_rst_n}]
-set_max_delay 700 -from $async_inputs
+set_max_delay $lane_sync_bound -from $lane_async_inputs
+set_max_delay 700 -from [get_ports {ctl_rst_n ring_rst_n}]
 set_false_path -hold -from $async_inputs
 
 # Crossings between each partition's lane clocks, the controller clock and the ring: synchronized
-# pointers, resets and handshakes, or held data behind them, so each is bounded without hold
+# pointers, resets and handshakes, or held data behind them, so each is bounded without hold: into
+# the lane domain by the grade's crossing bound, elsewhere by 700 ps
 set lane_clocks [get_clocks lclk_*]
-foreach {from to} [list $lane_clocks [get_clocks {ctl_clk ring_clk}] [get_clocks {ctl_clk ring_clk}] $lane_clocks \
-        [get_clocks ctl_clk] [get_clocks ring_clk] [get_clocks ring_clk] [get_clocks ctl_clk]] {
-    set_max_delay 700 -ignore_clock_latency -from $from -to $to
+foreach {from to bound} [list $lane_clocks [get_clocks {ctl_clk ring_clk}] 700 \
+        [get_clocks {ctl_clk ring_clk}] $lane_clocks $lane_sync_bound \
+        [get_clocks ctl_clk] [get_clocks ring_clk] 700 [get_clocks ring_clk] [get_clocks ctl_clk] 700] {
+    set_max_delay $bound -ignore_clock_latency -from $from -to $to
     set_false_path -hold -from $from -to $to
 }
 # Flat timing sees the whole path into a partition and keeps the full bound
@@ -77,8 +84,8 @@ if {![info exists ::flat_hierarchy]} {
     # Into the partitions, the bound ends at a view's setup arc, and each view folds its own lane-tree
     # insertion (260 ps at SS, 275 in the low leg) into that arc as a credit that -ignore_clock_latency
     # leaves in. Flat timing showed the reset path 43 ps over 700 ps while the top met it, so the top's
-    # share is cut by 280 ps.
-    set_max_delay 420 -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to $lane_clocks
+    # share is the crossing bound less 280 ps.
+    set_max_delay [expr {$lane_sync_bound - 280}] -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to $lane_clocks
 }
 # Flush words: a word is read only after its Gray write pointer has passed the three-stage
 # synchronizer, at least two ctl_clk cycles after it was written, so the word's path from the
@@ -90,8 +97,8 @@ set_max_delay 1800 -ignore_clock_latency -from $lane_clocks -to [get_pins {u_rx*
 # Lane legs of one partition: its mux switches between them behind synchronized enables, so
 # their crossings are bounded without hold
 foreach n $partitions {
-    set_max_delay 700 -ignore_clock_latency -from [get_clocks lclk_hi_p$n] -to [get_clocks lclk_lo_p$n]
-    set_max_delay 700 -ignore_clock_latency -from [get_clocks lclk_lo_p$n] -to [get_clocks lclk_hi_p$n]
+    set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks lclk_hi_p$n] -to [get_clocks lclk_lo_p$n]
+    set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks lclk_lo_p$n] -to [get_clocks lclk_hi_p$n]
     set_false_path -hold -from [get_clocks lclk_hi_p$n] -to [get_clocks lclk_lo_p$n]
     set_false_path -hold -from [get_clocks lclk_lo_p$n] -to [get_clocks lclk_hi_p$n]
 }

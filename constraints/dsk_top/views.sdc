@@ -5,9 +5,10 @@
 # arcs of the clocks and test pins that a mode holds, the model counts a driving cell and a derate
 # into every arc, and the chip's own constraints derate the view as they do any cell.
 
+source constraints/grade.sdc
 foreach n {0 1 2 3 4 5 6 7} {
-    create_clock -name lclk_hi_p$n -period 714 [get_ports lclk_hi_p$n]
-    create_clock -name lclk_lo_p$n -period 1428 [get_ports lclk_lo_p$n]
+    create_clock -name lclk_hi_p$n -period $lane_hi_period [get_ports lclk_hi_p$n]
+    create_clock -name lclk_lo_p$n -period $lane_lo_period [get_ports lclk_lo_p$n]
 }
 create_clock -name ctl_clk -period 952 [get_ports ctl_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
