@@ -26,6 +26,11 @@ export GRADE := 6400
 SIGNOFF_GRADE ?= 6400
 SIGNOFF_DIR ?= build/signoff-$(SIGNOFF_GRADE)
 
+# Checks that hold at both grades take each in turn; $(call grade_period,GRADE,hi|lo) gives a lane
+# period in ps as the constraints take it
+GRADES := 6400 5600
+grade_period = $(shell printf 'set GRADE %s\nsource constraints/grade.sdc\nputs $$lane_%s_period\n' $(1) $(2) | tclsh)
+
 # Design descriptions of each grade (designs/grades.py)
 check-grades:
 	python3 designs/grades.py --check

@@ -608,12 +608,39 @@ passes its first pulse on the third.
 The gate outputs are proved apart under the lane clocks' duty cycle, which the specification asks of
 the PHY (Clocks and modes, Lane clock mux). The interlock waits for the other leg's enable and not
 for its gate's output, so the closing gate still passes the rest of the high phase in which its
-enable falls. The harness has no notion of time, so it takes the duty cycle as the two counts that
-follow from it. With each lane clock high for at most 60% of its period, a high phase of ``lclk_lo``
-(857 ps) holds at most two rising edges of ``lclk_hi``, and a high phase of ``lclk_hi`` (428 ps) at
-most one of ``lclk_lo``. The ``gates`` task assumes these two counts and nothing more, so it covers
-every duty cycle and phase that they admit, the specification's range among them. Under them, when
-the low leg opens, the high gate's output has also been low for a full period of ``lclk_lo``.
+enable falls. The harness has no notion of time, so it takes the duty cycle as two counts of rising
+edges, which it derives from a grade's lane periods and the 60% upper bound. ``n`` rising edges of a
+clock span ``n - 1`` of its periods, so the most that fit inside a high phase is the phase divided
+by the period, rounded up. There is one ``gates`` task for each grade, and each reads its lane
+periods from the constraints (``constraints/grade.sdc``). The lower bound of 40% gives no count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Task
+     - ``lclk_hi``
+     - ``lclk_lo``
+     - ``lclk_hi`` rises in a high phase of ``lclk_lo``
+     - ``lclk_lo`` rises in a high phase of ``lclk_hi``
+   * - ``gates_6400``
+     - 625 ps
+     - 1250 ps
+     - at most 2 (phase 750 ps, three rises span 1250 ps)
+     - at most 1 (phase 375 ps)
+   * - ``gates_5600``
+     - 714 ps
+     - 1428 ps
+     - at most 2 (phase 857 ps, three rises span 1428 ps)
+     - at most 1 (phase 428 ps)
+
+The two lane periods keep a ratio of two at both grades, so both tasks assume the same counts, and
+``make proof-mux`` checks that each task read its own grade's periods. ``ctl_clk`` does not reach
+the mux or the rate sequencer, so it has no part in the proof. Each task assumes the two counts and
+nothing more, so it covers every duty cycle and phase that they admit, the specification's range
+among them. Under them, when the low leg opens, the high gate's output has
+also been low for a full period of ``lclk_lo``. The harness refuses to elaborate on periods that
+allow more than two edges in a phase, where the interlock no longer keeps the gates apart.
 
 The ``margin`` task allows at most one such edge either way, which needs ``lclk_lo`` high for less
 than one ``lclk_hi`` period and so goes beyond the specification. There the other gate's output has
@@ -621,10 +648,10 @@ been low for a full period of the opening leg's clock whichever leg opens, and t
 latches never hold 1 together. Without the counts, a cover in the same job reaches both gates high
 together, and a witness run keeps a switch to the low leg and back reachable under the tightest
 counts.
-``make proof-mux-fault`` runs the proof on a copy of the mux whose high leg does not wait for
-``en_lo``, and passes only when the enable assertion fails. The cell models of the proof have no
-delay, so latch setup, clock-to-output and hazards at the merge gate are outside it, and so are
-``test_mode`` high and ``scan_clk`` against the legs.
+``make proof-mux-fault`` runs the free proof and the ``gates`` task of each grade on a copy of the
+mux whose high leg does not wait for ``en_lo``, and passes only when the enable assertion fails in
+all three. The cell models of the proof have no delay, so latch setup, clock-to-output and hazards
+at the merge gate are outside it, and so are ``test_mode`` high and ``scan_clk`` against the legs.
 
 Against ``scan_clk``, the bench's ``dwell_max`` run raises ``test_mode`` with ``scan_clk`` held low
 while every lane clock, ``ctl_clk`` and ``ring_clk`` run and the inputs change, and fails if any

@@ -2,12 +2,25 @@
 // low. Every input is free in each solver step, the leg clocks included, so every phase ratio and
 // duty cycle occurs unless HI_RISE_LIMIT and LO_RISE_LIMIT bound them. After a first reset that
 // both leg clocks see for four rising edges, lane_rst_n may change in any step.
+
+// Most rising edges of a clock of the given period that fit strictly inside a high phase of the
+// given length. n edges span n - 1 periods, so n fit while (n - 1) periods are shorter than the
+// phase. 0 when either figure is 0.
+function automatic int rises_within(int phase, int period);
+  return (phase == 0 || period == 0) ? 0 : (phase + period - 1) / period;
+endfunction
+
 module dsk_mux_formal #(
+  // Lane periods of a speed grade in ps, 0 for none, and the longest high phase that the PHY may
+  // give either lane clock, in percent of its period
+  parameter int LANE_HI_PERIOD = 0,
+  parameter int LANE_LO_PERIOD = 0,
+  parameter int DUTY_MAX_PCT   = 60,
   // Most rising edges of lclk_hi within a high phase of lclk_lo, 0 for no limit
-  parameter int HI_RISE_LIMIT = 0,
+  parameter int HI_RISE_LIMIT  = rises_within(LANE_LO_PERIOD * DUTY_MAX_PCT, LANE_HI_PERIOD * 100),
   // Most rising edges of lclk_lo within a high phase of lclk_hi, 0 for no limit
-  parameter int LO_RISE_LIMIT = 0,
-  parameter bit WITNESS       = 1'b0
+  parameter int LO_RISE_LIMIT  = rises_within(LANE_HI_PERIOD * DUTY_MAX_PCT, LANE_LO_PERIOD * 100),
+  parameter bit WITNESS        = 1'b0
 ) (
   (* gclk *) input logic global_clock,
   input  logic lclk_hi,
@@ -216,11 +229,23 @@ module dsk_mux_formal #(
 
   // Leg clocks, within the duty cycle that the specification asks of the PHY (Clocks and modes,
   // Lane clock mux). With each lane clock high for at most 60% of its period, a high phase of
-  // lclk_lo (857 ps) is shorter than the two lclk_hi periods that three of its rising edges span,
-  // so it holds at most two of them. A high phase of lclk_hi (428 ps) holds at most one rising edge
-  // of lclk_lo. The gates task assumes these two counts and no timing, so it covers every duty
-  // cycle and phase that they admit.
+  // lclk_lo (750 ps at 6.4 Gb/s, 857 ps at 5.6) is shorter than the two lclk_hi periods that three
+  // of its rising edges span, so it holds at most two of them. A high phase of lclk_hi (375 or
+  // 428 ps) holds at most one rising edge of lclk_lo. The gates tasks assume these two counts and no
+  // timing, so they cover every duty cycle and phase that the counts admit.
   localparam bit LIMITED = HI_RISE_LIMIT != 0 && LO_RISE_LIMIT != 0;
+
+  // The edge counters below stop at three, and the interlock keeps the gates apart only while no
+  // high phase holds three rising edges of the other clock, so a grade whose periods allow more
+  // cannot be proved here.
+  if (HI_RISE_LIMIT > 2 || LO_RISE_LIMIT > 2) begin : limits_too_wide
+    $error("dsk_mux_formal: %0d and %0d rising edges within a high phase exceed the interlock's two",
+           HI_RISE_LIMIT, LO_RISE_LIMIT);
+  end
+  if ((LANE_HI_PERIOD != 0 || LANE_LO_PERIOD != 0) && !LIMITED) begin : periods_without_limits
+    $error("dsk_mux_formal: lane periods %0d and %0d ps give no edge limits",
+           LANE_HI_PERIOD, LANE_LO_PERIOD);
+  end
 
   always_comb begin
     if (HI_RISE_LIMIT != 0) begin

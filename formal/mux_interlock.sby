@@ -2,7 +2,8 @@
 
 [tasks]
 interlock prove free
-gates prove
+gates_6400 prove gates
+gates_5600 prove gates
 margin prove
 overlap cover free
 witness bmc
@@ -22,9 +23,17 @@ cover: smtbmc yices
 bmc: abc bmc3
 
 [script]
-# The gates task's limits follow from the lane clocks' duty cycle in the specification
 free: read_slang -G HI_RISE_LIMIT=0 -G LO_RISE_LIMIT=0 --top dsk_mux_formal -f files.f
-gates: read_slang -G HI_RISE_LIMIT=2 -G LO_RISE_LIMIT=1 --top dsk_mux_formal -f files.f
+# Each gates task takes its grade's lane periods from the constraints, and the harness turns them
+# into edge counts under the lane clocks' duty cycle in the specification
+--pycode-begin--
+import subprocess
+if "gates" in tags:
+    grade = task.split("_")[1]
+    script = f"set GRADE {grade}\nsource constraints/grade.sdc\nputs \"$lane_hi_period $lane_lo_period\"\n"
+    hi, lo = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout.split()
+    output(f"read_slang -G LANE_HI_PERIOD={hi} -G LANE_LO_PERIOD={lo} --top dsk_mux_formal -f files.f")
+--pycode-end--
 margin: read_slang -G HI_RISE_LIMIT=1 -G LO_RISE_LIMIT=1 --top dsk_mux_formal -f files.f
 witness: read_slang -G HI_RISE_LIMIT=1 -G LO_RISE_LIMIT=1 -G WITNESS=1 --top dsk_mux_formal -f files.f
 prep -top dsk_mux_formal
