@@ -95,7 +95,7 @@ foreach n $partitions {
             set line [format "%s p%d %s %.2f %s %s" $interface $n $kind [get_property $path slack] \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
             puts $out $line
-            puts "phy-view $view $mode $corner $line"
+            puts "phy-view $view $mode $corner grade $::env(GRADE) $line"
         }
     }
 }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Port slack of the top against the PHY's view, compared with the slack against the top's own delays.
 
-usage: phy_view_compare.py TOLERANCE_PS DIR RUN.. [--phy-clock]
+usage: phy_view_compare.py TOLERANCE_PS DIR RUN.. [--phy-clock] [--grade GRADE]
 """
 import argparse
 import os
@@ -37,7 +37,9 @@ def main():
     parser.add_argument("dir")
     parser.add_argument("runs", nargs="+")
     parser.add_argument("--phy-clock", action="store_true")
+    parser.add_argument("--grade", default="")
     args = parser.parse_args()
+    grade = f" at grade {args.grade}" if args.grade else ""
 
     misses = []
     table = []
@@ -75,7 +77,7 @@ def main():
         print("PHY clock: the lane clocks from the view's own pins, shown and not judged")
     for miss in misses:
         print(f"MISS {miss}")
-    print(f"PHY VIEW {'FAIL' if misses else 'PASS'} within {args.tolerance:g} ps, {len(args.runs)} runs")
+    print(f"PHY VIEW {'FAIL' if misses else 'PASS'} within {args.tolerance:g} ps, {len(args.runs)} runs{grade}")
     sys.exit(1 if misses else 0)
 
 

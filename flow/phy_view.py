@@ -31,9 +31,10 @@ CORNERS = {"ss": (0.63, 100.0, 15.0), "tt": (0.70, 25.0, 10.0), "ff": (0.77, 0.0
 # its own edge, so the late clock-to-output is 464. The earliest that word k goes is when word k+1
 # starts to change, 400 ps after edge k+1, which is word k+1's own launch edge, so the early
 # clock-to-output is 400. Both are counted from the edge that launches the word, so the period
-# drops out and the same pair holds at 714 and 1428 ps. The valid window is T - 64 ps wide (650 and
-# 1364 ps). A min of 400 + T would count the word's end from the wrong edge and credit a whole cycle
-# of hold that the PHY does not give.
+# drops out and the same pair holds for both lane clocks of both speed grades (625 and 1250 ps at
+# 6.4 Gb/s, 714 and 1428 ps at 5.6). The valid window is T - 64 ps wide, 561 ps at the faster
+# grade's high rate. A min of 400 + T would count the word's end from the wrong edge and credit a
+# whole cycle of hold that the PHY does not give.
 LATE_PS = 464.0
 EARLY_PS = 400.0
 # Code-update port: valid 250 ps before the next lane clock edge at the top's pins, and held for no

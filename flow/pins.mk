@@ -28,10 +28,11 @@ phy-view: $(PHY_VIEW_BUILT)
 	@mkdir -p doc/phy
 	cp $^ doc/phy/
 
-# The top in each functional mode at SS and FF, timed against its own port delays (sdc) and against
-# the committed view with the lane clocks at the top's ports (phy:ports), which must agree within the
-# tolerance in ps. A third timing with the lane clocks driven from the view's pins (phy:phy) is shown
-# beside them and not judged, since it moves the edge that the port delays count from.
+# The top in each functional mode at SS and FF, at each speed grade, timed against its own port
+# delays (sdc) and against the committed view with the lane clocks at the top's ports (phy:ports),
+# which must agree within the tolerance in ps. A third timing with the lane clocks driven from the
+# view's pins (phy:phy) is shown beside them and not judged, since it moves the edge that the port
+# delays count from. The view itself has no period in it, so one view serves both grades.
 PHY_VIEW_SPEF ?= $(TOP)/final.spef
 PHY_VIEW_RUNS := func_hi_SS func_hi_FF func_lo_SS func_lo_FF
 PHY_VIEW_TOLERANCE := 3
@@ -40,32 +41,40 @@ PHY_WRAP := $(PHY_BUILD)/check/dsk_top_core.v $(PHY_BUILD)/check/wrap_ports.v $(
 $(PHY_WRAP) &: $(TOP)/final.def doc/phy/dsk_phy_bb.v checks/phy_view_wrap.py
 	python3 checks/phy_view_wrap.py $(TOP)/final.v doc/phy/dsk_phy_bb.v $(PHY_BUILD)/check
 
-# $(call phy_view_run,OUT_DIR,VIEW_DIR,RUN,VIEW:LANE_CLOCK)
+# $(call phy_view_run,OUT_DIR,VIEW_DIR,RUN,VIEW:LANE_CLOCK,GRADE)
 define phy_view_run
 	IFS=: read -r view lane_clock <<< "$(4)"; run=$(3); name=$(1)/$${run}_$${lane_clock:-sdc}; \
-	SPEF=$(PHY_VIEW_SPEF) WRAP_DIR=$(PHY_BUILD)/check VIEW_DIR=$(2) VIEW=$$view LANE_CLOCK=$$lane_clock \
+	GRADE=$(5) SPEF=$(PHY_VIEW_SPEF) WRAP_DIR=$(PHY_BUILD)/check VIEW_DIR=$(2) VIEW=$$view LANE_CLOCK=$$lane_clock \
 	    SIGNOFF_MODE=$${run%_*} CORNER=$${run##*_} OUT=$$name.slack \
 	    $(call pnr,checks/phy_view.tcl,$$name.log) || { tail -3 $$name.log; exit 1; }
 endef
 
+# Each grade is compared on its own, and both are compared before the target fails
 check-phy-view: $(PHY_VIEW_SPEF) $(PHY_WRAP)
-	@rm -f $(PHY_BUILD)/check/*.slack
-	@for run in $(PHY_VIEW_RUNS); do for step in sdc: phy:ports phy:phy; do \
-	    $(call phy_view_run,$(PHY_BUILD)/check,doc/phy,$$run,$$step); \
-	done; done
-	python3 checks/phy_view_compare.py $(PHY_VIEW_TOLERANCE) $(PHY_BUILD)/check $(PHY_VIEW_RUNS) --phy-clock
+	@for grade in $(GRADES); do rm -rf $(PHY_BUILD)/check/$$grade; mkdir -p $(PHY_BUILD)/check/$$grade; done
+	@for grade in $(GRADES); do for run in $(PHY_VIEW_RUNS); do for step in sdc: phy:ports phy:phy; do \
+	    $(call phy_view_run,$(PHY_BUILD)/check/$$grade,doc/phy,$$run,$$step,$$grade); \
+	done; done; done
+	status=0; for grade in $(GRADES); do \
+	    python3 checks/phy_view_compare.py $(PHY_VIEW_TOLERANCE) $(PHY_BUILD)/check/$$grade $(PHY_VIEW_RUNS) --phy-clock \
+	        --grade $$grade || status=1; \
+	done; exit $$status
 
-# The comparison must fail on a view whose sample window comes 30 ps late, and on a missing report
+# At each grade, the comparison must fail on a view whose sample window comes 30 ps late, and on a
+# missing report
 check-phy-view-fault: $(PHY_VIEW_SPEF) $(PHY_WRAP)
 	@rm -rf $(PHY_BUILD)/fault
 	python3 flow/phy_view.py doc/pins/dsk_top_pins.csv $(PHY_BUILD)/fault/view --late 494 --early 430
-	@for step in sdc: phy:ports; do \
-	    $(call phy_view_run,$(PHY_BUILD)/fault,$(PHY_BUILD)/fault/view,func_hi_SS,$$step); \
+	@for grade in $(GRADES); do mkdir -p $(PHY_BUILD)/fault/$$grade; for step in sdc: phy:ports; do \
+	    $(call phy_view_run,$(PHY_BUILD)/fault/$$grade,$(PHY_BUILD)/fault/view,func_hi_SS,$$step,$$grade); \
+	done; done
+	for grade in $(GRADES); do \
+	    dir=$(PHY_BUILD)/fault/$$grade; \
+	    ! python3 checks/phy_view_compare.py $(PHY_VIEW_TOLERANCE) $$dir func_hi_SS --grade $$grade > $$dir/late.log || exit 1; \
+	    grep -q "^MISS func_hi SS samples p0 max: .* ps beyond" $$dir/late.log || exit 1; \
+	    grep -q "^MISS func_hi SS samples p0 min: .* ps beyond" $$dir/late.log || exit 1; \
+	    rm $$dir/func_hi_SS_sdc.slack; \
+	    ! python3 checks/phy_view_compare.py $(PHY_VIEW_TOLERANCE) $$dir func_hi_SS --grade $$grade > $$dir/missing.log || exit 1; \
+	    grep -q "^MISS no report $$dir/func_hi_SS_sdc.slack" $$dir/missing.log || exit 1; \
+	    echo "phy view fault caught at $$grade"; \
 	done
-	! python3 checks/phy_view_compare.py $(PHY_VIEW_TOLERANCE) $(PHY_BUILD)/fault func_hi_SS > $(PHY_BUILD)/fault/late.log
-	grep -q "^MISS func_hi SS samples p0 max: .* ps beyond" $(PHY_BUILD)/fault/late.log
-	grep -q "^MISS func_hi SS samples p0 min: .* ps beyond" $(PHY_BUILD)/fault/late.log
-	rm $(PHY_BUILD)/fault/func_hi_SS_sdc.slack
-	! python3 checks/phy_view_compare.py $(PHY_VIEW_TOLERANCE) $(PHY_BUILD)/fault func_hi_SS > $(PHY_BUILD)/fault/missing.log
-	grep -q "^MISS no report $(PHY_BUILD)/fault/func_hi_SS_sdc.slack" $(PHY_BUILD)/fault/missing.log
-	@echo "phy view fault caught"

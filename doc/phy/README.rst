@@ -19,7 +19,8 @@ Ports and timing
 ================
 
 Directions are the PHY's, so what the top takes in is an output here. Times are in ps at the pin and
-hold at both rates, from the lane clock of the same partition at the rate in use.
+hold at both rates and both speed grades, from the lane clock of the same partition at the rate in
+use.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,8 @@ hold at both rates, from the lane clock of the same partition at the rate in use
    * - ``lclk_hi_pN``, ``lclk_lo_pN``
      - 1
      - out
-     - Lane clocks, 714 and 1428 ps. No arcs: the clock is defined here.
+     - Lane clocks, 625 and 1250 ps at 6.4 Gb/s, 714 and 1428 ps at 5.6 Gb/s. No arcs, since
+       the clock is defined here.
    * - ``phy_main_pN``, ``phy_shdw_pN``
      - 608
      - out
@@ -66,8 +68,9 @@ The sample window of the specification (section Budgets, Sample inputs) becomes 
 clock-to-output arcs. A word launched at an edge settles at most 464 ps after that edge, which is the
 late arc. It stays until 400 ps after the next edge, and that next edge launches the next word, so
 the earliest any word can start to change is 400 ps after its own edge, which is the early arc.
-Both count from the launching edge, so one pair serves both rates. At the high rate the window is
-714 - 64 = 650 ps wide, and at the low rate 1,364 ps. The code-update figures are those of the top's
+Both count from the launching edge, so one pair serves both rates and both grades, and the view
+holds no period. The window is the period less 64 ps wide, 561 ps at the high rate of 6.4 Gb/s
+(625 ps) and 650 ps at that of 5.6 Gb/s (714 ps). The code-update figures are those of the top's
 constraints: valid 250 ps before the edge and held for no time after it. The output slew of the model
 (15, 10 and 7 ps at SS, TT and FF) and the 5 fF input load match the driver and load that the top's
 constraints put on its ports, since the specification gives neither.
@@ -77,8 +80,8 @@ Using the view
 
 A timing run with the view needs three settings beside the top's own constraints.
 
-* The lane clocks are created on the view's ``lclk_`` pins, which drive the top's pins with no wire
-  between them, and are propagated from there.
+* The lane clocks are created on the view's ``lclk_`` pins at the periods of the chip's grade,
+  which drive the top's pins with no wire between them, and are propagated from there.
 * No derate applies to the view's arcs (``set_timing_derate -cell_delay`` of 1.0 on ``dsk_phy_bb``),
   because its figures are the specification's at the pin. The top's 5% derate would move the late
   arc to 487 ps.
@@ -93,9 +96,11 @@ an ``sdf_cond`` so that OpenSTA keeps both arcs.
 Check
 =====
 
-``make check-phy-view`` times the routed top in ``func_hi`` and ``func_lo`` at SS and FF, once with
-its own input and output delays and once with the view in their place, and fails if the worst slack
-of any partition's sample bus or code-update port, setup or hold, differs by more than 3 ps. The
+``make check-phy-view`` times the routed top in ``func_hi`` and ``func_lo`` at SS and FF, at each
+speed grade, once with its own input and output delays and once with the view in their place, and
+fails if the worst slack of any partition's sample bus or code-update port, setup or hold, differs by
+more than 3 ps at either grade. Each grade is compared on its own, with the top's constraints of
+that grade and the view's clocks redefined at their periods. The
 judged timing keeps each lane clock at the top's port, where the top's constraints define it with a
 driving cell, and adds the view's clock pin as a second source at the same ideal edge. The view then
 sees the edge that the top's port delays count from, and the comparison tests the view's figures
@@ -109,5 +114,12 @@ reaches the top's pin 4 to 5 ps after the edge that the port delays count from, 
 slew into the first clock buffer. Integration should therefore expect sample setup and code-update
 hold some 6 to 9 ps below the top's own figures at SS.
 
+Both grades give the same differences, because a period moves the slack of the top's delays and of
+the view alike. In ``make check-phy-view`` on the layout built from commit ``f8dd8df`` against the
+6.4 Gb/s constraints, the judged differences were at most 1.8 ps at either grade and the timing from
+the view's pins differed by up to 11.5 ps. On that layout the code-update setup at SS is -39.6 ps
+at 6.4 Gb/s and +49.4 ps at 5.6 Gb/s. The check compares slack and does not judge it, so that
+miss belongs to the sign-off at 6.4 Gb/s.
+
 ``make check-phy-view-fault`` builds a view whose sample window comes 30 ps late and must see the
-comparison fail on it, and again on a missing report.
+comparison fail on it at each grade, and again on a missing report.
