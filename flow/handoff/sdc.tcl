@@ -9,7 +9,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints
 set_propagated_clock [all_clocks]
-set sdc build/handoff/$level/${level}_$mode.sdc
+set sdc $::env(SDC)
 write_sdc $sdc
 
 # The timer names each library cell with its SS library, which a session at TT or FF lacks, so the
@@ -24,7 +24,7 @@ close $file
 
 # Worst slack, for the read-back to match
 set slack [format "%.1f %.1f" [worst_slack -max] [worst_slack -min]]
-set file [open build/handoff/$level/log/$mode.slack w]
+set file [open build/handoff/$level/log/[file rootname [file tail $sdc]].slack w]
 puts $file $slack
 close $file
-puts "handoff sdc $level $mode at $corner: setup and hold $slack"
+puts "handoff sdc [file tail $sdc] at $corner: setup and hold $slack"

@@ -6,6 +6,14 @@ set corner $::env(CORNER)
 set sdc $::env(SDC)
 set dir build/handoff/$level
 
+# A functional mode's file is written for one speed grade, and its slack is recorded under that name
+set grade [expr {[info exists ::env(HANDOFF_GRADE)] ? $::env(HANDOFF_GRADE) : ""}]
+set name ${level}_$mode[expr {$grade eq "" ? "" : "_$grade"}]
+if {$grade ne ""} {
+    set GRADE $grade
+    source constraints/grade.sdc
+}
+
 # Cells and the SRAMs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -53,7 +61,7 @@ if {[string trim $messages] ne ""} {
 
 # At SS, where it was written, the same worst slack as the mode's own constraints, to 0.5 ps
 if {$corner eq "SS"} {
-    set file [open $dir/log/$mode.slack]
+    set file [open $dir/log/$name.slack]
     lassign [read $file] setup hold
     close $file
     set slack [format "%.1f %.1f" [worst_slack -max] [worst_slack -min]]
@@ -61,5 +69,27 @@ if {$corner eq "SS"} {
     if {abs([lindex $slack 0] - $setup) > 0.5 || abs([lindex $slack 1] - $hold) > 0.5} {
         error "HANDOFF SDC FAIL $sdc: slack $slack, against $setup $hold from the mode's constraints"
     }
+}
+# The grade's lane periods on every lane clock, and no lane clock in a file that serves both grades
+set lane_clocks [get_clocks -quiet lclk_*]
+if {$grade eq "" && [llength $lane_clocks] > 0} {
+    error "HANDOFF SDC FAIL $sdc: lane clock [get_name [lindex $lane_clocks 0]] in a file of no grade"
+}
+if {$grade ne ""} {
+    foreach leg {hi lo} {
+        set clocks [get_clocks -quiet lclk_${leg}*]
+        if {[llength $clocks] == 0} {
+            error "HANDOFF SDC FAIL $sdc: no lane clock lclk_$leg"
+        }
+        set wanted [set lane_${leg}_period]
+        foreach clock $clocks {
+            set period [get_property $clock period]
+            if {abs($period - $wanted) > 0.001} {
+                error "HANDOFF SDC FAIL $sdc: lane clock [get_name $clock] at [format %g $period] ps, not the\
+                    $wanted ps of grade $grade"
+            }
+        }
+    }
+    puts "handoff sdc $sdc: lane clocks at $lane_hi_period and $lane_lo_period ps, grade $grade"
 }
 puts "HANDOFF SDC PASS $sdc at $corner"

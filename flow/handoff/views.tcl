@@ -11,7 +11,12 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # One corner a session, since with several loaded the fast view takes the slow clock-to-output
 set view ${level}_[string tolower $corner]
-set dir build/handoff/$level
+set periods {}
+foreach clock [get_clocks lclk_*] {
+    lappend periods [format %g [get_property $clock period]]
+}
+puts "handoff: $view written with the lane clocks at [lsort -unique -real $periods] ps"
+set dir [expr {[info exists ::env(HANDOFF_VIEW_DIR)] ? $::env(HANDOFF_VIEW_DIR) : "build/handoff/$level"}]
 write_timing_model -library_name $view -cell_name $level $dir/$view.arcs.lib
 
 # Checks at 5% derates
