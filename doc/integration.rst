@@ -6,6 +6,14 @@ The read deskew and margin monitor serves one HBM3 stack and is built in ASAP7. 
 ``dsk_top`` holds eight copies of the routed lane partition ``dsk_part``, the shared logic and 24
 SRAMs (``fakeram_256x64``), and the chip takes the top as one routed block.
 
+One layout serves two speed grades, 6.4 Gb/s and the requirements' 5.6 Gb/s. It is built against
+the constraints of the 6.4 Gb/s grade and signed off at both. The grades differ only in the periods
+of the two lane clocks and in the bounds that the constraints derive from them (`Clocks`_,
+`Constraints`_). The block behaves the same at every port in both, with the same cycle behaviour,
+the same read latency of five lane cycles and the same port budgets in ps. The chip therefore
+gives the PHY's sample window, the ``cu_``, ``dq_`` and ``st_`` budgets and the ring's 2.0 ns at
+both grades, and only its lane clocks change.
+
 
 Hand-off views
 ==============
@@ -30,7 +38,8 @@ need the partition's files as well.
      - Outline, pins and routing blockages, for placing the block and routing to it
    * - Timing model
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - One Liberty cell for the block at each corner, for timing the chip with the block as a cell
+     - One Liberty cell for the block at each corner, for timing the chip with the block as a cell,
+       at both grades
    * - Netlist
      - ``LEVEL.v``
      - The final gate-level netlist, for LVS, gate-level simulation, equivalence and flat timing
@@ -38,9 +47,10 @@ need the partition's files as well.
      - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - Extracted resistance and capacitance of the routed nets, for timing with the netlist
    * - Constraints
-     - ``LEVEL_func_hi.sdc``, ``LEVEL_func_lo.sdc``, ``LEVEL_scan_shift.sdc``,
-       ``LEVEL_scan_capture.sdc``
-     - The constraints of each mode, for timing the block with its netlist and SPEF
+     - ``LEVEL_func_hi_6400.sdc``, ``LEVEL_func_lo_6400.sdc``, ``LEVEL_func_hi_5600.sdc``,
+       ``LEVEL_func_lo_5600.sdc``, ``LEVEL_scan_shift.sdc``, ``LEVEL_scan_capture.sdc``
+     - The constraints of each mode, for timing the block with its netlist and SPEF. The
+       functional modes come once for each grade, and the scan modes serve both.
 
 Every file is made from the final database of its level, and ``make handoff`` first brings those
 databases up to date through the layout targets. With ``HANDOFF_AS_BUILT=1`` it takes the databases
@@ -76,6 +86,15 @@ The top's models time the partitions by the partition's models of its ECO databa
 was laid out and signed off with. The partition's hand-off models come from its final database,
 whose fill changes the partition's pin loads slightly.
 
+The same models serve both grades. The views SDC defines the lane clocks at the 6.4 Gb/s periods
+because the layout is built at that grade, but no arc or check of a model depends on a clock's
+period. The arcs are delays from a pin to a pin, the checks are setup and hold times against a clock
+pin, and the views SDC holds no exception that a period could move. The chip gives the lane clocks
+their grade's period in its own constraints. ``make handoff-views-grade`` writes the SS model of
+each level again with the lane clocks at 5.6 Gb/s and fails unless it is identical, byte for byte,
+to the hand-off's. ``make handoff-views-grade-fault`` shows the comparison failing on a copy of the
+partition's model with one setup value changed.
+
 Parasitics
 ----------
 
@@ -98,20 +117,69 @@ The timer names each library cell with its SS library (in the ``set_disable_timi
 scan flip-flops, for example). Those names are rewritten to ``*/CELL``, so that the file holds at
 every corner.
 
-The top's SDCs are meant for timing the top with the partition as its model. They bound the path
-from ``ctl_clk`` and ``ring_clk`` into the lane clocks to 420 ps, which is the top's share when the
-partition's model folds its lane-tree insertion into its setup arcs. Timing the partition flat, from
-its netlist and SPEF, needs the full 700 ps of the specification (Budgets, Other interfaces) for
-that path instead.
+The functional modes are written once for each grade from the same database, with that grade's lane
+periods and the bounds that follow from them. A chip at 6.4 Gb/s takes ``LEVEL_func_hi_6400.sdc``
+and ``LEVEL_func_lo_6400.sdc``, and one at 5.6 Gb/s takes ``LEVEL_func_hi_5600.sdc`` and
+``LEVEL_func_lo_5600.sdc``. Both take the same ``LEVEL_scan_shift.sdc`` and
+``LEVEL_scan_capture.sdc``, which define ``scan_clk`` alone. The two files of a mode differ only in
+the lines of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Constraint
+     - Level
+     - 6.4 Gb/s (ps)
+     - 5.6 Gb/s (ps)
+   * - Period of ``lclk_hi`` (``lclk_hi_pN``)
+     - both
+     - 625
+     - 714
+   * - Period of ``lclk_lo`` (``lclk_lo_pN``)
+     - both
+     - 1,250
+     - 1,428
+   * - Bound on the asynchronous lane inputs (``rate_hi``, ``lane_rst_n``, and at the partition
+       ``ring_rst_n``, ``fl_crst`` and ``fl_rptr``)
+     - both
+     - 613
+     - 700
+   * - Bound on the crossings into the lane clocks, and between the two legs of a partition
+     - both
+     - 613
+     - 700
+   * - Bound from ``ctl_clk`` and ``ring_clk`` into the lane clocks, the top's share with the
+       partition's model
+     - top
+     - 333
+     - 420
+
+The crossing bound is 98% of the high-rate period, rounded to the ps, which keeps the bits of a Gray
+pointer within one lane period of each other. Everything else is the same in both files, the setup
+uncertainty of the lane clocks included (`Clocks`_).
+
+The top's SDCs are meant for timing the top with the partition as its model. The bound from
+``ctl_clk`` and ``ring_clk`` into the lane clocks is then the crossing bound less 280 ps, which is
+the top's share when the partition's model folds its lane-tree insertion into its setup arcs.
+Timing the partition flat, from its netlist and SPEF, needs the full crossing bound of the grade for
+that path instead, 613 ps at 6.4 Gb/s and the specification's 700 ps at 5.6 Gb/s (Budgets, Other
+interfaces).
 
 ``make handoff`` reads every SDC back in a fresh session at SS, TT and FF, on the hand-off netlist
 and SPEF with the kit's libraries of that corner, and the top's on the partition's models of its ECO
 database. The session refuses ``source``. The read-back passes only when the file reads with no
 error and no message, and, at SS, when the worst setup and hold slack are within 0.5 ps of those of
-the mode's own constraints on the final database. A file that fails is removed. ``make
-handoff-fault`` shows the read-back failing on four bad copies of the partition's ``func_hi`` SDC.
-They source the helper, name a port that the netlist lacks, cut ``lclk_hi`` to 614 ps, or keep the
-SS library in a cell name and are read at FF.
+the mode's own constraints at the same grade on the final database. A functional file must also
+give every lane clock the period of the grade in its name, and a scan file must define no lane
+clock. A file that fails is removed. The read-back compares slack without judging it, so a file is
+handed over even at a grade at which the layout misses timing, and the sign-off of that grade
+reports the miss.
+
+``make handoff-fault`` shows the read-back failing at each grade on five bad copies of the
+partition's ``func_hi`` SDC. They source the helper, name a port that the netlist lacks, cut
+``lclk_hi`` by 100 ps (to 525 or 614 ps), keep the SS library in a cell name and are read at FF, or
+are the other grade's file.
 
 The other views are not checked by ``make handoff`` beyond their writing sessions ending without an
 error. The GDS and netlist are copies of the layout's final files.
@@ -169,7 +237,7 @@ at the top's pins from the lane clock edge of the same partition at the rate in 
    * - ``phy_main_pN``, ``phy_shdw_pN`` (608 each)
      - south
      - +10.6 to +133.6 um, in PHY pin order, channel 0 west of channel 1
-     - Valid from 464 ps after the edge to 400 ps after the next, at both rates
+     - Valid from 464 ps after the edge to 400 ps after the next, at both rates and both grades
    * - ``phy_vld_pN``, ``phy_wperr_pN``, ``phy_halted_pN``
      - south
      - +70.4 to +72.1 um
@@ -193,7 +261,7 @@ at the top's pins from the lane clock edge of the same partition at the rate in 
    * - ``rate_hi_pN``
      - north
      - +66.7 um
-     - Asynchronous, bounded to 700 ps inside the block
+     - Asynchronous, bounded inside the block to the grade's crossing bound (`Constraints`_)
    * - ``scan_in_pN``, ``scan_out_pN`` (16 each)
      - north
      - +72.3 to +75.2 um
@@ -258,36 +326,51 @@ leg's own clock (the specification, Lane clock mux).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 18 46
+   :widths: 18 14 14 16 38
 
    * - Clock
-     - Period
+     - Period at 6.4 Gb/s
+     - Period at 5.6 Gb/s
      - Pins
      - Limits and use
    * - ``lclk_hi_pN``
+     - 625 ps (1.60 GHz)
      - 714 ps (1.40 GHz)
      - south, per partition
      - High rate. Insertion from the top's pin at most 380 ps in both legs at SS and FF, measured
        at 296.4 ps at SS (``make check-clocks``). Skew at most 60 ps.
    * - ``lclk_lo_pN``
+     - 1250 ps (800 MHz)
      - 1428 ps (700 MHz)
      - south, per partition
      - Low rate, from the same source as ``lclk_hi_pN``, with the same limits. Insertion measured
        at 312.2 ps at SS.
    * - ``ctl_clk``
      - 952 ps (1.05 GHz)
+     - 952 ps
      - north centre
      - Bin engines, flush receivers and the top ring node's far side. Skew at most 60 ps.
    * - ``ring_clk``
      - 4000 ps (250 MHz)
+     - 4000 ps
      - north centre
      - The register ring at both levels.
    * - ``scan_clk``
      - 10,000 ps (100 MHz)
+     - 10,000 ps
      - north centre
      - Scan shift only. Held low in the functional modes.
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+Both lane clocks of a partition must be high for 40% to 60% of every period at both grades. At 6.4
+Gb/s that leaves the mux's interlock exactly the edge counts that it has at 5.6 Gb/s, because the
+two lane periods keep their ratio of two (the timing constraints, Clock groups of the partition's
+views). The bounds that follow from the lane periods are given with the hand-off's constraints
+(`Constraints`_). Setup uncertainty is 21.5 ps on the high-rate lane clocks and 42.9 ps on the
+low-rate ones at both grades (3% of the 5.6 Gb/s periods), 28.6 ps on ``ctl_clk`` and 120 ps on
+``ring_clk``. Hold uncertainty is 8 ps.
+
+The insertion figures above come from the release run (`Outline and orientation`_), whose layout
+was built at 5.6 Gb/s, before the second grade.
 
 
 Resets
@@ -295,8 +378,9 @@ Resets
 
 Each clock domain has one active-low reset input. A reset is asserted asynchronously into a
 synchronizer on its domain's clock and released through it, so the logic takes it two to three
-cycles after the pin falls and leaves it four cycles after the pin rises. The inputs are bounded to
-700 ps inside the block and have no hold check.
+cycles after the pin falls and leaves it four cycles after the pin rises. ``lane_rst_n_pN`` is
+bounded inside the block to the grade's crossing bound (`Constraints`_), ``ctl_rst_n`` and
+``ring_rst_n`` to 700 ps at the top, and none has a hold check.
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +429,10 @@ the high rate), which the PHY sees as well. The exchange runs as follows.
 #. The PHY, seeing ``cu_rate_pN`` equal to its request, lowers ``phy_halted_pN`` and resumes at the
    new rate.
 
-A change from the high to the low rate takes about 230 ns without the PHY's own part. A request
-that returns to the rate in use before the switch ends the change, ``cu_rate_pN`` stays, and the PHY
-resumes at the old rate. The reset state is the high rate with ``cu_rate_pN`` at 1. A sweep that a
+A change from the high to the low rate takes about 230 ns at 5.6 Gb/s without the PHY's own part.
+Every step counts lane cycles, so at 6.4 Gb/s it takes the same number of cycles and some 12% less
+time. A request that returns to the rate in use before the switch ends the change, ``cu_rate_pN``
+stays, and the PHY resumes at the old rate. The reset state is the high rate with ``cu_rate_pN`` at 1. A sweep that a
 change interrupts repeats its window at the new rate, but the histograms do not record the rate, so
 software that wants the eye of one rate clears them with ``HCLEAR`` after a change. The
 specification (Rate changes, PHY black-box view) gives the sequence in full.
@@ -458,7 +543,8 @@ What the views leave out
 * The three SPEF files of a level hold the same values from one extraction.
 * No view gives the bump sites. They are in `Supply and bumps`_.
 * No power intent file is handed over, since the block has a single supply pair and no switches.
-* No constraint covers scan capture.
+* The timing models and the scan SDCs name no speed grade. The chip's constraints give the lane
+  clocks the periods of its grade, as the functional SDC of that grade does.
 
 
 Estimates
