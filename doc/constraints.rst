@@ -112,14 +112,14 @@ Views
 
 ``views.sdc`` is not a mode. The Liberty models of each level are written from it, and it defines
 every clock at once so that one model serves all three modes. It takes the lane periods of the
-layout's grade, 6.4 Gb/s, but no arc or check of the models depends on a period, so the same
-models serve both grades (the chip integration document, Hand-off views, Timing models). The
-partition's views file has one exception, the clock groups of its lane legs and ``scan_clk``. The top's views file has none. It
-holds no case analysis or driving cell either, because case analysis would drop the arcs of the
-clocks that a mode holds and the model would count a driving cell into every arc. The partition's
-model takes its setup and hold checks from a second model written under the top's derates, since
-those checks fold in the partition's own tree and input paths, which the top's derates would not
-reach (``runs/views-1.rst``).
+layout's grade, 6.4 Gb/s, but no arc or check of the models depends on a period, so the same models
+serve both grades (the chip integration document, Hand-off views, Timing models). The partition's
+views file has one exception, the clock groups of its lane legs and ``scan_clk``. The top's views
+file has none. It holds no case analysis or driving cell either, because case analysis would drop
+the arcs of the clocks that a mode holds and the model would count a driving cell into every arc.
+The partition's model takes its setup and hold checks from a second model written under the top's
+derates, since those checks fold in the partition's own tree and input paths, which the top's
+derates would not reach (``runs/views-1.rst``).
 The chip's own constraints must therefore add the case analysis and the exceptions of the mode they
 time (the chip integration document, What the views leave out).
 

@@ -432,10 +432,10 @@ the high rate), which the PHY sees as well. The exchange runs as follows.
 A change from the high to the low rate takes about 230 ns at 5.6 Gb/s without the PHY's own part.
 Every step counts lane cycles, so at 6.4 Gb/s it takes the same number of cycles and some 12% less
 time. A request that returns to the rate in use before the switch ends the change, ``cu_rate_pN``
-stays, and the PHY resumes at the old rate. The reset state is the high rate with ``cu_rate_pN`` at 1. A sweep that a
-change interrupts repeats its window at the new rate, but the histograms do not record the rate, so
-software that wants the eye of one rate clears them with ``HCLEAR`` after a change. The
-specification (Rate changes, PHY black-box view) gives the sequence in full.
+stays, and the PHY resumes at the old rate. The reset state is the high rate with ``cu_rate_pN``
+at 1. A sweep that a change interrupts repeats its window at the new rate, but the histograms do
+not record the rate, so software that wants the eye of one rate clears them with ``HCLEAR`` after a
+change. The specification (Rate changes, PHY black-box view) gives the sequence in full.
 
 
 Scan

@@ -98,14 +98,14 @@ Check
 
 ``make check-phy-view`` times the routed top in ``func_hi`` and ``func_lo`` at SS and FF, at each
 speed grade, once with its own input and output delays and once with the view in their place, and
-fails if the worst slack of any partition's sample bus or code-update port, setup or hold, differs by
-more than 3 ps at either grade. Each grade is compared on its own, with the top's constraints of
-that grade and the view's clocks redefined at their periods. The
-judged timing keeps each lane clock at the top's port, where the top's constraints define it with a
-driving cell, and adds the view's clock pin as a second source at the same ideal edge. The view then
-sees the edge that the top's port delays count from, and the comparison tests the view's figures
-alone. What differences remain come mainly from the driving cell on the sample ports, up to 2.3 ps
-at SS in the run on the layouts from which these files were generated.
+fails if the worst slack of any partition's sample bus or code-update port, setup or hold, differs
+by more than 3 ps at either grade. Each grade is compared on its own, with the top's constraints of
+that grade and the view's clocks redefined at their periods. The judged timing keeps each lane clock
+at the top's port, where the top's constraints define it with a driving cell, and adds the view's
+clock pin as a second source at the same ideal edge. The view then sees the edge that the top's port
+delays count from, and the comparison tests the view's figures alone. What differences remain come
+mainly from the driving cell on the sample ports, up to 2.3 ps at SS in the run on the layouts from
+which these files were generated.
 
 The check also shows, without judging it, a third timing with the lane clocks driven from the view's
 pins as integration will connect them. In the same run it differs from the top's constraints by up to
