@@ -118,16 +118,14 @@ ECO_STEPS_dsk_part := design:SS:func_hi hold:FF:scan_shift hold:SS:scan_shift ho
 ECO_STEPS_dsk_top := design:SSFF:func_hi hold:SSFF:scan_shift hold:SSFF:scan_capture hold:SSFF:func_hi hold:SSFF:func_lo \
 	setup:SSFF:func_hi hold:SSFF:scan_shift:20
 
+# The stage checks every mode's hold at SS and FF before and after each round, each mode and corner
+# in a session of its own: a round that leaves another mode's hold worse than it found it, and under
+# 10 ps, is followed at once by a hold round in that mode at a raised margin. Final hold rounds then
+# take every mode and corner under 8 ps, and the stage stops with an error if any is under 5 ps, the
+# aim at sign-off, after its last round. The top's guard and final rounds load both corners.
 define eco_steps
-	@in=$(2); n=0; \
-	for step in $(ECO_STEPS_$(1)); do \
-	    IFS=: read -r what corner mode margin <<< "$$step"; n=$$((n + 1)); \
-	    out=build/$(1)/eco_$$n.odb; log=build/$(1)/eco_$${n}_$${what}_$${mode}_$$corner.log; \
-	    if [ $$corner = SSFF ]; then corners="CORNERS=SS FF"; else corners="CORNER=$$corner"; fi; \
-	    env "$$corners" LEVEL=$(1) IN=$$in OUT=$$out STEP=$$what SIGNOFF_MODE=$$mode SCAN_HOLD_MARGIN=$${margin:-8} \
-	        $(call pnr,flow/eco.tcl,$$log) || { tail -3 $$log; exit 1; }; \
-	    grep -h '^eco ' $$log; in=$$out; \
-	done; cp $$in $(3)
+	ROUTER="$(PNR) -threads $(THREADS) -exit" $(if $(filter dsk_top,$(1)),JOINT_CORNERS=1) \
+	    flow/eco_stage.sh $(1) $(2) $(3) $(ECO_STEPS_$(1))
 endef
 
 # Partition: clock trees and repair
@@ -149,7 +147,7 @@ $(PART)/routed.odb: $(PART)/route.stamp $(PART)/cts.odb
 	$(call repair_steps,dsk_part,$(PART)/cts.odb,global,groute,$(PART)/route_ready.odb)
 	LEVEL=dsk_part $(call pnr,flow/route.tcl,$(PART)/route.log)
 
-$(PART)/eco.odb: $(PART)/routed.odb flow/eco.tcl flow/scan.tcl
+$(PART)/eco.odb: $(PART)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl
 	$(call eco_steps,dsk_part,$(PART)/routed.odb,$@)
 
 $(PART)/final.def: $(PART)/eco.odb flow/finish.tcl
@@ -215,7 +213,7 @@ $(TOP)/routed.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	$(call repair_steps,dsk_top,$(TOP)/cts.odb,global,groute,$(TOP)/route_ready.odb)
 	LEVEL=dsk_top $(call pnr,flow/route.tcl,$(TOP)/route.log)
 
-$(TOP)/eco.odb: $(TOP)/routed.odb flow/eco.tcl flow/scan.tcl
+$(TOP)/eco.odb: $(TOP)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl
 	$(call eco_steps,dsk_top,$(TOP)/routed.odb,$@)
 
 $(TOP)/final.def: $(TOP)/eco.odb flow/finish.tcl

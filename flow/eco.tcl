@@ -1,7 +1,7 @@
 # One ECO round on the routed database, in one mode: timing on extracted wires, repair, legalization
 # of the changed cells only, and routing of the nets they touch. IN and OUT name the databases, STEP
-# is design, setup or hold, CORNER or CORNERS the corners, as for flow/repair.tcl, and
-# SCAN_HOLD_MARGIN the hold margin of the scan inputs in ps.
+# is design, setup or hold, CORNER or CORNERS the corners, as for flow/repair.tcl, SCAN_HOLD_MARGIN
+# the hold margin of the scan inputs in ps, and HOLD_MARGIN, where given, that of the other endpoints.
 source flow/common.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
@@ -117,18 +117,22 @@ switch $::env(STEP) {
             extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
         }
 
+        # Guard and final rounds of the stage (flow/eco_stage.sh) give their own margin
+        set raised [info exists ::env(HOLD_MARGIN)]
+
         # Capture: delay at the D pins of the crossings that miss (flow/scan.tcl). The repair's own
         # choice at the partition buffered the read pointer's whole net, 210 ps over the bound of
         # the flush read mux on the same pointer.
         if {$mode eq "scan_capture"} {
-            puts "eco: [capture_hold_buffers 10] capture endpoints given hold delay at their D pins"
+            set capture_margin [expr {$raised ? $::env(HOLD_MARGIN) : 10}]
+            puts "eco: [capture_hold_buffers $capture_margin] capture endpoints given hold delay at their D pins"
             extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
         }
         set_false_path -hold -from [all_registers -clock_pins] -to [get_pins */SI]
 
         # The repair also pads endpoints that meet hold narrowly, 292 buffers at the partition in
         # capture, where those D pins already have 10 ps. A margin just under 0 leaves that out.
-        set hold_margin 5
+        set hold_margin [expr {$raised ? $::env(HOLD_MARGIN) : 5}]
         if {$mode eq "scan_capture"} {
             set hold_margin -0.001
         }
