@@ -32,7 +32,7 @@ check-grades:
 
 .PHONY: check-grades signoff-grade
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
-	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures \
+	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-eco-fault check-flat check-flat-fault mutants ci signoff pictures \
 	proof-mux proof-mux-fault
 
 all: part top
@@ -372,6 +372,15 @@ check-faults: $(PART)/placed.odb $(PART)/final.odb
 	grep -q "MISS dsk_part: setup slack -12.5 ps" $(PART)/fault_flow.log
 	@echo "check faults caught"
 
+# The ECO stage's closing check must stop on the routed partition, whose capture hold misses, when
+# it may run no round
+check-eco-fault: $(PART)/routed.odb
+	@mkdir -p $(PART)/eco_fault
+	! ROUTER="$(PNR) -threads $(THREADS) -exit" ECO_CHECK_DIR=$(PART)/eco_fault HOLD_TARGET=-1000 \
+	    flow/eco_stage.sh dsk_part $(PART)/routed.odb $(PART)/eco_fault/eco.odb > $(PART)/eco_fault.log 2>&1
+	grep -q '^ECO HOLD FAIL dsk_part: under 5 ps: scan_capture:SS' $(PART)/eco_fault.log
+	@echo "eco hold fault caught"
+
 # Router violations and slack of the last stage at each level, unless signoff/pending lists them
 check-flow:
 	checks/flow_clean.sh $(PART)/reports dsk_part
@@ -408,7 +417,7 @@ ci: function mutants
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
-	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
+	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-eco-fault check-scan \
 	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault proof-mux proof-mux-fault
 
 clean:

@@ -15,7 +15,7 @@ guard=${HOLD_GUARD:-10}
 modes=(func_hi func_lo scan_shift scan_capture)
 corners=(SS FF)
 build=build/$level
-checks=$build/eco_check
+checks=${ECO_CHECK_DIR:-$build/eco_check}
 rm -rf "$checks"
 mkdir -p "$checks"
 
