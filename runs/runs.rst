@@ -398,6 +398,24 @@ means the figure was not taken in that run.
      - 0
      - 8,001
      - ``release-3.rst``
+   * - hold-1, partition
+     - partition to GDS at 6.4 Gb/s with every mode checked through the ECO stage, sign-off slack
+     - -50.6, signoff -48.7
+     - -25,983
+     - +8.0 (shift FF), signoff +7.30; capture FF +12.8, signoff +16.98
+     - none
+     - 0
+     - -
+     - ``hold-1.rst``
+   * - hold-1, top
+     - top to GDS on that partition's views, sign-off slack
+     - -46.1, signoff -46.08
+     - -194,226
+     - +8.8 (capture FF), signoff +10.24
+     - none
+     - 0
+     - -
+     - ``hold-1.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
