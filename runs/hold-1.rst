@@ -190,9 +190,10 @@ FF, at the scan rounds' own 8 ps margin, and the sign-off reads it 0.7 ps worse 
 sign-off reads the partition's capture hold at FF 4 to 4.5 ps better than our extraction, as in
 release 1.2.
 
-Partition setup is unchanged at sign-off, and by our extraction its worst is the same and its
-total over the failing endpoints moved from -25,981.2 to -25,983.4 ps. The top was placed and routed again on the new
-partition views, and its worst setup at SS in func_hi reads 0.18 ps worse at sign-off (-45.90 to
+Partition setup is unchanged at sign-off. By our extraction its worst is the same and its total
+over the failing endpoints moved from -25,981.2 to -25,983.4 ps. The top was placed and routed
+again on the new partition views, and its worst setup at SS in func_hi reads 0.14 ps worse by our
+extraction and 0.18 ps worse at sign-off (-45.90 to
 -46.08 ps, on ``dq_data_p0[457]``, the output ports missing by 193.6 ns in all against 188.6). Its
 routed database before the stage read -50.1 ps against -46.0, and the stage's setup round brought
 it back. The top's internal setup check improved (func_lo at SS from -34.03 to -20.35 ps, func_hi
