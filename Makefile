@@ -37,7 +37,7 @@ check-grades:
 
 .PHONY: check-grades signoff-grade
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
-	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-flat check-flat-fault mutants ci signoff pictures \
+	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-eco-fault check-flat check-flat-fault mutants ci signoff pictures \
 	proof-mux proof-mux-fault
 
 all: part top
@@ -123,16 +123,14 @@ ECO_STEPS_dsk_part := design:SS:func_hi hold:FF:scan_shift hold:SS:scan_shift ho
 ECO_STEPS_dsk_top := design:SSFF:func_hi hold:SSFF:scan_shift hold:SSFF:scan_capture hold:SSFF:func_hi hold:SSFF:func_lo \
 	setup:SSFF:func_hi hold:SSFF:scan_shift:20
 
+# The stage checks every mode's hold at SS and FF before and after each round, each mode and corner
+# in a session of its own: a round that leaves another mode's hold worse than it found it, and under
+# 10 ps, is followed at once by a hold round in that mode at a raised margin. Final hold rounds then
+# take every mode and corner under 8 ps, and the stage stops with an error if any is under 5 ps, the
+# aim at sign-off, after its last round. The top's guard and final rounds load both corners.
 define eco_steps
-	@in=$(2); n=0; \
-	for step in $(ECO_STEPS_$(1)); do \
-	    IFS=: read -r what corner mode margin <<< "$$step"; n=$$((n + 1)); \
-	    out=build/$(1)/eco_$$n.odb; log=build/$(1)/eco_$${n}_$${what}_$${mode}_$$corner.log; \
-	    if [ $$corner = SSFF ]; then corners="CORNERS=SS FF"; else corners="CORNER=$$corner"; fi; \
-	    env "$$corners" LEVEL=$(1) IN=$$in OUT=$$out STEP=$$what SIGNOFF_MODE=$$mode SCAN_HOLD_MARGIN=$${margin:-8} \
-	        $(call pnr,flow/eco.tcl,$$log) || { tail -3 $$log; exit 1; }; \
-	    grep -h '^eco ' $$log; in=$$out; \
-	done; cp $$in $(3)
+	ROUTER="$(PNR) -threads $(THREADS) -exit" $(if $(filter dsk_top,$(1)),JOINT_CORNERS=1) \
+	    flow/eco_stage.sh $(1) $(2) $(3) $(ECO_STEPS_$(1))
 endef
 
 # Partition: clock trees and repair
@@ -154,7 +152,7 @@ $(PART)/routed.odb: $(PART)/route.stamp $(PART)/cts.odb
 	$(call repair_steps,dsk_part,$(PART)/cts.odb,global,groute,$(PART)/route_ready.odb)
 	LEVEL=dsk_part $(call pnr,flow/route.tcl,$(PART)/route.log)
 
-$(PART)/eco.odb: $(PART)/routed.odb flow/eco.tcl flow/scan.tcl
+$(PART)/eco.odb: $(PART)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl
 	$(call eco_steps,dsk_part,$(PART)/routed.odb,$@)
 
 $(PART)/final.def: $(PART)/eco.odb flow/finish.tcl
@@ -220,7 +218,7 @@ $(TOP)/routed.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	$(call repair_steps,dsk_top,$(TOP)/cts.odb,global,groute,$(TOP)/route_ready.odb)
 	LEVEL=dsk_top $(call pnr,flow/route.tcl,$(TOP)/route.log)
 
-$(TOP)/eco.odb: $(TOP)/routed.odb flow/eco.tcl flow/scan.tcl
+$(TOP)/eco.odb: $(TOP)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl
 	$(call eco_steps,dsk_top,$(TOP)/routed.odb,$@)
 
 $(TOP)/final.def: $(TOP)/eco.odb flow/finish.tcl
@@ -379,6 +377,15 @@ check-faults: $(PART)/placed.odb $(PART)/final.odb
 	grep -q "MISS dsk_part: setup slack -12.5 ps" $(PART)/fault_flow.log
 	@echo "check faults caught"
 
+# The ECO stage's closing check must stop on the routed partition, whose capture hold misses, when
+# it may run no round
+check-eco-fault: $(PART)/routed.odb
+	@mkdir -p $(PART)/eco_fault
+	! ROUTER="$(PNR) -threads $(THREADS) -exit" ECO_CHECK_DIR=$(PART)/eco_fault HOLD_TARGET=-1000 \
+	    flow/eco_stage.sh dsk_part $(PART)/routed.odb $(PART)/eco_fault/eco.odb > $(PART)/eco_fault.log 2>&1
+	grep -q '^ECO HOLD FAIL dsk_part: under 5 ps: scan_capture:SS' $(PART)/eco_fault.log
+	@echo "eco hold fault caught"
+
 # Router violations and slack of the last stage at each level, unless signoff/pending lists them
 check-flow:
 	checks/flow_clean.sh $(PART)/reports dsk_part
@@ -415,7 +422,7 @@ ci: function mutants
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
-	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-scan \
+	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-eco-fault check-scan \
 	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault proof-mux proof-mux-fault
 
 clean:
