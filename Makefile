@@ -129,7 +129,8 @@ ECO_STEPS_dsk_top := design:SSFF:func_hi hold:SSFF:scan_shift hold:SSFF:scan_cap
 # take every mode and corner under 8 ps, and the stage stops with an error if any is under 5 ps, the
 # aim at sign-off, after its last round. The top's guard and final rounds load both corners.
 define eco_steps
-	ROUTER="$(PNR) -threads $(THREADS) -exit" $(if $(filter dsk_top,$(1)),JOINT_CORNERS=1) \
+	ROUTER="$(PNR) -threads $(THREADS) -exit" CHECK_ROUTER="$(PNR) -threads 2 -exit" \
+	    ECO_CHECK_JOBS=$(if $(filter dsk_top,$(1)),3,4) $(if $(filter dsk_top,$(1)),JOINT_CORNERS=1) \
 	    flow/eco_stage.sh $(1) $(2) $(3) $(ECO_STEPS_$(1))
 endef
 

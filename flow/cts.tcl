@@ -38,6 +38,117 @@ if {$level eq "dsk_part"} {
     puts "cts: $resized of [dict size $port_leaves] port register leaves resized to BUFx12f"
 }
 
+# Early branch for the partition's port registers. The balanced tree clocks them 15 to 20 ps after
+# the mean of the lane registers, since they stand at the north and south edges, farthest from the
+# root. At 6.4 Gb/s the outputs need them ahead of the mean instead. The port leaves under one buffer
+# get a buffer of their own beside them, driven from the deepest net above that brings their
+# registers to the mean less EARLY_PS (20) or earlier, and is then slowed until they are no more
+# than 40 ps ahead of the latest lane register, within the specification's lane skew of 60 ps (specification, Clocks and modes, Lane tree). Hanging the leaves on
+# those nets directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
+# The paths out of these registers are held by the later repairs in every mode.
+proc rise_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    foreach line [split $text \n] {
+        if {[string first "($clock ^) " $line] != 0} {
+            continue
+        }
+        foreach {edge times} [lrange [split [string trim [string range $line [string length "($clock ^) "] end]]] 0 3] {
+            lassign [split $times :] early late
+            if {[string is double -strict $late]} {
+                return $late
+            }
+        }
+    }
+    error "cts: no rising arrival of $clock at [get_full_name $pin]"
+}
+
+if {$level eq "dsk_part"} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set lane_clock lclk_hi_mux
+    set sum 0.0
+    set latest 0.0
+    set sinks [all_registers -rise_clock [get_clocks $lane_clock] -clock_pins]
+    foreach pin $sinks {
+        set at [rise_arrival $pin $lane_clock]
+        set sum [expr {$sum + $at}]
+        set latest [expr {max($latest, $at)}]
+    }
+    set mean [expr {$sum / [llength $sinks]}]
+    set early [expr {[info exists ::env(EARLY_PS)] ? $::env(EARLY_PS) : 20}]
+    set target [expr {$mean - $early}]
+    # No port register ahead of the latest lane register by more than 40 ps before routing, which
+    # adds up to 20
+    set floor [expr {$latest - 40.0}]
+    set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    set branch_delay 25.0
+
+    # Port leaves by the buffer that drives them
+    set groups [dict create]
+    foreach leaf [dict values $port_leaves] {
+        set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        dict lappend groups [$parent getName] $leaf
+    }
+
+    set branches 0
+    set branch_leaves {}
+    foreach {parent_name leaves} $groups {
+        set parent [$block findInst $parent_name]
+        set below 0.0
+        foreach leaf $leaves {
+            set leaf_out [get_pins [$leaf getName]/Y]
+            foreach load [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] {
+                set below [expr {max($below, [rise_arrival $load $lane_clock] - [rise_arrival [get_pins [$leaf getName]/A] $lane_clock])}]
+            }
+        }
+        # Nets above the leaves, deepest first, with the arrival that a branch from each would give
+        set source ""
+        set inst $parent
+        while {1} {
+            set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set at [expr {[rise_arrival [get_pins [$driver getName]/Y] $lane_clock] + $branch_delay + $below}]
+            set source [[$driver findITerm Y] getNet]
+            if {$at <= $target} {
+                break
+            }
+            set inst $driver
+        }
+        if {$source eq ""} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] lx ly
+            incr x $lx
+            incr y $ly
+        }
+        set branch [odb::dbInst_create $block $branch_master "port_branch_$branches"]
+        set branch_net [odb::dbNet_create $block "port_branch_net_$branches"]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect $source
+        [$branch findITerm Y] connect $branch_net
+        foreach leaf $leaves {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $branch_net
+        }
+        $branch setLocation [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]
+        $branch setPlacementStatus PLACED
+        lappend branch_leaves $branch [lindex $leaves 0]
+        incr branches
+    }
+    global_connect
+    detailed_placement
+
+    puts [format "cts: %d port branches for %d port register leaves, aim %.1f ps, not before %.1f (lane mean %.1f)" \
+        $branches [dict size $port_leaves] $target $floor $mean]
+}
+
 # Cells that drive a clock, from each clock's source through buffers, gates and muxes
 proc clock_network_cells {} {
     set cells [dict create]
@@ -116,5 +227,34 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
+
+# A port branch one level up can land more than the floor ahead of the tree: once the repair and
+# legalization have settled, its buffer steps down in size, 5 to 15 ps a step, until its registers
+# are no earlier than the floor
+if {$level eq "dsk_part"} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin $sinks {
+        set latest [expr {max($latest, [rise_arrival $pin $lane_clock])}]
+    }
+    set floor [expr {$latest - 40.0}]
+    set sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+    set slowed 0
+    set earliest {}
+    foreach {branch leaf} $branch_leaves {
+        set leaf_out [get_pins [$leaf getName]/Y]
+        set register_clock [lindex [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] 0]
+        foreach size $sizes {
+            if {[rise_arrival $register_clock $lane_clock] >= $floor} {
+                break
+            }
+            $branch swapMaster [[ord::get_db] findMaster $size]
+            incr slowed
+        }
+        lappend earliest [rise_arrival $register_clock $lane_clock]
+    }
+    puts [format "cts: port branches slowed by %d size steps, earliest port register %.1f ps against %.1f" \
+        $slowed [tcl::mathfunc::min {*}$earliest] $floor]
+}
 
 write_db $build/cts_tree.odb

@@ -19,21 +19,35 @@ checks=${ECO_CHECK_DIR:-$build/eco_check}
 rm -rf "$checks"
 mkdir -p "$checks"
 
-# Table of the worst hold and setup of every mode at SS and FF, one session each, since the sign-off
-# reads one mode at one corner and the partition's generated lane clock mixes corners in one session
+# Table of the worst hold and setup of every mode at SS and FF, one session each (ECO_CHECK_JOBS at a
+# time), since the sign-off reads one mode at one corner and the partition's generated lane clock
+# mixes corners in one session
 check() {
-    local db=$1 name=$2 mode corner log line
+    local db=$1 name=$2 mode corner log line jobs=0
+    local -a pids=()
     : > "$checks/$name.table"
     for mode in "${modes[@]}"; do
         for corner in "${corners[@]}"; do
             log=$checks/${name}_${mode}_$corner.log
-            if ! env DB="$db" LEVEL="$level" CORNER="$corner" SIGNOFF_MODE="$mode" $ROUTER flow/hold_check.tcl > "$log" 2>&1; then
-                tail -3 "$log"
-                echo "eco: hold check of $db failed in $mode at $corner"
-                exit 1
+            env DB="$db" LEVEL="$level" CORNER="$corner" SIGNOFF_MODE="$mode" ${CHECK_ROUTER:-$ROUTER} flow/hold_check.tcl > "$log" 2>&1 &
+            pids+=($!)
+            jobs=$((jobs + 1))
+            if [ "$jobs" -ge "${ECO_CHECK_JOBS:-4}" ]; then
+                wait -n || true
+                jobs=$((jobs - 1))
             fi
+        done
+    done
+    local failed=0 pid
+    for pid in "${pids[@]}"; do
+        wait "$pid" 2>/dev/null || true
+    done
+    for mode in "${modes[@]}"; do
+        for corner in "${corners[@]}"; do
+            log=$checks/${name}_${mode}_$corner.log
             if ! line=$(grep '^check ' "$log"); then
-                echo "eco: no hold line in $log"
+                tail -3 "$log"
+                echo "eco: hold check of $db failed in $mode at $corner, no hold line in $log"
                 exit 1
             fi
             echo "$line" >> "$checks/$name.table"

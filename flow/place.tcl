@@ -125,6 +125,11 @@ scan_stitch $chains
 # SLVT at outputs
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^(cu_|dq_|st_)} [$bterm getName]]} {
+        lappend port_cells [[driver_of [$bterm getNet]] getName]
+    }
+}
 # The scan clock runs from its pin to the test muxes of every domain and partition. It is held low in
 # the functional modes, so port buffering skips it and repair would never see its wire: it gets its
 # port buffer here, beside the pin, and the case analysis is lifted for this session's repair, which
@@ -146,8 +151,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
-# Port registers and their inverters in SLVT and strong, as the output budget asks (doc/spec.rst,
-# budgets). Done after the repair on ideal clocks, which would size them down again.
+# Port registers, their inverters and the port buffers in SLVT and strong, as the output budget asks
+# (specification, Budgets). Done after the repair on ideal clocks, which would size them down again.
+# At 6.4 Gb/s the register is the kit's strongest scan flop, whose clock-to-output is about 18 ps
+# shorter than the next size's.
 foreach name $port_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -155,9 +162,11 @@ foreach name $port_cells {
     }
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-        $inst swapMaster [[ord::get_db] findMaster SDFHx3_ASAP7_75t_SL]
+        $inst swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
     } elseif {[string match INV* $master]} {
         $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_SL]
+    } elseif {[string match BUF* $master]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
     }
     # Later repairs size every cell together for area and would give these back their weak size
     $inst setDoNotTouch 1

@@ -256,7 +256,24 @@ proc capture_hold_buffers {margin} {
         }
         set slack [get_property $path slack]
         set name [get_full_name $pin]
-        set inst [$block findInst [string map {\\ {}} [string range $name 0 end-2]]]
+
+        # Delay goes on this path's own input of the last gate before D, not on D, since a gate there
+        # also passes other paths: on the read pointer's synchronizer, D pins padded for capture hold
+        # delayed the lane reset into the same stage by 330 ps, 160 ps past the func_hi period.
+        set points [get_property $path points]
+        for {set i [expr {[llength $points] - 2}]} {$i > 0} {incr i -1} {
+            set point_pin [get_property [lindex $points $i] pin]
+            if {[get_property $point_pin direction] ne "input" || [get_property $point_pin is_port]} {
+                continue
+            }
+            set cell [get_property $point_pin instance]
+            if {[llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] > 1
+                    && ![get_property [get_property $cell liberty_cell] is_sequential]} {
+                set name [get_full_name $point_pin]
+            }
+            break
+        }
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {[string last / $name] - 1}]]]]
         if {$inst eq "NULL"} {
             error "scan: no instance for $name"
         }

@@ -26,7 +26,8 @@ set lane_period [get_property [get_clocks $lane_clock] period]
 create_generated_clock -name ${lane_clock}_mux -source [get_ports $lane_clock] -divide_by 1 -combinational \
     [get_pins u_clk_mux.u_merge.u_or/Y]
 
-# Uncertainty: 3% of each period for setup, 8 ps for hold
+# Uncertainty: the specification's setup floors for both grades (3% of the 5.6 Gb/s periods, 3.4% of
+# the 6.4 Gb/s ones), 8 ps for hold
 set_clock_uncertainty -setup 21.5 [get_clocks lclk_hi*]
 set_clock_uncertainty -setup 42.9 [get_clocks lclk_lo*]
 set_clock_uncertainty -setup 120 [get_clocks ring_clk]
@@ -48,7 +49,7 @@ set_input_delay -clock $lane_clock -max 534 $phy_inputs
 set_input_delay -clock $lane_clock -min 400 $phy_inputs
 
 # Code update (south), data and status (north): 250 ps outside at the top's pins, plus 40 ps for the
-# top's port buffer and wire (28.3 ps measured at SS, doc/constraints.rst), so 290 ps outside the
+# top's port buffer and wire (28.3 ps measured at SS, constraints document, Budgets), so 290 ps outside the
 # partition's pins
 set lane_outputs [get_ports {cu_* dq_* st_*}]
 set_output_delay -clock $lane_clock -max 290 $lane_outputs

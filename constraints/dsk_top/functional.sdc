@@ -18,7 +18,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
-# Uncertainty: 3% of each period for setup, 8 ps for hold
+# Uncertainty: the specification's setup floors for both grades (3% of the 5.6 Gb/s periods, 3.4% of
+# the 6.4 Gb/s ones), 8 ps for hold
 set_clock_uncertainty -setup 21.5 [get_clocks lclk_hi_p*]
 set_clock_uncertainty -setup 42.9 [get_clocks lclk_lo_p*]
 set_clock_uncertainty -setup 28.6 [get_clocks ctl_clk]

@@ -5,7 +5,7 @@ read_verilog $build/synth/dsk_part.v
 link_design dsk_part
 read_constraints
 
-# Outline: 3:2 with the long side on the PHY, at 62% utilization of the routed cells (doc/spec.rst,
+# Outline: 3:2 with the long side on the PHY, at 62% utilization of the routed cells (specification,
 # "Partition floorplan"). Rows round down, so that the die stays inside the specification's outline.
 set site_width 0.054
 set row_height 0.270
@@ -34,7 +34,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Clock root: the lane mux's test muxes, gates and merge sit just inside the south edge between the
 # two lane clock pins, with the leg and lane reset synchronizers beside them, so that lane_rst_n
-# reaches all three synchronizers together (doc/spec.rst, resets)
+# reaches all three synchronizers together (specification, Resets)
 set hi_x [lindex [[[$block findBTerm lclk_hi] getBBox] xCenter] 0]
 set lo_x [lindex [[[$block findBTerm lclk_lo] getBBox] xCenter] 0]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -51,6 +51,13 @@ foreach inst [$block getInsts] {
         }
     }
     if {$root} {
+        # The lane legs' gates and the merge drive every lane leaf. At 6.4 Gb/s the output ports
+        # need their delay cut, so they take stronger cells than the RTL names.
+        if {[string match u_clk_mux.u_gate_* $name]} {
+            $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+        } elseif {[string match u_clk_mux.u_merge* $name]} {
+            $inst swapMaster [[ord::get_db] findMaster OR2x6_ASAP7_75t_SL]
+        }
         place_inst -name $name -location [list [expr {$core_x + $site * 0.054}] $root_y] -status FIRM
         incr site [expr {int(round([[$inst getMaster] getWidth] / (0.054 * $dbu))) + 2}]
     }

@@ -1,6 +1,6 @@
 # Top floorplan: eight partitions in one row along the PHY, P0 to P3 west and P4 to P7 east of a centre
 # region that holds the 24 SRAMs and the shared logic; a port-buffer strip to the south and a channel
-# to the north (doc/spec.rst, "Top floorplan").
+# to the north (specification, Top floorplan).
 source flow/common.tcl
 
 read_verilog $build/synth/dsk_top.v
