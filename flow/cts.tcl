@@ -43,8 +43,9 @@ if {$level eq "dsk_part"} {
 # root. At 6.4 Gb/s the outputs need them ahead of the mean instead. The port leaves under one buffer
 # get a buffer of their own beside them, driven from the deepest net above that brings their
 # registers to the mean less EARLY_PS (20) or earlier, and is then slowed until they are no more
-# than 40 ps ahead of the latest lane register, within the specification's lane skew of 60 ps (specification, Clocks and modes, Lane tree). Hanging the leaves on
-# those nets directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
+# than 40 ps ahead of the latest lane register before the repair, within the specification's lane
+# skew of 60 ps (specification, Clocks and modes, Lane clock mux). Hanging the leaves on those nets
+# directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
 # The paths out of these registers are held by the later repairs in every mode.
 proc rise_arrival {pin clock} {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
@@ -145,8 +146,24 @@ if {$level eq "dsk_part"} {
     global_connect
     detailed_placement
 
-    puts [format "cts: %d port branches for %d port register leaves, aim %.1f ps, not before %.1f (lane mean %.1f)" \
-        $branches [dict size $port_leaves] $target $floor $mean]
+    # A branch one level up can land more than the floor ahead: its buffer steps down in size, which
+    # adds 5 to 15 ps a step, until its registers are no earlier than the floor
+    estimate_parasitics -placement
+    set sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+    set slowed 0
+    foreach {branch leaf} $branch_leaves {
+        set leaf_out [get_pins [$leaf getName]/Y]
+        set register_clock [lindex [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] 0]
+        foreach size $sizes {
+            if {[rise_arrival $register_clock $lane_clock] >= $floor} {
+                break
+            }
+            $branch swapMaster [[ord::get_db] findMaster $size]
+            incr slowed
+        }
+    }
+    puts [format "cts: %d port branches for %d port register leaves, aim %.1f ps, not before %.1f (lane mean %.1f), %d size steps down" \
+        $branches [dict size $port_leaves] $target $floor $mean $slowed]
 }
 
 # Cells that drive a clock, from each clock's source through buffers, gates and muxes
@@ -227,34 +244,5 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
-
-# A port branch one level up can land more than the floor ahead of the tree: once the repair and
-# legalization have settled, its buffer steps down in size, 5 to 15 ps a step, until its registers
-# are no earlier than the floor
-if {$level eq "dsk_part"} {
-    estimate_parasitics -placement
-    set latest 0.0
-    foreach pin $sinks {
-        set latest [expr {max($latest, [rise_arrival $pin $lane_clock])}]
-    }
-    set floor [expr {$latest - 40.0}]
-    set sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
-    set slowed 0
-    set earliest {}
-    foreach {branch leaf} $branch_leaves {
-        set leaf_out [get_pins [$leaf getName]/Y]
-        set register_clock [lindex [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] 0]
-        foreach size $sizes {
-            if {[rise_arrival $register_clock $lane_clock] >= $floor} {
-                break
-            }
-            $branch swapMaster [[ord::get_db] findMaster $size]
-            incr slowed
-        }
-        lappend earliest [rise_arrival $register_clock $lane_clock]
-    }
-    puts [format "cts: port branches slowed by %d size steps, earliest port register %.1f ps against %.1f" \
-        $slowed [tcl::mathfunc::min {*}$earliest] $floor]
-}
 
 write_db $build/cts_tree.odb
