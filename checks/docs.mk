@@ -20,7 +20,7 @@ check-constraints-doc-fault:
 	grep -q '^CONSTRAINTS TABLE FAIL (differences 1)' $(DOCS_CHECK)/extra.log
 
 	cp -r constraints $(DOCS_CHECK)/bound
-	sed -i 's/^set_max_delay 700 -from \$$async_inputs$$/set_max_delay 650 -from $$async_inputs/' \
+	sed -i 's/^set_max_delay \$$lane_sync_bound -from \$$async_inputs$$/set_max_delay 650 -from $$async_inputs/' \
 	    $(DOCS_CHECK)/bound/dsk_part/functional.sdc
 	! cmp -s constraints/dsk_part/functional.sdc $(DOCS_CHECK)/bound/dsk_part/functional.sdc
 	python3 checks/constraints_table.py --constraints $(DOCS_CHECK)/bound --doc doc/constraints.rst \
@@ -32,6 +32,6 @@ check-constraints-doc-fault:
 	cat doc/constraints.rst tests/cases/constraints_stray_row.rst > $(DOCS_CHECK)/stray.rst
 	python3 checks/constraints_table.py --constraints constraints --doc $(DOCS_CHECK)/stray.rst \
 	    > $(DOCS_CHECK)/stray.log; [ $$? -eq 1 ]
-	grep -q '^row names no exception: dsk_part/functional.sdc:46 set_input' $(DOCS_CHECK)/stray.log
+	grep -q '^row names no exception: dsk_part/functional.sdc:48 set_input' $(DOCS_CHECK)/stray.log
 	grep -q '^CONSTRAINTS TABLE FAIL (differences 1)' $(DOCS_CHECK)/stray.log
 	@echo "constraints document faults caught"

@@ -129,10 +129,14 @@ Exceptions
 
 Every path between two clocks in this block either enters a synchronizer or carries data that is
 held behind a synchronized request or pointer. Such a path is bounded with ``set_max_delay
--ignore_clock_latency``, mostly to 700 ps, about one lane period, and its hold check is cut with
-``set_false_path -hold``. The asynchronous inputs (resets and rate requests, and the flush pointer
-and reset into a partition) are bounded the same way from their ports. The sign-off configuration
-of each level lists the synchronizers and the held data behind these bounds.
+-ignore_clock_latency``, and its hold check is cut with ``set_false_path -hold``. The asynchronous
+inputs (resets and rate requests, and the flush pointer and reset into a partition) are bounded the
+same way from their ports. The sign-off configuration of each level lists the synchronizers and the
+held data behind these bounds.
+
+A bound into the lane domain, or between the two legs of a partition, is the grade's crossing
+bound ``$lane_sync_bound`` from ``constraints/grade.sdc``. The bound into ``ctl_clk`` or
+``ring_clk`` stays at 700 ps, because their periods do not change with the grade.
 
 Only a few exceptions lie inside one clock, where a false path or a disabled check could hide a real
 failure:
@@ -163,132 +167,138 @@ Partition
      - Held by
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:10``
+     - ``dsk_part/functional.sdc:11``
      - ``set_case_analysis 0 [get_ports test_mode]``
      - Test logic off. Every clock root passes its functional clock and the reset synchronizers
        are in use.
      - The tester. The equivalence check holds it low as well.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:11``
+     - ``dsk_part/functional.sdc:12``
      - ``set_case_analysis 0 [get_ports scan_en]``
      - Every scan mux takes its functional input.
      - The tester. The equivalence check holds it low as well.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:12``
+     - ``dsk_part/functional.sdc:13``
      - ``set_case_analysis 0 [get_ports scan_clk]``
      - The scan inputs of the test muxes carry no clock in these modes.
      - The tester. The bench keeps ``scan_clk`` low in every run.
    * - dsk_part
      - func_hi
-     - ``dsk_part/functional.sdc:17``
+     - ``dsk_part/functional.sdc:18``
      - ``set_case_analysis 0 [get_pins u_clk_mux.u_gate_lo.u_gate/GCLK]``
      - The low leg's gate is closed at the high rate, so only ``lclk_hi`` reaches the lane domain.
      - The rate sequencer's leg select. The mux opens a leg only after the other has closed.
    * - dsk_part
      - func_lo
-     - ``dsk_part/functional.sdc:19``
+     - ``dsk_part/functional.sdc:20``
      - ``set_case_analysis 0 [get_pins u_clk_mux.u_gate_hi.u_gate/GCLK]``
      - The high leg's gate is closed at the low rate.
      - The rate sequencer, as above.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:65``
-     - ``set_max_delay 700 -from $async_inputs``
+     - ``dsk_part/functional.sdc:69``
+     - ``set_max_delay $lane_sync_bound -from $async_inputs``
      - ``rate_hi``, ``lane_rst_n``, ``ring_rst_n``, ``fl_crst`` and ``fl_rptr`` each enter a
-       synchronizer, so each is bounded to about one lane period.
+       synchronizer, so each is bounded by the crossing bound into the lane domain (613 ps at 6.4
+       Gb/s, 700 ps at 5.6 Gb/s). ``ring_rst_n`` enters the ring domain, which would allow 700 ps,
+       and takes the tighter bound with the others.
      - Asynchronous input.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:66``
+     - ``dsk_part/functional.sdc:70``
      - ``set_false_path -hold -from $async_inputs``
      - No hold check on the same inputs.
      - Asynchronous input.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:70``
+     - ``dsk_part/functional.sdc:74``
      - ``set_max_delay 300 -from [get_ports {fl_rptr[*]}] -to [get_ports {fl_data[*]}]``
      - The read mux's share of the top's flush read loop, which the top times in one ``ctl_clk``
        cycle.
      - Port to port. The top times the whole loop.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:75``
+     - ``dsk_part/functional.sdc:79``
      - ``set_max_delay 500 -to $flush_outputs``
      - ``fl_wptr`` and ``fl_lrst`` are synchronized in the top's ``ctl_clk`` domain. 500 ps inside
        the partition of the 700 ps to the top's first stage.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:76``
+     - ``dsk_part/functional.sdc:80``
      - ``set_false_path -hold -to $flush_outputs``
      - No hold check on the same outputs.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:77``
+     - ``dsk_part/functional.sdc:81``
      - ``set_max_delay 900 -from [get_clocks ${lane_clock}_mux] -to [get_ports {fl_data[*]}]``
      - A FIFO word is read three ``ctl_clk`` cycles after its pointer at the earliest, so the path
        from the storage to the pin is bounded, not timed.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:78``
+     - ``dsk_part/functional.sdc:82``
      - ``set_false_path -hold -to [get_ports {fl_data[*]}]``
      - No hold check on the FIFO words, from the storage or from ``fl_rptr``.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:85``
-     - ``set_max_delay 700 -ignore_clock_latency -from $hi_clocks -to $lo_clocks``
-     - The high leg and the lane domain into the low leg's enable synchronizer.
+     - ``dsk_part/functional.sdc:90``
+     - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from $hi_clocks -to $lo_clocks``
+     - The high leg and the lane domain into the low leg's enable synchronizer, bounded by the lane
+       crossing bound (613 or 700 ps).
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:86``
-     - ``set_max_delay 700 -ignore_clock_latency -from $lo_clocks -to $hi_clocks``
-     - The low leg and the lane domain into the high leg's enable synchronizer.
+     - ``dsk_part/functional.sdc:91``
+     - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from $lo_clocks -to $hi_clocks``
+     - The low leg and the lane domain into the high leg's enable synchronizer, with the same bound.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:87``
+     - ``dsk_part/functional.sdc:92``
      - ``set_max_delay 700 -ignore_clock_latency -from $lane_clocks -to [get_clocks ring_clk]``
      - The ring node's ``ack``, read data and the lane reset level that its ring side reads.
+       ``ring_clk`` keeps its period at both grades, and so does this bound.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:88``
-     - ``set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to $lane_clocks``
-     - The ring node's ``req`` with its held address, data and write flag.
+     - ``dsk_part/functional.sdc:93``
+     - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks ring_clk] -to
+       $lane_clocks``
+     - The ring node's ``req`` with its held address, data and write flag, into the lane domain
+       (613 or 700 ps).
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:89``
+     - ``dsk_part/functional.sdc:94``
      - ``set_false_path -hold -from $hi_clocks -to $lo_clocks``
      - No hold check on the crossings bounded above.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:90``
+     - ``dsk_part/functional.sdc:95``
      - ``set_false_path -hold -from $lo_clocks -to $hi_clocks``
      - As above.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:91``
+     - ``dsk_part/functional.sdc:96``
      - ``set_false_path -hold -from $lane_clocks -to [get_clocks ring_clk]``
      - As above.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:92``
+     - ``dsk_part/functional.sdc:97``
      - ``set_false_path -hold -from [get_clocks ring_clk] -to $lane_clocks``
      - As above.
      - Between clocks.
    * - dsk_part
      - func_hi, func_lo
-     - ``dsk_part/functional.sdc:108``
+     - ``dsk_part/functional.sdc:113``
      - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
      - The kit's scan flip-flop checks setup and hold on ``SI`` whatever ``SE`` is, which would time
        every chain hop between two domains as a crossing.
@@ -350,7 +360,7 @@ Partition
        holds ``test_mode`` low as well, so it does not cover capture's ``test_mode`` high.
    * - dsk_part
      - views
-     - ``dsk_part/views.sdc:11``
+     - ``dsk_part/views.sdc:12``
      - ``set_clock_groups -physically_exclusive -group [get_clocks lclk_hi] -group [get_clocks
        lclk_lo] -group [get_clocks scan_clk]``
      - The two lane legs and ``scan_clk`` reach the lane domain through one merge gate, one at a
@@ -375,116 +385,125 @@ Top
      - Held by
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:16``
+     - ``dsk_top/functional.sdc:17``
      - ``set_case_analysis 0 [get_ports test_mode]``
      - Test logic off, as in the partition.
      - The tester. The equivalence check holds it low as well.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:17``
+     - ``dsk_top/functional.sdc:18``
      - ``set_case_analysis 0 [get_ports scan_en]``
      - Every scan mux takes its functional input.
      - The tester. The equivalence check holds it low as well.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:18``
+     - ``dsk_top/functional.sdc:19``
      - ``set_case_analysis 0 [get_ports scan_clk]``
      - The scan inputs of the test muxes carry no clock in these modes.
      - The tester. The bench keeps ``scan_clk`` low in every run.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:51``
+     - ``dsk_top/functional.sdc:53``
      - ``set_false_path -from [get_clocks lclk_${other_leg}_p$n] -to $lane_outputs``
      - Each partition's model reaches its ``cu_``, ``dq_`` and ``st_`` outputs from both legs, and
        the closed leg launches nothing in this mode. One command per partition.
      - Between clocks. The rate sequencer keeps the other leg closed.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:64``
-     - ``set_max_delay 700 -from $async_inputs``
-     - ``rate_hi_pN``, ``lane_rst_n_pN``, ``ctl_rst_n`` and ``ring_rst_n`` each enter a
-       synchronizer.
+     - ``dsk_top/functional.sdc:69``
+     - ``set_max_delay $lane_sync_bound -from $lane_async_inputs``
+     - ``rate_hi_pN`` and ``lane_rst_n_pN`` each enter a synchronizer in a partition's lane domain,
+       so they take the lane crossing bound (613 ps at 6.4 Gb/s, 700 ps at 5.6 Gb/s).
      - Asynchronous input.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:65``
+     - ``dsk_top/functional.sdc:70``
+     - ``set_max_delay 700 -from [get_ports {ctl_rst_n ring_rst_n}]``
+     - ``ctl_rst_n`` and ``ring_rst_n`` enter synchronizers on ``ctl_clk`` and ``ring_clk``, whose
+       periods do not change with the grade, so they keep 700 ps at both.
+     - Asynchronous input.
+   * - dsk_top
+     - func_hi, func_lo
+     - ``dsk_top/functional.sdc:71``
      - ``set_false_path -hold -from $async_inputs``
-     - No hold check on the same inputs.
+     - No hold check on the four inputs above.
      - Asynchronous input.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:72``
-     - ``set_max_delay 700 -ignore_clock_latency -from $from -to $to``
-     - The loop bounds the lane clocks to ``ctl_clk`` and ``ring_clk``, those two back to the lane
-       clocks, and ``ctl_clk`` and ``ring_clk`` to each other. Each carries synchronized pointers,
-       resets and handshakes, or data held behind them.
+     - ``dsk_top/functional.sdc:80``
+     - ``set_max_delay $bound -ignore_clock_latency -from $from -to $to``
+     - The loop bounds the lane clocks to ``ctl_clk`` and ``ring_clk`` at 700 ps, those two back to
+       the lane clocks at the lane crossing bound (613 or 700 ps), and ``ctl_clk`` and ``ring_clk``
+       to each other at 700 ps. Each carries synchronized pointers, resets and handshakes, or data
+       held behind them.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:73``
+     - ``dsk_top/functional.sdc:81``
      - ``set_false_path -hold -from $from -to $to``
      - No hold check on the same crossings.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:81``
-     - ``set_max_delay 420 -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to
-       $lane_clocks``
+     - ``dsk_top/functional.sdc:89``
+     - ``set_max_delay [expr {$lane_sync_bound - 280}] -ignore_clock_latency -from [get_clocks
+       {ctl_clk ring_clk}] -to $lane_clocks``
      - Into a partition the bound ends at its model's setup arc, which already holds the lane
-       tree's insertion (260 ps at SS, 275 ps in the low leg). Left out when timing flat, which
-       keeps 700 ps.
+       tree's insertion (260 ps at SS, 275 ps in the low leg), so the top takes the lane crossing
+       bound less 280 ps (333 ps at 6.4 Gb/s, 420 ps at 5.6 Gb/s). Left out when timing flat,
+       which keeps the full crossing bound.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:88``
+     - ``dsk_top/functional.sdc:96``
      - ``set_max_delay 1800 -ignore_clock_latency -from $lane_clocks -to [get_pins {u_rx*.word[*/D}]``
      - A flush word is read only after its pointer has passed the three-stage synchronizer, so its
        path to the word register gets two ``ctl_clk`` cycles less a margin.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:93``
-     - ``set_max_delay 700 -ignore_clock_latency -from [get_clocks lclk_hi_p$n] -to [get_clocks
-       lclk_lo_p$n]``
-     - A partition's mux switches between its legs behind synchronized enables. One command per
-       partition.
+     - ``dsk_top/functional.sdc:101``
+     - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks lclk_hi_p$n] -to
+       [get_clocks lclk_lo_p$n]``
+     - A partition's mux switches between its legs behind synchronized enables, bounded by the lane
+       crossing bound (613 or 700 ps). One command per partition.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:94``
-     - ``set_max_delay 700 -ignore_clock_latency -from [get_clocks lclk_lo_p$n] -to [get_clocks
-       lclk_hi_p$n]``
+     - ``dsk_top/functional.sdc:102``
+     - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks lclk_lo_p$n] -to
+       [get_clocks lclk_hi_p$n]``
      - As above.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:95``
+     - ``dsk_top/functional.sdc:103``
      - ``set_false_path -hold -from [get_clocks lclk_hi_p$n] -to [get_clocks lclk_lo_p$n]``
      - No hold check on the legs' crossings.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:96``
+     - ``dsk_top/functional.sdc:104``
      - ``set_false_path -hold -from [get_clocks lclk_lo_p$n] -to [get_clocks lclk_hi_p$n]``
      - As above.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:111``
+     - ``dsk_top/functional.sdc:119``
      - ``set_max_delay 1000 -ignore_clock_latency -from $lane_clocks -to [get_ports {scan_out_p*}]``
      - A partition's ``scan_out`` shows its last chain stage, a lane register, against the
        ``ctl_clk`` budget of the scan ports. Nothing samples it in these modes.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:114``
+     - ``dsk_top/functional.sdc:122``
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in_p*}] -to $lane_clocks``
      - A partition's ``scan_in`` reaches a lane register's ``SI``. The tester holds it still in these
        modes.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:121``
+     - ``dsk_top/functional.sdc:129``
      - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
      - As in the partition. Shift hold buffers on a chain hop between domains would also cost setup
        here.
@@ -690,17 +709,20 @@ this document and requires exactly one row per such line, with the same location
 text (spaces aside) and the file's level. The modes of a row must be exactly those in which its
 command applies. These are the mode files that source its file, less those in which a condition
 around the command fails on a variable that the mode file sets (``lane_leg``). A condition that the
-check cannot judge, such as the one around the top's 420 ps bound, leaves every mode in. The reason
-and the last column must not be empty. An exception command anywhere but at the start of a line,
-unbalanced braces, a missing file or a document with no exception table stop the check with an
-error.
+check cannot judge, such as the one around the top's share of the crossing bound, leaves every mode
+in. The reason and the last column must not be empty. An exception command anywhere but at the
+start of a line, unbalanced braces, a missing file or a document with no exception table stop the
+check with an error.
 
-On the constraints that this document was written against, the check passes with 48 exceptions in
-10 files, 26 at the partition and 22 at the top, each with its row, and the fault target sees each
-of its three bad inputs fail. The check reads text only. It does not load the SDC into a timer, so
-it cannot tell which paths a command binds.
+On the constraints that this document was written against (commit ``eeef2ef``), the check passes
+with 57 exceptions in 12 files, 30 at the partition and 27 at the top, each with its row, and the
+fault target sees each of its three bad inputs fail. The check reads text only. It does not load
+the SDC into a timer, so it cannot tell which paths a command binds. A bound written as a variable
+is compared as that text, so a new value of ``lane_sync_bound`` in ``constraints/grade.sdc`` passes
+the check unseen.
 
 ``make check-constraints-doc-fault`` runs the check on three bad inputs and passes only if each
 fails for its own reason: a copy of the SDC with an added false path inside the lane domain, a copy
-with the partition's asynchronous bound changed from 700 to 650 ps, and this document with an extra
-row that names a port delay rather than an exception.
+in which the partition's bound on its asynchronous inputs is the fixed 650 ps instead of the
+grade's crossing bound, and this document with an extra row that names the partition's PHY input
+delay rather than an exception.
