@@ -6,9 +6,10 @@ Both levels of the block, the lane partition ``dsk_part`` and the top ``dsk_top`
 layout in four modes: ``func_hi``, ``func_lo``, ``scan_shift`` and ``scan_capture``. Each level keeps
 its SDC in ``constraints/LEVEL/``, one file per mode plus a shared functional file and a views file,
 in ps and fF. The sign-off configuration of each level names the four mode files, and the layout's
-repair sessions time one mode each. This document describes how each mode is set up and lists every timing
-exception with its reason, and for an exception inside one clock, the proof or bench assertion that
-holds it.
+repair sessions time one mode each. The same files serve the two speed grades of the block, 6.4 Gb/s
+and the requirements' 5.6 Gb/s, and the layout is built against the first (`Speed grades`_). This
+document describes how each mode is set up and lists every timing exception with its reason, and for
+an exception inside one clock, the proof or bench assertion that holds it.
 
 
 Modes
@@ -38,8 +39,8 @@ cuts the closed leg's paths to the output ports with a false path per partition.
      - Port timing
    * - ``dsk_part``
      - ``func_hi``
-     - ``lclk_hi`` (714 ps), ``lclk_lo`` (1428 ps), ``ring_clk`` (4000 ps) and ``lclk_hi_mux`` on
-       the merge gate
+     - ``lclk_hi`` (625 ps at 6.4 Gb/s, 714 ps at 5.6 Gb/s), ``lclk_lo`` (1250 or 1428 ps),
+       ``ring_clk`` (4000 ps) and ``lclk_hi_mux`` on the merge gate
      - ``test_mode``, ``scan_en`` and ``scan_clk`` at 0, and the low leg's gate output at 0
      - Against ``lclk_hi_mux``
    * - ``dsk_part``
@@ -54,8 +55,8 @@ cuts the closed leg's paths to the output ports with a false path per partition.
      - Against ``scan_clk``
    * - ``dsk_top``
      - ``func_hi``, ``func_lo``
-     - ``lclk_hi_p0`` to ``lclk_hi_p7``, ``lclk_lo_p0`` to ``lclk_lo_p7``, ``ctl_clk`` (952 ps) and
-       ``ring_clk``
+     - ``lclk_hi_p0`` to ``lclk_hi_p7`` and ``lclk_lo_p0`` to ``lclk_lo_p7`` at the grade's lane
+       periods, ``ctl_clk`` (952 ps) and ``ring_clk``
      - ``test_mode``, ``scan_en`` and ``scan_clk`` at 0
      - Against each partition's leg in use
    * - ``dsk_top``
@@ -93,10 +94,11 @@ their trees. The port budgets in capture follow the tester (inputs applied 2 ns 
 outputs strobed 2 ns before the next), and at the partition the flush and ring ports take the
 arrivals that the top's balanced trees give them.
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Cells and nets take a 5% derate
-each way, and the top derates the SRAMs by 10%, because the kit has only a typical view of them.
-Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF at the partition and
-5 fF at the top. The port budgets of the scan ports, and in shift those of every port, are counted
+Setup uncertainty is the specification's floor on each clock and the same at both grades
+(`Uncertainty`_), and hold uncertainty is 8 ps. Cells and nets take a 5% derate each way, and the
+top derates the SRAMs by 10%, because the kit has only a typical view of them. Every input is
+driven by ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF at the partition and 5 fF at the
+top. The port budgets of the scan ports, and in shift those of every port, are counted
 from the mean clock arrival at the registers rather than from the clock pin, by a helper that the
 sign-off command installs (``at_mean_arrival``). The budgets themselves are those of the interface
 specification (Partition ports, Top ports).
@@ -124,6 +126,168 @@ The chip's own constraints must therefore add the case analysis and the exceptio
 time (the chip integration document, What the views leave out).
 
 
+Speed grades
+============
+
+``constraints/grade.sdc`` sets the lane periods from the grade and derives the crossing bound from
+them. Every mode file and both views files source it, and it takes the grade from the Tcl variable
+``GRADE``, else from the environment, else 6400. The flow exports ``GRADE`` as 6400 to every layout
+stage, and the sign-off configuration of each level passes its own variable ``grade`` to each mode,
+so ``-D grade=5600`` times the same databases at the requirements' grade. Everything else in the
+constraints is the same at both grades, the port budgets in ps included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - 6.4 Gb/s
+     - 5.6 Gb/s
+     - Set in
+   * - ``lclk_hi``, ``lclk_hi_pN``
+     - 625 ps (1.60 GHz)
+     - 714 ps (1.40 GHz)
+     - ``grade.sdc``
+   * - ``lclk_lo``, ``lclk_lo_pN``
+     - 1250 ps (800 MHz)
+     - 1428 ps (700 MHz)
+     - ``grade.sdc``
+   * - ``ctl_clk``, ``ring_clk``, ``scan_clk``
+     - 952, 4000 and 10,000 ps
+     - the same
+     - each level's SDC
+   * - Crossing bound ``lane_sync_bound``
+     - 613 ps
+     - 700 ps
+     - ``grade.sdc``
+   * - The top's share into a partition's model
+     - 333 ps
+     - 420 ps
+     - top, ``functional.sdc``
+
+Uncertainty
+-----------
+
+The specification fixes floors for setup uncertainty, and the constraints use them at both grades:
+21.5 ps on the high-rate lane clocks and 42.9 ps on the low-rate ones. They are 3% of the 5.6 Gb/s
+periods rounded up to 0.1 ps, and 3.4% of 625 and 1250 ps, so neither grade is timed with less than
+3% of its period. ``ctl_clk`` takes 28.6 ps, ``ring_clk`` 120 ps and ``scan_clk`` 300 ps, 3% of
+periods that do not change. Hold uncertainty is 8 ps on every clock.
+
+Crossing bounds
+---------------
+
+A crossing into the lane domain is bounded to 98% of the ``lclk_hi`` period, rounded to the ps
+(Tcl rounds 612.5 up to 613). The faster leg sets it for both legs, so a pointer, reset or
+request that enters a lane synchronizer settles within one lane period at either rate, and the bits
+of a Gray pointer stay within one lane period of each other. Crossings into ``ctl_clk`` and
+``ring_clk`` keep 700 ps at both grades, because those clocks keep their periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Paths
+     - Level
+     - 6.4 Gb/s (ps)
+     - 5.6 Gb/s (ps)
+   * - Synchronizers' first stages in the lane domain and data held behind a synchronized request:
+       between the two legs, ``ring_clk`` into the lane clocks, and at the top ``ctl_clk`` and
+       ``ring_clk`` into the lane clocks when timed flat
+     - both
+     - 613
+     - 700
+   * - The partition's asynchronous inputs (``rate_hi``, ``lane_rst_n``, ``ring_rst_n``,
+       ``fl_crst``, ``fl_rptr``) and the top's ``rate_hi_pN`` and ``lane_rst_n_pN``
+     - both
+     - 613
+     - 700
+   * - ``ctl_clk`` and ``ring_clk`` into the partitions' models, the top's share
+     - top
+     - 333
+     - 420
+   * - The lane clocks into ``ring_clk`` and ``ctl_clk``, ``ctl_clk`` and ``ring_clk`` to each
+       other, and the top's ``ctl_rst_n`` and ``ring_rst_n``
+     - both
+     - 700
+     - 700
+
+The top's share is the crossing bound less 280 ps. The partition's model folds its lane tree's
+insertion (260 ps at SS, 275 ps in the low leg) into the setup arcs of its pins as a credit that a
+bound without clock latency keeps, and the top takes 280 ps off the whole bound for it. The other
+bounds of the tables below (300, 500, 900, 1000 and 1800 ps) follow from ``ctl_clk`` or the tester
+and do not change with the grade.
+
+
+Budgets
+=======
+
+Output ports
+------------
+
+The specification asks that ``cu_``, ``dq_`` and ``st_`` be valid 250 ps before the next lane clock
+edge at the top's pins (Budgets, Output ports). That is the requirement, and the top's constraints
+give those ports 250 ps outside. The partition is signed off by itself, against a budget at
+its own pins, and between those pins and the top's lie the top's port buffer and its wire. The
+partition's budget is therefore 250 ps plus a split that we leave for that buffer and wire. The
+split is our own choice and no limit of the specification. We set it from the top's port buffer and
+wire as measured at SS, with at least 10 ps to spare, so that a partition that meets its own budget
+leaves the top its 250 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Value
+     - Source
+   * - The top's port buffer (``BUFx2``) and its wire to the top's pin, at SS
+     - 27.5 + 0.8 = 28.3 ps
+     - Release 1.2's top, the databases of the closing run ``signoff-close-4``
+   * - Split for the top's buffer and wire
+     - 40 ps
+     - Partition, ``functional.sdc``
+   * - Spare above the measured figure
+     - 11.7 ps
+     - 10.3 ps with the 5% late derate on the measured figure
+
+The top's port buffers of the present layout are ``BUFx6f`` and held against the later repairs, so
+the measured figure above is to be taken again on that layout's top. The split may then move, as
+long as at least 10 ps remain to spare, and this table is the one place that holds the figure and
+its run.
+
+At SS and the high rate, with the setup uncertainty's floor, the budgets at each grade are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Budget
+     - 6.4 Gb/s (ps)
+     - 5.6 Gb/s (ps)
+   * - At the top's pins, 250 ps outside
+     - 625 - 250 - 21.5 = 353.5
+     - 714 - 250 - 21.5 = 442.5
+   * - Inside the partition's pins, 290 ps outside
+     - 625 - 290 - 21.5 = 313.5
+     - 714 - 290 - 21.5 = 402.5
+
+The delays on the way (insertion, clock-to-output, port buffers and wire), taken at SS before the
+5% derate, must add up to no more than these figures divided by 1.05: 336.7 and 421.4 ps to the
+top's pins, 298.6 and 383.3 ps to the partition's. The low rate has twice the period and 42.9 ps of
+uncertainty, so it binds nothing here. The partition must meet its own budget with a margin as well.
+That margin is the port slack of ``cu_``, ``dq_`` and ``st_`` at ``func_hi`` and SS in the
+partition's sign-off at each grade.
+
+Sample inputs
+-------------
+
+The PHY's samples are valid from 464 ps after the lane clock edge at the top's pins to 400 ps after
+the next at both grades. The partition takes up to 70 ps more on the late edge for the top's input
+buffer and wire (534 ps) and no credit for them on the early edge (400 ps). The period enters only
+the setup check, which has 89 ps less at 6.4 Gb/s, and the hold check does not depend on it.
+
+
 Exceptions
 ==========
 
@@ -136,7 +300,8 @@ held data behind these bounds.
 
 A bound into the lane domain, or between the two legs of a partition, is the grade's crossing
 bound ``$lane_sync_bound`` from ``constraints/grade.sdc``. The bound into ``ctl_clk`` or
-``ring_clk`` stays at 700 ps, because their periods do not change with the grade.
+``ring_clk`` stays at 700 ps, because their periods do not change with the grade
+(`Crossing bounds`_).
 
 Only a few exceptions lie inside one clock, where a false path or a disabled check could hide a real
 failure:
@@ -696,6 +861,13 @@ Open items
   ``62816f5`` passed ``constrained`` and ``exceptions`` at both levels with these constraints.
 * In capture, ``CLK`` to ``SI`` is disabled on the strength of the equivalence check, which holds
   ``test_mode`` low as well as ``scan_en``.
+* The bound from the lane clocks into ``ctl_clk`` stays at 700 ps at 6.4 Gb/s, and it carries
+  ``fl_wptr``, a Gray pointer that can step in every lane cycle. At 5.6 Gb/s the bound is below the
+  714 ps between two steps, but at 6.4 Gb/s it is 75 ps above the 625 ps, so it no longer keeps the
+  pointer's bits within one step of each other by itself. The spread of those bits at the receivers'
+  first stage is not checked by these constraints at either grade.
+* The split for the top's port buffer and wire rests on release 1.2's ``BUFx2`` buffers
+  (`Output ports`_) and has not been measured again on the present layout's ``BUFx6f`` buffers.
 
 
 Checking this document against the SDC
@@ -719,7 +891,7 @@ with 57 exceptions in 12 files, 30 at the partition and 27 at the top, each with
 fault target sees each of its three bad inputs fail. The check reads text only. It does not load
 the SDC into a timer, so it cannot tell which paths a command binds. A bound written as a variable
 is compared as that text, so a new value of ``lane_sync_bound`` in ``constraints/grade.sdc`` passes
-the check unseen.
+the check unseen, and the values at each grade are given once, in `Crossing bounds`_.
 
 ``make check-constraints-doc-fault`` runs the check on three bad inputs and passes only if each
 fails for its own reason: a copy of the SDC with an added false path inside the lane domain, a copy
