@@ -412,19 +412,62 @@ Clocks and modes
 ============ ================================================ ======== ========================
 Clock        Port at partition / top                          Period   Use
 ============ ================================================ ======== ========================
-``lclk_hi``  ``lclk_hi`` / ``lclk_hi_p0`` to ``lclk_hi_p7``   714 ps   High rate, 1.40 GHz
-``lclk_lo``  ``lclk_lo`` / ``lclk_lo_p0`` to ``lclk_lo_p7``   1428 ps  Low rate, 700 MHz
+``lclk_hi``  ``lclk_hi`` / ``lclk_hi_p0`` to ``lclk_hi_p7``   by grade High rate
+``lclk_lo``  ``lclk_lo`` / ``lclk_lo_p0`` to ``lclk_lo_p7``   by grade Low rate, half the high
 ``ctl_clk``  none / ``ctl_clk``                               952 ps   Controller, 1.05 GHz
 ``ring_clk`` ``ring_clk`` / ``ring_clk``                      4000 ps  Register ring, 250 MHz
 ``scan_clk`` ``scan_clk`` / ``scan_clk``                      10000 ps Scan shift, 100 MHz
 ============ ================================================ ======== ========================
 
-Both lane clocks come from the PHY and from one source. The high rate is 5.6 Gb/s and the low rate
-2.8 Gb/s, both deserialized 4:1.
+Both lane clocks come from the PHY and from one source. The high rate is 6.4 Gb/s or 5.6 Gb/s,
+depending on the speed grade, and the low rate is half of it, both deserialized 4:1.
 
 The block treats all clocks as asynchronous to one another, the two lane clocks of a partition
-included, and the lane clocks of the eight partitions are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. Constraints are in ps
-and fF.
+included, and the lane clocks of the eight partitions are asynchronous to each other. Setup
+uncertainty is at least 3% of each period, with fixed floors on the lane clocks (`Speed grades`_),
+and hold uncertainty is 8 ps. Constraints are in ps and fF.
+
+Speed grades
+------------
+
+One layout serves two speed grades. It is built against the constraints of the 6.4 Gb/s grade and
+signed off at both, so the requirements' grade of 5.6 Gb/s is signed off on the same databases. Only
+the lane periods and the bounds derived from them change. Function, the cycle behaviour at every
+port, the read latency of 5 lane cycles and every interface budget in ps are the same at both
+grades, and the PHY's offset latency is still counted in lane cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 6.4 Gb/s
+     - 5.6 Gb/s
+   * - ``lclk_hi``
+     - 625 ps (1.60 GHz)
+     - 714 ps (1.40 GHz)
+   * - ``lclk_lo``
+     - 1250 ps (800 MHz, 3.2 Gb/s)
+     - 1428 ps (700 MHz, 2.8 Gb/s)
+   * - ``ctl_clk``, ``ring_clk``, ``scan_clk``
+     - 952, 4000 and 10,000 ps
+     - the same
+   * - Setup uncertainty, ``lclk_hi`` and ``lclk_lo``
+     - 21.5 and 42.9 ps (3.4%)
+     - 21.5 and 42.9 ps (3%)
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Crossing bound into the lane domain
+     - 613 ps
+     - 700 ps
+
+The setup floors are 3% of the 5.6 Gb/s periods, rounded up, and are kept at 6.4 Gb/s. The crossing
+bound is 98% of the ``lclk_hi`` period and applies to every crossing into the lane domain and
+between the two legs. Crossings into ``ctl_clk`` and ``ring_clk`` keep 700 ps at both grades (the
+timing constraints, Crossing bounds). The specification's limits keep the 5.6 Gb/s periods as the
+longest allowed, so both grades meet them, and its power goals of 31.5 mW a partition and 495 mW for
+the block bind both.
 
 Lane clock mux
 --------------
@@ -446,7 +489,8 @@ clock after that fall. The gate outputs therefore stay apart as long as no high 
 clock holds more than two rising edges of the other. At 60% a high phase of ``lclk_lo`` lasts at most
 857 ps, and three rising edges of ``lclk_hi`` span two of its periods, 1428 ps, so at most two fit.
 A high phase of ``lclk_hi`` lasts at most 428 ps and holds at most one rising edge of ``lclk_lo``,
-whose edges are 1428 ps apart. Both counts hold with more than 500 ps to spare, far beyond the
+whose edges are 1428 ps apart. At 6.4 Gb/s the phases are 750 and 375 ps against 1250 ps, and the
+same counts follow. Both counts hold with at least 500 ps to spare at either grade, far beyond the
 jitter of a PHY clock and the distortion of our clock paths, and the interlock proof assumes exactly
 these two counts (the timing constraints, Clock groups of the partition's views). The lower bound is
 for the pulse-width checks. The constraints time both clocks at 50%, and the pulse-width slack of
@@ -460,6 +504,25 @@ propagated.
 
 The ring clock passes the same kind of test mux in each partition (``ck_ring``), and ``ctl_clk`` and
 ``ring_clk`` pass one at the top.
+
+Lane tree
+---------
+
+The lane tree starts at the mux's merge gate, and every lane register's clock passes the leg gate,
+the merge and the trunk below it. To keep that shared path short at 6.4 Gb/s, the layout gives the
+leg gates and the merge stronger kit cells than the RTL wrappers name, ``ICGx3`` for each leg gate
+and ``OR2x6`` for the merge. The output port registers (``cu_``, ``dq_``, ``st_``) are ``SDFHx4``,
+the kit's strongest scan flip-flop, and the output port buffers of both levels are ``BUFx6f``. All
+of these are held against the later repairs, which size cells for area and would give them back
+their weak size.
+
+The port registers stand at the north and south edges, farthest from the root, so a balanced tree
+clocks them late. The flow's clock tree step therefore gives them an early branch, aimed at the mean
+arrival of the lane registers less 20 ps, and never lets them run more than 40 ps ahead of the
+latest lane register before routing. Routing can widen that spread, and the whole must stay inside
+the lane skew of 60 ps (`Sample inputs`_). The sign-off configuration of the partition must list the
+branch as a timing offset (``[[timing.offset]]``) with its reason, and the paths out of the port
+registers are timed for hold in every mode, scan shift included.
 
 Modes
 -----
@@ -882,45 +945,46 @@ Budgets
 Output ports
 ------------
 
-``dq_``, ``st_`` and ``cu_`` must be valid 250 ps before the next lane clock edge at the top's pins.
-At the high rate and SS, with the 3% setup uncertainty and the 5% derate:
+``dq_``, ``st_`` and ``cu_`` must be valid 250 ps before the next lane clock edge at the top's pins,
+at both grades. At the high rate and SS, with the setup uncertainty's floor and the 5% derate:
 
 .. math::
 
-   (t_{ins} + t_{cq} + t_{buf,part} + t_{buf,top} + t_{wire}) \times 1.05 \le 714 - 250 - 21.4
-   = 442.6\ \text{ps}
+   (t_{ins} + t_{cq} + t_{buf,part} + t_{buf,top} + t_{wire}) \times 1.05 \le T_{hi} - 250 - 21.5
 
-so the sum must stay within 421.5 ps. With RVT cells the figures of the design review (300 ps
-insertion, 90 ps clock-to-Q, 40 ps and 48 ps port buffers) give 502 ps, 59 ps over. Holding the
-insertion to 260 ps still leaves (260 + 178) x 1.05 = 460 ps, 17 ps over. So the output registers,
-both levels' output port buffers and the lane trunk are SLVT, and the insertion is held to 260 ps at
-SS from the top's clock pin in both legs. If the trial clock tree still misses, the ``dq_``, ``st_``
-and ``cu_`` registers take an early branch of the tree, listed as a timing offset with its reason.
+which is 353.5 ps at 6.4 Gb/s and 442.5 ps at 5.6 Gb/s, so the sum must stay within 336.7 ps or
+421.4 ps. The 250 ps, the floor and the derate are the same at both grades, and only the period
+changes. At 5.6 Gb/s with RVT cells, the figures of the design review (300 ps insertion, 90 ps
+clock-to-Q, 40 ps and 48 ps port buffers) give 502 ps, 59 ps over. Holding the insertion to 260 ps
+still leaves (260 + 178) x 1.05 = 460 ps, 17 ps over. So the output registers, both levels' output
+port buffers and the lane trunk are SLVT, and the insertion is held to 260 ps at SS from the top's
+clock pin in both legs. The 6.4 Gb/s grade takes 89 ps more out of the same path, so the port
+registers and port buffers are upsized, the lane mux takes stronger cells, and the port registers
+take an early branch of the tree (`Lane tree`_).
 
-The partition is signed off by itself, so it gets a budget of its own. The output port buffer at the
-top is about 55 ps and its wire to the top's pin about 15 ps at SS, so the partition sees
-
-.. math::
-
-   250 + 55 + 15 \approx 320\ \text{ps}
-
-outside its pins, which leaves (714 - 320 - 21.4) / 1.05 = 354.9 ps for the partition's insertion,
-clock-to-Q and port buffer. The sum at the top, with the 70 ps derated, leaves 351.5 ps for the same
-three, so the partition's check is 3.4 ps looser. Flat timing of the top closes that gap.
+The partition is signed off by itself, so it gets a budget of its own at its pins: the top's 250 ps
+plus a split of 40 ps for the top's port buffer and its wire, 290 ps outside at both grades. The
+split is our own, not a limit of this specification. It is set from the top's buffer and wire as
+measured at SS with at least 10 ps to spare, and the partition must meet its own budget with a
+margin as well. The timing constraints derive the split and give the partition's budget at each
+grade (Budgets, Output ports). The split is larger than the top's measured buffer and wire, so the
+partition's own check is the stricter one, and flat timing of the top times the whole path.
 
 Sample inputs
 -------------
 
 The samples of the PHY are valid from 464 ps after a lane clock edge at the top's pin to 400 ps
-after the next edge, at both rates. At the pins of the partition the port buffer and wire of the top
-add about 70 ps to the late edge, so the partition is constrained with 534 ps (maximum) and 400 ps
-(minimum, taking no credit for that buffer). Setup needs
+after the next edge, at both rates and both grades. At the pins of the partition the port buffer and
+wire of the top add about 70 ps to the late edge, so the partition is constrained with 534 ps
+(maximum) and 400 ps (minimum, taking no credit for that buffer). Setup needs
 
 .. math::
 
-   464 + t_{in} + t_{su} + 21.4 \le 714 + t_{ins}
+   464 + t_{in} + t_{su} + 21.5 \le T_{hi} + t_{ins}
 
-which is easy at any insertion. Hold sets the window for the clock tree:
+which is easy at any insertion at either grade, although 6.4 Gb/s leaves 89 ps less. Hold sets the
+window for the clock tree, and the period does not enter it, so the window is the same at both
+grades:
 
 .. math::
 
@@ -943,7 +1007,9 @@ Other interfaces
      - 2.0 ns each way at the top's pins, and the same at a partition's pins, so two nodes' shares
        fill one 4 ns period.
    * - ``rate_hi``, ``lane_rst_n``, ``ctl_rst_n``, ``ring_rst_n``
-     - Asynchronous, bounded to 700 ps, no hold check.
+     - Asynchronous, no hold check. ``rate_hi`` and ``lane_rst_n``, and at a partition's pins every
+       asynchronous input, are bounded to the grade's crossing bound (`Speed grades`_), and the
+       top's ``ctl_rst_n`` and ``ring_rst_n`` to 700 ps.
    * - Flush read loop at the top
      - The ``ctl_clk`` read pointer register, out to the farthest partition (about 550 um), through
        its read mux (at most 300 ps inside the partition) and back to the capture flop in 952 ps.
@@ -951,11 +1017,11 @@ Other interfaces
        If placement misses, the read half moves into the north channel above each partition and the
        words are piped to the centre.
    * - ``fl_crst``, ``fl_rptr`` into the partitions' lane domain
-     - 700 ps from the top's ``ctl_clk`` register to the partition's first synchronizer stage. The
-       top's constraints give 420 ps to the partition's pin, because each partition view folds its
-       own lane-tree insertion (260 ps at SS, 275 ps in the low leg) into the setup arc of those
-       pins, and a bound without clock latency keeps that credit. Flat timing holds the whole
-       path to 700 ps.
+     - The grade's crossing bound from the top's ``ctl_clk`` register to the partition's first
+       synchronizer stage. The top's constraints give 280 ps less to the partition's pin, because
+       each partition view folds its own lane-tree insertion (260 ps at SS, 275 ps in the low leg)
+       into the setup arc of those pins, and a bound without clock latency keeps that credit. Flat
+       timing holds the whole path to the crossing bound.
    * - ``fl_wptr``, ``fl_lrst``
      - At most 500 ps inside the partition and 700 ps to the top's first synchronizer stage.
    * - ``fl_data`` from the FIFO storage
