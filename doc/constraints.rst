@@ -595,22 +595,23 @@ Top
      - Asynchronous input.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:80``
+     - ``dsk_top/functional.sdc:82``
      - ``set_max_delay $bound -ignore_clock_latency -from $from -to $to``
-     - The loop bounds the lane clocks to ``ctl_clk`` and ``ring_clk`` at 700 ps, those two back to
-       the lane clocks at the lane crossing bound (613 or 700 ps), and ``ctl_clk`` and ``ring_clk``
-       to each other at 700 ps. Each carries synchronized pointers, resets and handshakes, or data
-       held behind them.
+     - The loop bounds the lane clocks to ``ctl_clk`` at the lane crossing bound (613 or 700 ps),
+       since the flush write pointer is a Gray count that can step every lane cycle, and to
+       ``ring_clk`` at 700 ps. ``ctl_clk`` and ``ring_clk`` go back to the lane clocks at the lane
+       crossing bound and to each other at 700 ps. Each carries synchronized pointers, resets and
+       handshakes, or data held behind them.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:81``
+     - ``dsk_top/functional.sdc:83``
      - ``set_false_path -hold -from $from -to $to``
      - No hold check on the same crossings.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:89``
+     - ``dsk_top/functional.sdc:91``
      - ``set_max_delay [expr {$lane_sync_bound - 280}] -ignore_clock_latency -from [get_clocks
        {ctl_clk ring_clk}] -to $lane_clocks``
      - Into a partition the bound ends at its model's setup arc, which already holds the lane
@@ -620,14 +621,14 @@ Top
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:96``
+     - ``dsk_top/functional.sdc:98``
      - ``set_max_delay 1800 -ignore_clock_latency -from $lane_clocks -to [get_pins {u_rx*.word[*/D}]``
      - A flush word is read only after its pointer has passed the three-stage synchronizer, so its
        path to the word register gets two ``ctl_clk`` cycles less a margin.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:101``
+     - ``dsk_top/functional.sdc:103``
      - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks lclk_hi_p$n] -to
        [get_clocks lclk_lo_p$n]``
      - A partition's mux switches between its legs behind synchronized enables, bounded by the lane
@@ -635,40 +636,40 @@ Top
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:102``
+     - ``dsk_top/functional.sdc:104``
      - ``set_max_delay $lane_sync_bound -ignore_clock_latency -from [get_clocks lclk_lo_p$n] -to
        [get_clocks lclk_hi_p$n]``
      - As above.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:103``
+     - ``dsk_top/functional.sdc:105``
      - ``set_false_path -hold -from [get_clocks lclk_hi_p$n] -to [get_clocks lclk_lo_p$n]``
      - No hold check on the legs' crossings.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:104``
+     - ``dsk_top/functional.sdc:106``
      - ``set_false_path -hold -from [get_clocks lclk_lo_p$n] -to [get_clocks lclk_hi_p$n]``
      - As above.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:119``
+     - ``dsk_top/functional.sdc:121``
      - ``set_max_delay 1000 -ignore_clock_latency -from $lane_clocks -to [get_ports {scan_out_p*}]``
      - A partition's ``scan_out`` shows its last chain stage, a lane register, against the
        ``ctl_clk`` budget of the scan ports. Nothing samples it in these modes.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:122``
+     - ``dsk_top/functional.sdc:124``
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in_p*}] -to $lane_clocks``
      - A partition's ``scan_in`` reaches a lane register's ``SI``. The tester holds it still in these
        modes.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
-     - ``dsk_top/functional.sdc:129``
+     - ``dsk_top/functional.sdc:131``
      - ``set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]``
      - As in the partition. Shift hold buffers on a chain hop between domains would also cost setup
        here.
@@ -861,11 +862,11 @@ Open items
   ``62816f5`` passed ``constrained`` and ``exceptions`` at both levels with these constraints.
 * In capture, ``CLK`` to ``SI`` is disabled on the strength of the equivalence check, which holds
   ``test_mode`` low as well as ``scan_en``.
-* The bound from the lane clocks into ``ctl_clk`` stays at 700 ps at 6.4 Gb/s, and it carries
-  ``fl_wptr``, a Gray pointer that can step in every lane cycle. At 5.6 Gb/s the bound is below the
-  714 ps between two steps, but at 6.4 Gb/s it is 75 ps above the 625 ps, so it no longer keeps the
-  pointer's bits within one step of each other by itself. The spread of those bits at the receivers'
-  first stage is not checked by these constraints at either grade.
+* The bound from the lane clocks into ``ctl_clk`` carries ``fl_wptr``, a Gray pointer that can step
+  in every lane cycle, so it is the lane crossing bound (613 ps at 6.4 Gb/s, 700 at 5.6), below the
+  time between two steps at both grades. A bound on the whole path keeps the bits within one step of
+  each other only together with the partition's own 500 ps to its pins; the spread of those bits at
+  the receivers' first stage is not checked by itself at either grade.
 * The split for the top's port buffer and wire rests on release 1.2's ``BUFx2`` buffers
   (`Output ports`_) and has not been measured again on the present layout's ``BUFx6f`` buffers.
 

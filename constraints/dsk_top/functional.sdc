@@ -71,10 +71,12 @@ set_max_delay 700 -from [get_ports {ctl_rst_n ring_rst_n}]
 set_false_path -hold -from $async_inputs
 
 # Crossings between each partition's lane clocks, the controller clock and the ring: synchronized
-# pointers, resets and handshakes, or held data behind them, so each is bounded without hold: into
-# the lane domain by the grade's crossing bound, elsewhere by 700 ps
+# pointers, resets and handshakes, or held data behind them, so each is bounded without hold. From the
+# lanes into the controller's domain, and back, the grade's bound holds, since the flush write pointer
+# is a Gray count that can step every lane cycle and must keep its bits within one lane period. The
+# ring's handshakes and the controller's crossings into the ring keep 700 ps.
 set lane_clocks [get_clocks lclk_*]
-foreach {from to bound} [list $lane_clocks [get_clocks {ctl_clk ring_clk}] 700 \
+foreach {from to bound} [list $lane_clocks [get_clocks ctl_clk] $lane_sync_bound $lane_clocks [get_clocks ring_clk] 700 \
         [get_clocks {ctl_clk ring_clk}] $lane_clocks $lane_sync_bound \
         [get_clocks ctl_clk] [get_clocks ring_clk] 700 [get_clocks ring_clk] [get_clocks ctl_clk] 700] {
     set_max_delay $bound -ignore_clock_latency -from $from -to $to
