@@ -161,7 +161,7 @@ constraints is the same at both grades, the port budgets in ps included.
      - 700 ps
      - ``grade.sdc``
    * - The top's share into a partition's model
-     - 333 ps
+     - 420 ps
      - 420 ps
      - top, ``functional.sdc``
 
@@ -180,8 +180,12 @@ Crossing bounds
 A crossing into the lane domain is bounded to 98% of the ``lclk_hi`` period, rounded to the ps
 (Tcl rounds 612.5 up to 613). The faster leg sets it for both legs, so a pointer, reset or
 request that enters a lane synchronizer settles within one lane period at either rate, and the bits
-of a Gray pointer stay within one lane period of each other. Crossings into ``ctl_clk`` and
-``ring_clk`` keep 700 ps at both grades, because those clocks keep their periods.
+of a Gray pointer stay within one lane period of each other. The flush write pointer leaves the
+lane domain as a Gray count that can step every lane cycle, so the lane clocks into ``ctl_clk``
+take the same bound. The read pointer steps at most once a ``ctl_clk`` cycle (952 ps) and the
+ring's crossings are four-phase handshakes, so at the top ``ctl_clk`` and ``ring_clk`` into the lane
+clocks keep 700 ps, as do the crossings into ``ring_clk`` and between ``ctl_clk`` and
+``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +196,12 @@ of a Gray pointer stay within one lane period of each other. Crossings into ``ct
      - 6.4 Gb/s (ps)
      - 5.6 Gb/s (ps)
    * - Synchronizers' first stages in the lane domain and data held behind a synchronized request:
-       between the two legs, ``ring_clk`` into the lane clocks, and at the top ``ctl_clk`` and
-       ``ring_clk`` into the lane clocks when timed flat
+       between the two legs, and in the partition ``ring_clk`` into the lane clocks
      - both
+     - 613
+     - 700
+   * - The lane clocks into ``ctl_clk`` (the flush write pointer and link reset)
+     - top
      - 613
      - 700
    * - The partition's asynchronous inputs (``rate_hi``, ``lane_rst_n``, ``ring_rst_n``,
@@ -204,15 +211,16 @@ of a Gray pointer stay within one lane period of each other. Crossings into ``ct
      - 700
    * - ``ctl_clk`` and ``ring_clk`` into the partitions' models, the top's share
      - top
-     - 333
      - 420
-   * - The lane clocks into ``ring_clk`` and ``ctl_clk``, ``ctl_clk`` and ``ring_clk`` to each
-       other, and the top's ``ctl_rst_n`` and ``ring_rst_n``
+     - 420
+   * - ``ctl_clk`` and ``ring_clk`` into the lane clocks when timed flat, the lane clocks into
+       ``ring_clk``, ``ctl_clk`` and ``ring_clk`` to each other, and the top's ``ctl_rst_n`` and
+       ``ring_rst_n``
      - both
      - 700
      - 700
 
-The top's share is the crossing bound less 280 ps. The partition's model folds its lane tree's
+The top's share is 700 ps less 280 ps. The partition's model folds its lane tree's
 insertion (260 ps at SS, 275 ps in the low leg) into the setup arcs of its pins as a credit that a
 bound without clock latency keeps, and the top takes 280 ps off the whole bound for it. The other
 bounds of the tables below (300, 500, 900, 1000 and 1800 ps) follow from ``ctl_clk`` or the tester
@@ -599,9 +607,10 @@ Top
      - ``set_max_delay $bound -ignore_clock_latency -from $from -to $to``
      - The loop bounds the lane clocks to ``ctl_clk`` at the lane crossing bound (613 or 700 ps),
        since the flush write pointer is a Gray count that can step every lane cycle, and to
-       ``ring_clk`` at 700 ps. ``ctl_clk`` and ``ring_clk`` go back to the lane clocks at the lane
-       crossing bound and to each other at 700 ps. Each carries synchronized pointers, resets and
-       handshakes, or data held behind them.
+       ``ring_clk`` at 700 ps. ``ctl_clk`` and ``ring_clk`` go back to the lane clocks and to each
+       other at 700 ps, since the read pointer steps once a ``ctl_clk`` cycle and the ring's
+       crossings are handshakes. Each carries synchronized pointers, resets and handshakes, or data
+       held behind them.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo
@@ -612,12 +621,11 @@ Top
    * - dsk_top
      - func_hi, func_lo
      - ``dsk_top/functional.sdc:91``
-     - ``set_max_delay [expr {$lane_sync_bound - 280}] -ignore_clock_latency -from [get_clocks
-       {ctl_clk ring_clk}] -to $lane_clocks``
+     - ``set_max_delay 420 -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to
+       $lane_clocks``
      - Into a partition the bound ends at its model's setup arc, which already holds the lane
-       tree's insertion (260 ps at SS, 275 ps in the low leg), so the top takes the lane crossing
-       bound less 280 ps (333 ps at 6.4 Gb/s, 420 ps at 5.6 Gb/s). Left out when timing flat,
-       which keeps the full crossing bound.
+       tree's insertion (260 ps at SS, 275 ps in the low leg), so the top takes 700 ps less 280 ps
+       at both grades. Left out when timing flat, which keeps the full 700 ps.
      - Between clocks.
    * - dsk_top
      - func_hi, func_lo

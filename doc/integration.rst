@@ -149,22 +149,20 @@ the lines of the following table.
      - both
      - 613
      - 700
-   * - Bound from ``ctl_clk`` and ``ring_clk`` into the lane clocks, the top's share with the
-       partition's model
+   * - Bound from the lane clocks into ``ctl_clk`` (the flush write pointer)
      - top
-     - 333
-     - 420
+     - 613
+     - 700
 
 The crossing bound is 98% of the high-rate period, rounded to the ps, which keeps the bits of a Gray
 pointer within one lane period of each other. Everything else is the same in both files, the setup
 uncertainty of the lane clocks included (`Clocks`_).
 
 The top's SDCs are meant for timing the top with the partition as its model. The bound from
-``ctl_clk`` and ``ring_clk`` into the lane clocks is then the crossing bound less 280 ps, which is
+``ctl_clk`` and ``ring_clk`` into the lane clocks is then 700 ps less 280 ps at both grades, which is
 the top's share when the partition's model folds its lane-tree insertion into its setup arcs.
-Timing the partition flat, from its netlist and SPEF, needs the full crossing bound of the grade for
-that path instead, 613 ps at 6.4 Gb/s and the specification's 700 ps at 5.6 Gb/s (Budgets, Other
-interfaces).
+Timing the partition flat, from its netlist and SPEF, needs the full 700 ps for that path instead
+(specification, Budgets, Other interfaces).
 
 ``make handoff`` reads every SDC back in a fresh session at SS, TT and FF, on the hand-off netlist
 and SPEF with the kit's libraries of that corner, and the top's on the partition's models of its ECO

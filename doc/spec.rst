@@ -464,8 +464,11 @@ grades, and the PHY's offset latency is still counted in lane cycles.
 
 The setup floors are 3% of the 5.6 Gb/s periods, rounded up, and are kept at 6.4 Gb/s. The crossing
 bound is 98% of the ``lclk_hi`` period and applies to every crossing into the lane domain and
-between the two legs. Crossings into ``ctl_clk`` and ``ring_clk`` keep 700 ps at both grades (the
-timing constraints, Crossing bounds). The specification's limits keep the 5.6 Gb/s periods as the
+between the two legs, and to the flush write pointer into ``ctl_clk``, a Gray count that can step
+every lane cycle. The top's crossings from ``ctl_clk`` and ``ring_clk`` into the lane domain keep
+700 ps at both grades, since the read pointer steps once a ``ctl_clk`` cycle and the ring's
+crossings are handshakes, and so do the other crossings into ``ctl_clk`` and ``ring_clk`` (timing
+constraints document, Crossing bounds). The specification's limits keep the 5.6 Gb/s periods as the
 longest allowed, so both grades meet them, and its power goals of 31.5 mW a partition and 495 mW for
 the block bind both.
 
@@ -1017,13 +1020,17 @@ Other interfaces
        If placement misses, the read half moves into the north channel above each partition and the
        words are piped to the centre.
    * - ``fl_crst``, ``fl_rptr`` into the partitions' lane domain
-     - The grade's crossing bound from the top's ``ctl_clk`` register to the partition's first
-       synchronizer stage. The top's constraints give 280 ps less to the partition's pin, because
+     - 700 ps from the top's ``ctl_clk`` register to the partition's first synchronizer stage at
+       both grades, since the read pointer steps at most once a ``ctl_clk`` cycle, and the grade's
+       crossing bound inside the partition. The top's constraints give 280 ps less to the
+       partition's pin, because
        each partition view folds its own lane-tree insertion (260 ps at SS, 275 ps in the low leg)
        into the setup arc of those pins, and a bound without clock latency keeps that credit. Flat
-       timing holds the whole path to the crossing bound.
+       timing holds the whole path to 700 ps.
    * - ``fl_wptr``, ``fl_lrst``
-     - At most 500 ps inside the partition and 700 ps to the top's first synchronizer stage.
+     - At most 500 ps inside the partition, and the grade's crossing bound (613 ps at 6.4 Gb/s,
+       700 ps at 5.6 Gb/s) to the top's first synchronizer stage, since the write pointer can step
+       every lane cycle.
    * - ``fl_data`` from the FIFO storage
      - Bounded to 900 ps inside the partition, because a word is read three ``ctl_clk`` cycles after
        its pointer.

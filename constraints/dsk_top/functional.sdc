@@ -71,13 +71,13 @@ set_max_delay 700 -from [get_ports {ctl_rst_n ring_rst_n}]
 set_false_path -hold -from $async_inputs
 
 # Crossings between each partition's lane clocks, the controller clock and the ring: synchronized
-# pointers, resets and handshakes, or held data behind them, so each is bounded without hold. From the
-# lanes into the controller's domain, and back, the grade's bound holds, since the flush write pointer
-# is a Gray count that can step every lane cycle and must keep its bits within one lane period. The
-# ring's handshakes and the controller's crossings into the ring keep 700 ps.
+# pointers, resets and handshakes, or held data behind them, so each is bounded without hold. The
+# flush write pointer, a Gray count that can step every lane cycle, keeps its bits within one lane
+# period by the grade's bound into ctl_clk. The read pointer steps once a ctl_clk cycle and the ring's
+# crossings are four-phase handshakes, so the rest keep 700 ps at both grades.
 set lane_clocks [get_clocks lclk_*]
 foreach {from to bound} [list $lane_clocks [get_clocks ctl_clk] $lane_sync_bound $lane_clocks [get_clocks ring_clk] 700 \
-        [get_clocks {ctl_clk ring_clk}] $lane_clocks $lane_sync_bound \
+        [get_clocks {ctl_clk ring_clk}] $lane_clocks 700 \
         [get_clocks ctl_clk] [get_clocks ring_clk] 700 [get_clocks ring_clk] [get_clocks ctl_clk] 700] {
     set_max_delay $bound -ignore_clock_latency -from $from -to $to
     set_false_path -hold -from $from -to $to
@@ -87,8 +87,8 @@ if {![info exists ::flat_hierarchy]} {
     # Into the partitions, the bound ends at a view's setup arc, and each view folds its own lane-tree
     # insertion (260 ps at SS, 275 in the low leg) into that arc as a credit that -ignore_clock_latency
     # leaves in. Flat timing showed the reset path 43 ps over 700 ps while the top met it, so the top's
-    # share is the crossing bound less 280 ps.
-    set_max_delay [expr {$lane_sync_bound - 280}] -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to $lane_clocks
+    # share is 700 ps less 280.
+    set_max_delay 420 -ignore_clock_latency -from [get_clocks {ctl_clk ring_clk}] -to $lane_clocks
 }
 # Flush words: a word is read only after its Gray write pointer has passed the three-stage
 # synchronizer, at least two ctl_clk cycles after it was written, so the word's path from the
