@@ -249,18 +249,18 @@ leaves the top its 250 ps.
    * - Item
      - Value
      - Source
-   * - The top's port buffer (``BUFx2``) and its wire to the top's pin, at SS
-     - 27.5 + 0.8 = 28.3 ps
-     - Release 1.2's top, the databases of the closing run ``signoff-close-4``
+   * - The top's port buffer (``BUFx6f``, held) and its wire to the top's pin, at SS
+     - 20.1 + 0.8 = 20.9 ps
+     - The first top at 6.4 Gb/s, commit ``c27f299`` (run ``speed2/top-a``, ``dq_data_p0[347]``)
    * - Split for the top's buffer and wire
-     - 40 ps
+     - 31 ps
      - Partition, ``functional.sdc``
    * - Spare above the measured figure
-     - 11.7 ps
-     - 10.3 ps with the 5% late derate on the measured figure
+     - 10.1 ps
+     - The measured figure carries the 5% late derate already
 
-The top's port buffers of the present layout are ``BUFx6f`` and held against the later repairs, so
-the measured figure above is to be taken again on that layout's top. The split may then move, as
+Release 1.2's top had ``BUFx2`` port buffers there (27.5 + 0.8 = 28.3 ps on the closing run
+``signoff-close-4``), and the split was 70 ps. The split may move again with the top's buffers, as
 long as at least 10 ps remain to spare, and this table is the one place that holds the figure and
 its run.
 
@@ -276,13 +276,13 @@ At SS and the high rate, with the setup uncertainty's floor, the budgets at each
    * - At the top's pins, 250 ps outside
      - 625 - 250 - 21.5 = 353.5
      - 714 - 250 - 21.5 = 442.5
-   * - Inside the partition's pins, 290 ps outside
-     - 625 - 290 - 21.5 = 313.5
-     - 714 - 290 - 21.5 = 402.5
+   * - Inside the partition's pins, 281 ps outside
+     - 625 - 281 - 21.5 = 322.5
+     - 714 - 281 - 21.5 = 411.5
 
 The delays on the way (insertion, clock-to-output, port buffers and wire), taken at SS before the
 5% derate, must add up to no more than these figures divided by 1.05: 336.7 and 421.4 ps to the
-top's pins, 298.6 and 383.3 ps to the partition's. The low rate has twice the period and 42.9 ps of
+top's pins, 307.1 and 391.9 ps to the partition's. The low rate has twice the period and 42.9 ps of
 uncertainty, so it binds nothing here. The partition must meet its own budget with a margin as well.
 That margin is the port slack of ``cu_``, ``dq_`` and ``st_`` at ``func_hi`` and SS in the
 partition's sign-off at each grade.
