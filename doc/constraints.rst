@@ -254,7 +254,10 @@ leaves the top its 250 ps.
      - The first top at 6.4 Gb/s, commit ``c27f299`` (run ``speed2/top-a``, ``dq_data_p0[347]``)
    * - Split for the top's buffer and wire
      - 31 ps
-     - Partition, ``functional.sdc``
+     - The partition's budget in its sign-off configuration (281 ps outside)
+   * - Margin on the partition's own budget
+     - 9 ps
+     - The partition's ``functional.sdc`` holds its outputs to 290 ps outside
    * - Spare above the measured figure
      - 10.1 ps
      - The measured figure carries the 5% late derate already
@@ -262,7 +265,8 @@ leaves the top its 250 ps.
 Release 1.2's top had ``BUFx2`` port buffers there (27.5 + 0.8 = 28.3 ps on the closing run
 ``signoff-close-4``), and the split was 70 ps. The split may move again with the top's buffers, as
 long as at least 10 ps remain to spare, and this table is the one place that holds the figure and
-its run.
+its run. The layout is built and signed off against the 290 ps of its constraints, so the partition
+meets the 281 ps of its budget with those 9 ps to spare, and the top's pins keep their own slack.
 
 At SS and the high rate, with the setup uncertainty's floor, the budgets at each grade are:
 

@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before design work began. Each reviewer got only the requirements and the plan
 and worked concrete cases through it. Findings DR-1 to DR-11 came from the first review, and R2-1 to
-R2-6 from a second review that read the plan and the requirements again, and PR-1 to PR-5 from a
-reading of the power-recovery plan of release 1.2 against the released design. Every fix below is part of
+R2-6 from a second review that read the plan and the requirements again, PR-1 to PR-5 from a
+reading of the power-recovery plan of release 1.2 against the released design, and SR-1 and SR-2
+from a reading of the 6.4 Gb/s plan of release 1.3. Every fix below is part of
 the specification. Bench runs are named by their plusarg and run the testbench ``tb/dsk_tb.sv``, and
 layout runs are recorded in ``runs/``. The status column gives the result of the covering test or
 run on the design as committed with this table.
@@ -205,3 +206,32 @@ run on the design as committed with this table.
        (``flow/abstract.tcl``, ``runs/views-1.rst``).
      - ``make check-flat`` in every mode, capture included, on each gated layout
      - passes (flat capture hold +9.5 ps at SS and +23.7 at FF in the closing run, every mode passing)
+   * - SR-1
+     - The plan's cut of about 60 ps came from the top's pins (397.0 ps spent against 353.5), but
+       inside the partition's pins ``dq_`` spent 351.8 ps against 283.5, so the same cut leaves the
+       partition's own ports short by 5 to 8 ps.
+     - serious
+     - The requirement is at the top's pins. The partition's split is set from the top's measured
+       port buffer and wire at SS with at least 10 ps to spare (31 ps on 20.9 measured), and its
+       constraints hold 290 ps outside, 9 ps of margin on that budget (timing constraints document,
+       Budgets, Output ports; ``runs/speed-2.rst``).
+     - Port slack of ``dq_``, ``st_``, ``cu_`` at ``func_hi`` SS at both levels on every layout of
+       the grade
+     - partition +0.0 ps against 290 ps outside (+9 against its 281 ps budget), top +1.1 ps at its
+       pins on the first 6.4 Gb/s top (``runs/speed-2.rst``); the whole sign-off of release 1.3 is
+       still to run
+   * - SR-2
+     - An early branch that carries the whole cut would clock the port registers 65 ps or more
+       ahead of the balanced tree, past the requirements' 60 ps of lane skew, and the paths out of
+       them lose that much hold.
+     - serious
+     - The shared clock path gives what it can (ICGx3 leg gates and OR2x6 merge, about 10 ps on
+       the trial trees of ``runs/speed-1.rst``), the port registers' own cells give about 30, and
+       the early branch is bounded to the lane mean less 20 ps and to no more than 40 ps ahead of
+       the latest lane register before routing, under ``[[timing.offset]]``. Hold out of those
+       registers is repaired and guarded in every mode (``runs/hold-1.rst``).
+     - Trial trees (``runs/speed-1.rst``), lane insertion and skew from the top's pin in both legs
+       at SS and FF (``make check-clocks``), hold in every mode
+     - trial trees recorded; lane skew from the partition's pin 54.2 ps at SS and 38.6 at FF on the
+       closing partition of ``runs/speed-2.rst``; ``make check-clocks`` from the top's pin on that
+       layout is open

@@ -966,7 +966,8 @@ registers and port buffers are upsized, the lane mux takes stronger cells, and t
 take an early branch of the tree (`Lane tree`_).
 
 The partition is signed off by itself, so it gets a budget of its own at its pins: the top's 250 ps
-plus a split of 31 ps for the top's port buffer and its wire, 281 ps outside at both grades. The
+plus a split of 31 ps for the top's port buffer and its wire, 281 ps outside at both grades, and its
+constraints hold the outputs to 290 ps outside, 9 ps of margin on that budget. The
 split is our own, not a limit of this specification. It is set from the top's buffer and wire as
 measured at SS with at least 10 ps to spare, and the partition must meet its own budget with a
 margin as well. The timing constraints derive the split and give the partition's budget at each

@@ -48,11 +48,11 @@ set phy_inputs [get_ports {phy_main[*] phy_shdw[*] phy_vld phy_wperr[*] phy_halt
 set_input_delay -clock $lane_clock -max 534 $phy_inputs
 set_input_delay -clock $lane_clock -min 400 $phy_inputs
 
-# Code update (south), data and status (north): 250 ps outside at the top's pins, plus 31 ps for the
-# top's port buffer and wire (measured at SS, constraints document, Budgets), so 281 ps outside the
+# Code update (south), data and status (north): 250 ps outside at the top's pins, plus 40 ps, which is
+# the 31 ps split for the top's port buffer and wire and 9 ps of margin, so 290 ps outside the
 # partition's pins
 set lane_outputs [get_ports {cu_* dq_* st_*}]
-set_output_delay -clock $lane_clock -max 281 $lane_outputs
+set_output_delay -clock $lane_clock -max 290 $lane_outputs
 set_output_delay -clock $lane_clock -min 0 $lane_outputs
 
 # Register ring: 2.0 ns each way, as at the top's pins

@@ -1,0 +1,118 @@
+Closing the 6.4 Gb/s grade (speed-2)
+====================================
+
+Release 1.2's layout missed 6.4 Gb/s by 68 ps at the partition's output ports and 43 ps at the
+top's (``runs/speed-1.rst``). These are the steps that closed it, each judged on the partition's
+routed database by ``signoff run signoff/dsk_part.toml --only slack`` at the default grade, into
+``build/speed2/part-*``, one build of ``make final-part THREADS=8`` a step. The classes come from
+``flow/slack_classes.py`` on those runs.
+
+Partition
+---------
+
+The first build took the new constraints through the release 1.2 flow, with synthesis now aimed at
+625 ps. Synthesis alone mended the register paths but for two classes: the capture hold cells on the
+read pointer synchronizer's D pins, which the lane reset into the same stage also passes, and the
+ring node's read data. The output ports then needed about 50 ps.
+
+.. list-table:: Partition at 6.4 Gb/s, worst setup at SS in func_hi and worst hold (ps)
+   :header-rows: 1
+   :widths: 6 44 10 10 10 20
+
+   * - Step
+     - Change
+     - Outputs
+     - Registers
+     - Hold
+     - Worst register path
+   * - a
+     - Synthesis at 625 ps, release 1.2 flow (split 40 ps, 290 ps outside)
+     - -48.7
+     - -28.6
+     - -
+     - lane reset into ``u_rptr_sync`` behind capture hold cells
+   * - b
+     - ICGx3 leg gates and OR2x6 merge; SDFHx4 port registers; BUFx6f port buffers held
+     - -17.4
+     - -162.4
+     - +1.6
+     - the same, three HB4 cells (330 ps at SS) on the shared D pin
+   * - c
+     - Capture hold cells on the crossing's own gate input instead of the D pin
+     - -17.4
+     - -7.1
+     - -3.8
+     - ``u_repair`` into ``u_dqout.st_perr``
+   * - d
+     - Port leaves hung one level up on the tree's own buffers
+     - -21.0
+     - -9.5
+     - -6.3
+     - the buffers above took ten more leaves and lost the gain in slew
+   * - e
+     - The same, with those buffers at BUFx24
+     - -12.0
+     - -1.6
+     - +7.5
+     - ``u_ring_node.u_far.lb_addr`` into ``u_cfg.lb_rdata``
+   * - f
+     - A dedicated branch buffer for each group of port leaves, aimed at the lane mean less 20 ps
+       and slowed to no more than 40 ps ahead of the latest lane register; the ECO stage's hold
+       guard (``runs/hold-1.rst``)
+     - +0.0
+     - +15.2
+     - +6.95
+     - ``u_rate_seq.rate_cur`` into ``u_align``
+
+Step f passed all 66 slack items at 6.4 Gb/s. Its output ports met 290 ps outside the pins with no
+margin, so the split was set again from the top's measured buffer and wire (31 ps, the constraints
+document, Budgets), which gives the partition's own budget its margin without a change to the
+layout's cells. The clock tree step of step f reports its early branch as:
+
+.. code-block:: text
+
+   cts: 31 of 33 port register leaves resized to BUFx12f
+   cts: 7 port branches for 33 port register leaves, aim 238.9 ps, not before 232.2 (lane mean 258.9), 5 size steps down
+
+On the routed database of step f, our own timer on extracted wires reads the lane tree from the
+partition's pin as below (late arrivals, derates in):
+
+.. list-table:: Lane tree of step f (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Insertion, min to max
+     - Mean
+     - Skew
+     - Port registers
+   * - func_hi SS
+     - 214.2 to 268.4
+     - 250.9
+     - 54.2
+     - 214.2 to 240.9
+   * - func_hi FF
+     - 135.6 to 174.2
+     - 157.6
+     - 38.6
+     - 135.9 to 155.7
+   * - func_lo SS
+     - 233.0 to 287.2
+     - 269.7
+     - 54.2
+     - 233.0 to 259.7
+
+The skew is the early branch's: 54 ps at SS against the specification's 60, of which the tree's own
+spread is about 25. That is less room than SR-2 asked for (60 ps less the measured skew of about
+24, so an early branch of at most 36 ps), and the branch's earliest group lands 36.7 ps ahead of the
+mean at SS. The check from the top's pins (``make check-clocks``) is the one that judges it.
+
+Top
+---
+
+The first top at 6.4 Gb/s (commit ``c27f299``, run ``speed2/top-a``) met its output ports by +1.1 ps,
+with the BUFx6f port buffers held (20.1 ps and 0.8 ps of wire at SS, against 27.5 and 0.8 before).
+It failed only the crossings from the receivers' read pointers into the partitions, by 120 ps
+against the 333 ps share that the grade's bound left. Those paths carry the partition's capture hold
+cells, and the read pointer steps once a ``ctl_clk`` cycle, so the crossings from ``ctl_clk`` and
+``ring_clk`` into the lane domain went back to 700 ps at both grades (420 ps share), and the grade's
+bound stays on the write pointer out of the lanes.
