@@ -123,6 +123,9 @@ proc check_annotated {drivers what} {
         }
     }
     foreach pin $drivers {
+        # A driver with no load left on its net times nothing, and the extraction writes it no wire
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] == 0} { continue }
         if {[dict exists $::unannotated [get_full_name $pin]]} { error "$what: clock net of [get_full_name $pin] has no parasitics" }
     }
 }

@@ -138,6 +138,14 @@ if {$level eq "dsk_part"} {
             [$leaf findITerm A] disconnect
             [$leaf findITerm A] connect $branch_net
         }
+
+        # A buffer whose leaves all moved drives nothing now
+        set parent_net [[$parent findITerm Y] getNet]
+        if {[llength [$parent_net getITerms]] == 1} {
+            [$parent findITerm A] disconnect
+            odb::dbInst_destroy $parent
+            odb::dbNet_destroy $parent_net
+        }
         $branch setLocation [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]
         $branch setPlacementStatus PLACED
         lappend branch_leaves $branch [lindex $leaves 0]
