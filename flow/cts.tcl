@@ -43,7 +43,7 @@ if {$level eq "dsk_part"} {
 # root. At 6.4 Gb/s the outputs need them ahead of the mean instead. The port leaves under one buffer
 # get a buffer of their own beside them, driven from the deepest net above that brings their
 # registers to the mean less EARLY_PS (20) or earlier, and is then slowed until they are no more
-# than 40 ps ahead of the latest lane register before the repair, within the specification's lane
+# than 30 ps ahead of the latest lane register before the repair, within the specification's lane
 # skew of 60 ps (specification, Clocks and modes, Lane clock mux). Hanging the leaves on those nets
 # directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
 # The paths out of these registers are held by the later repairs in every mode.
@@ -80,9 +80,9 @@ if {$level eq "dsk_part"} {
     set mean [expr {$sum / [llength $sinks]}]
     set early [expr {[info exists ::env(EARLY_PS)] ? $::env(EARLY_PS) : 20}]
     set target [expr {$mean - $early}]
-    # No port register ahead of the latest lane register by more than 40 ps before routing, which
-    # adds up to 20
-    set floor [expr {$latest - 40.0}]
+    # No port register ahead of the latest lane register by more than 30 ps before routing. With 40,
+    # routing took the lane skew from the top's pin to 64.8 ps at SS.
+    set floor [expr {$latest - 30.0}]
     set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
     set branch_delay 25.0
 

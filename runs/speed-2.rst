@@ -66,8 +66,19 @@ ring node's read data. The output ports then needed about 50 ps.
 
 Step f passed all 66 slack items at 6.4 Gb/s. Its output ports met 290 ps outside the pins with no
 margin, so the split was set again from the top's measured buffer and wire (31 ps, the constraints
-document, Budgets), which gives the partition's own budget its margin without a change to the
-layout's cells. The clock tree step of step f reports its early branch as:
+document, Budgets). Two later builds did not hold that gain:
+
+* With the SDC at 281 ps outside (step g), synthesis and placement moved, the lane mean came out
+  5 ps later at the clock tree step and one port branch landed 15 ps after the aim, so the outputs
+  read -6.4 ps against 281 ps (``speed2/part-g``).
+* Letting a late branch move up one more net after placement (a trial, not committed) loaded the
+  upper tree with the branches' wires: the lane mean went from 264 to 276 ps and the skew to 90 ps
+  before routing, so it was dropped at the clock tree step.
+
+The partition's constraints therefore keep 290 ps outside, which rebuilds step f's database byte for
+byte (``make final-part`` of commit ``1e38fdd``, compared with ``cmp``), and the 9 ps between 290
+and the 281 ps budget are the partition's margin on its own budget. The clock tree step of step f
+reports its early branch as:
 
 .. code-block:: text
 
@@ -101,10 +112,18 @@ partition's pin as below (late arrivals, derates in):
      - 54.2
      - 233.0 to 259.7
 
-The skew is the early branch's: 54 ps at SS against the specification's 60, of which the tree's own
-spread is about 25. That is less room than SR-2 asked for (60 ps less the measured skew of about
-24, so an early branch of at most 36 ps), and the branch's earliest group lands 36.7 ps ahead of the
-mean at SS. The check from the top's pins (``make check-clocks``) is the one that judges it.
+The skew is mostly the early branch's: 54 ps at SS against the specification's 60, with the
+branch's earliest group (214 ps) 37 ps ahead of the mean and the latest register at 268 ps. Before
+the branch the tree's own spread was about 18 ps at the clock tree step, so the early branch takes
+most of what SR-2 left it.
+
+``make check-clocks`` on step f with the top built on it (commit ``eb4d3c8``) measured the lane skew
+from the top's pins at 64.8 ps at SS in func_hi (205.2 to 270.0 ps) and 64.4 in func_lo, over the
+specification's 60, and 43.7 and 43.3 ps at FF. Insertion stayed within 380 ps (283.5 at most at SS
+in func_hi, 302.2 in func_lo), and ``ctl_clk`` skew was 27.2 ps at SS. The floor of the early branch
+moved from 40 to 30 ps ahead of the latest lane register before routing, which delays only the
+earliest groups, whose ports had the most slack. The same run showed one tree buffer left with no
+load after its leaves moved to a branch, which the clock tree step now removes.
 
 Top
 ---
