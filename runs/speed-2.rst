@@ -125,6 +125,32 @@ moved from 40 to 30 ps ahead of the latest lane register before routing, which d
 earliest groups, whose ports had the most slack. The same run showed one tree buffer left with no
 load after its leaves moved to a branch, which the clock tree step now removes.
 
+The layout of commit ``fc69381`` (floor at 30 ps, no unloaded buffer left) reads:
+
+.. list-table:: Layout of ``fc69381`` (ps)
+   :header-rows: 1
+
+   * - Check
+     - 6.4 Gb/s
+     - 5.6 Gb/s
+   * - Partition, sign-off slack (``speed2/part-h``)
+     - outputs -2.5 against 290 ps outside (12 of 660), registers +10.9, hold +7.4
+     - +14.0, hold +7.4
+   * - Top, sign-off slack (``speed2/top-c``)
+     - +0.18, hold +14.3
+     - +12.3, hold +14.3
+   * - Lane skew from the top's pins (``make check-clocks``)
+     - 62.0 at SS (205.5 to 267.5), 43.7 at FF
+     - the same tree
+   * - Flat timing (``make check-flat``)
+     - every mode passes, func_hi SS +2.0
+     - not run
+
+The floor moved the latest early groups (the ports lost 2.5 ps against 290) but left the earliest
+registers where they were (205.5 against 205.2 ps), since the floor is read on the first register
+of each group's first leaf, and the earliest registers hang on other leaves of the same groups. The
+next step is to read the floor on every register under a branch.
+
 Top
 ---
 
