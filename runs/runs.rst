@@ -416,6 +416,33 @@ means the figure was not taken in that run.
      - 0
      - -
      - ``hold-1.rst``
+   * - speed-1
+     - release 1.2's databases timed at 6.4 Gb/s, signoff slack and bench
+     - signoff -68.2 partition (outputs), -43.4 top (outputs)
+     - -
+     - +0.53 partition, +8.0 top (unchanged)
+     - none
+     - 0
+     - 8,001
+     - ``speed-1.rst``
+   * - speed-2, steps a to h
+     - partition to GDS at 6.4 Gb/s a step, signoff slack
+     - signoff -48.7 (a) to -2.5 (h, outputs); +0.0 at step f
+     - -
+     - signoff +1.6 to +7.5
+     - none
+     - 0
+     - 8,056 (h)
+     - ``speed-2.rst``
+   * - speed-2, top of fc69381
+     - top to GDS on step h's views, signoff slack, flat timing, clock targets
+     - signoff +0.18, flat +2.0
+     - 0
+     - signoff +14.3
+     - none
+     - 0
+     - -
+     - ``speed-2.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
