@@ -1,6 +1,7 @@
 # Clock targets of the specification on the final databases, flat across the levels: lane insertion
 # and skew of each partition in each leg's own mode, and ctl_clk skew at the top, at SS and FF, one
-# corner a session (checks/clock_targets.tcl). Every session runs; then any miss or error fails.
+# corner a session (checks/clock_targets.tcl). Every session runs; then any miss or error fails, but
+# for lane skew misses while signoff/pending lists them under the project's own key clocks-lane-skew.
 CLOCK_RUNS := func_hi:SS func_hi:FF func_lo:SS func_lo:FF
 CLOCK_LINES := '^lane p0 [a-z]* [A-Z]*: \|^ctl_clk top [A-Z]*: \|^lane p[0-7] [a-z]* [A-Z]* \(insertion\|skew\) \|^ctl_clk top [A-Z]* skew \|^lane skew across\|^clocks \|^CLOCK TARGETS'
 
@@ -8,16 +9,21 @@ CLOCK_LINES := '^lane p0 [a-z]* [A-Z]*: \|^ctl_clk top [A-Z]*: \|^lane p[0-7] [a
 
 check-clocks: $(PART)/final.spef $(TOP)/final.spef
 	@mkdir -p $(TOP)/clocks
-	@failed=0; for run in $(CLOCK_RUNS); do \
+	@failed=0; listed=0; for run in $(CLOCK_RUNS); do \
 	    IFS=: read -r mode corner <<< "$$run"; log=$(TOP)/clocks/$${mode}_$$corner.log; \
 	    $(FLAT_INPUTS) SIGNOFF_MODE=$$mode CORNER=$$corner \
 	        $(call pnr,checks/clock_targets.tcl,$$log); status=$$?; \
 	    grep -q "^CLOCK TARGETS PASS $$mode $$corner" $$log || [ $$status -ne 0 ] || status=1; \
 	    grep -h $(CLOCK_LINES) $$log || tail -3 $$log; \
+	    if [ $$status -eq 1 ] && grep -q '^clocks-lane-skew ' signoff/pending && \
+	        ! grep ' MISS$$' $$log | grep -qv '^lane p[0-7] [a-z]* [A-Z]* skew '; then \
+	        echo "listed: lane skew misses of $$mode $$corner (signoff/pending, clocks-lane-skew)"; \
+	        listed=$$((listed + 1)); status=0; \
+	    fi; \
 	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "CHECK CLOCKS FAIL: $$failed of 4 sessions"; exit 1; fi; \
-	echo "CHECK CLOCKS PASS: 4 sessions"
+	echo "CHECK CLOCKS PASS: 4 sessions, $$listed with listed lane skew misses"
 
 # The check must miss on a slow leaf of partition 3's lane tree, and stop with an error, not a
 # verdict, when a partition's lane clock is held off

@@ -217,9 +217,10 @@ run on the design as committed with this table.
        Budgets, Output ports; ``runs/speed-2.rst``).
      - Port slack of ``dq_``, ``st_``, ``cu_`` at ``func_hi`` SS at both levels on every layout of
        the grade
-     - partition +0.0 ps against 290 ps outside (+9 against its 281 ps budget), top +1.1 ps at its
-       pins on the first 6.4 Gb/s top (``runs/speed-2.rst``); the whole sign-off of release 1.3 is
-       still to run
+     - open: on the layout of commit ``fc69381`` the partition reads -2.5 ps against the 290 ps of
+       its constraints (+6.5 against its 281 ps budget, listed in ``signoff/pending``) and the top
+       +0.18 ps at its pins (``runs/speed-2.rst``); the whole sign-off of release 1.3 is still to
+       run
    * - SR-2
      - An early branch that carries the whole cut would clock the port registers 65 ps or more
        ahead of the balanced tree, past the requirements' 60 ps of lane skew, and the paths out of
@@ -232,6 +233,6 @@ run on the design as committed with this table.
        registers is repaired and guarded in every mode (``runs/hold-1.rst``).
      - Trial trees (``runs/speed-1.rst``), lane insertion and skew from the top's pin in both legs
        at SS and FF (``make check-clocks``), hold in every mode
-     - trial trees recorded; lane skew from the partition's pin 54.2 ps at SS and 38.6 at FF on the
-       closing partition of ``runs/speed-2.rst``; ``make check-clocks`` from the top's pin on that
-       layout is open
+     - open: trial trees recorded; ``make check-clocks`` on the layout of ``fc69381`` reads the
+       lane skew from the top's pins at 62.0 ps at SS (listed miss) and 40.6 at FF, insertion at
+       most 298.5 ps; hold in every mode +7.4 ps or more at both levels

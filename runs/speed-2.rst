@@ -140,7 +140,7 @@ The layout of commit ``fc69381`` (floor at 30 ps, no unloaded buffer left) reads
      - +0.18, hold +14.3
      - +12.3, hold +14.3
    * - Lane skew from the top's pins (``make check-clocks``)
-     - 62.0 at SS (205.5 to 267.5), 43.7 at FF
+     - 62.0 at SS (205.5 to 267.5), 61.5 in the low leg, 40.6 and 40.2 at FF
      - the same tree
    * - Flat timing (``make check-flat``)
      - every mode passes, func_hi SS +2.0
