@@ -11,7 +11,7 @@ below come from ``flow/slack_classes.py`` on those runs (``build/speed1/dsk_part
 Bench at 625 ps
 ---------------
 
-The bench as released passes at 625 ps: 33 of 33 runs at the top, and the partition through the
+The bench as released passes at 625 ps: the bench check's 33 of 33 items at the top, and the partition through the
 level above (``bench_read_latency_cycles`` 5, ``bench_sweep_cycles`` 16,384, 38 slices). This is
 the first run of the flush link, the ring handshakes and the rate switches at the new ratio of the
 lane clock to ``ctl_clk`` (1.52 against 1.33 at 5.6 Gb/s). Nothing failed, so no design change is
