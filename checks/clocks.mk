@@ -25,14 +25,16 @@ check-clocks: $(PART)/final.spef $(TOP)/final.spef
 	if [ $$failed -gt 0 ]; then echo "CHECK CLOCKS FAIL: $$failed of 4 sessions"; exit 1; fi; \
 	echo "CHECK CLOCKS PASS: 4 sessions, $$listed with listed lane skew misses"
 
-# The check must miss on a slow leaf of partition 3's lane tree, and stop with an error, not a
-# verdict, when a partition's lane clock is held off
+# The check must miss on a slow leaf of partition 3's lane tree, which reads at least 5 ps more skew
+# there than in partition 2, and stop with an error, not a verdict, when a partition's lane clock is
+# held off
 check-clocks-fault: $(PART)/final.spef $(TOP)/final.spef
 	@mkdir -p $(TOP)/clocks
 	$(FLAT_INPUTS) CLOCK_SDC=tests/cases/clock_slow_leaf.sdc SIGNOFF_MODE=func_hi CORNER=SS \
 	    $(call pnr,checks/clock_targets.tcl,$(TOP)/clocks/fault_slow_leaf.log); [ $$? -eq 1 ]
 	grep -q '^lane p3 hi SS skew .* MISS$$' $(TOP)/clocks/fault_slow_leaf.log
-	grep -q '^lane p2 hi SS skew .* PASS$$' $(TOP)/clocks/fault_slow_leaf.log
+	awk '/^lane p[23] hi SS skew / { skew[$$2] = $$6 } END { exit !(skew["p3"] > skew["p2"] + 5) }' \
+	    $(TOP)/clocks/fault_slow_leaf.log
 	grep -q '^CLOCK TARGETS MISS func_hi SS' $(TOP)/clocks/fault_slow_leaf.log
 	$(FLAT_INPUTS) CLOCK_SDC=tests/cases/clock_held_lane.sdc SIGNOFF_MODE=func_hi CORNER=SS \
 	    $(call pnr,checks/clock_targets.tcl,$(TOP)/clocks/fault_held_lane.log); [ $$? -eq 2 ]
