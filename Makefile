@@ -384,7 +384,8 @@ check-eco-fault: $(PART)/routed.odb
 	@mkdir -p $(PART)/eco_fault
 	! ROUTER="$(PNR) -threads $(THREADS) -exit" ECO_CHECK_DIR=$(PART)/eco_fault HOLD_TARGET=-1000 \
 	    flow/eco_stage.sh dsk_part $(PART)/routed.odb $(PART)/eco_fault/eco.odb > $(PART)/eco_fault.log 2>&1
-	grep -q '^ECO HOLD FAIL dsk_part: under 5 ps: scan_capture:SS' $(PART)/eco_fault.log
+	grep -q '^ECO HOLD FAIL dsk_part: under 5 ps: ' $(PART)/eco_fault.log
+	grep -q '^\(ECO HOLD FAIL dsk_part: under 5 ps: \)\?scan_capture:SS:' $(PART)/eco_fault.log
 	@echo "eco hold fault caught"
 
 # Router violations and slack of the last stage at each level, unless signoff/pending lists them
