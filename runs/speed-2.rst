@@ -161,3 +161,12 @@ against the 333 ps share that the grade's bound left. Those paths carry the part
 cells, and the read pointer steps once a ``ctl_clk`` cycle, so the crossings from ``ctl_clk`` and
 ``ring_clk`` into the lane domain went back to 700 ps at both grades (420 ps share), and the grade's
 bound stays on the write pointer out of the lanes.
+
+A trial after that layout (branch ``h-tree``, not merged) read the floor on every register of a
+branch and slowed each early leaf rather than the branch buffer, with the floor at 35 ps. The
+partition then read -1.3 ps on its output ports against 290 ps outside (78 of 660 ports, 33 ps in
+all) and +10.7 ps of hold, but the top built on it stopped in global routing with congestion at
+partition 0's south edge (GRT-0116, 1,129 nets across 1,111 tracks between x = 108 and 143 um),
+which was not looked into before the session ended. Its lane skew from the top's pins was
+therefore not measured, and the committed flow keeps the floor at 30 ps on one register a branch.
+
