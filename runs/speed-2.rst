@@ -162,7 +162,7 @@ cells, and the read pointer steps once a ``ctl_clk`` cycle, so the crossings fro
 ``ring_clk`` into the lane domain went back to 700 ps at both grades (420 ps share), and the grade's
 bound stays on the write pointer out of the lanes.
 
-A trial after that layout (branch ``h-tree``, not merged) read the floor on every register of a
+A trial after that layout (kept out of the committed flow) read the floor on every register of a
 branch and slowed each early leaf rather than the branch buffer, with the floor at 35 ps. The
 partition then read -1.3 ps on its output ports against 290 ps outside (78 of 660 ports, 33 ps in
 all) and +10.7 ps of hold, but the top built on it stopped in global routing with congestion at
