@@ -17,6 +17,24 @@ dsk_part,setup_slack_ns,0.020836
 dsk_part,synth_cells,43778
 dsk_part,timed_endpoints,47073
 dsk_part,wire_length_um,348874
+dsk_part-6400,bench_monitor_slices,38
+dsk_part-6400,bench_read_latency_cycles,5
+dsk_part-6400,bench_sweep_cycles,16384
+dsk_part-6400,bench_traffic_end_ns,18161
+dsk_part-6400,bench_traffic_start_ns,7705
+dsk_part-6400,cell_area_um2,8056.44
+dsk_part-6400,core_area_um2,12940
+dsk_part-6400,die_area_um2,13446.3
+dsk_part-6400,excepted_endpoints,536
+dsk_part-6400,exceptions,29
+dsk_part-6400,hold_slack_ns,0.007424
+dsk_part-6400,max_delays_ns,3.013
+dsk_part-6400,period_ns,0.625
+dsk_part-6400,power_mw,33.0261
+dsk_part-6400,setup_slack_ns,-0.002521
+dsk_part-6400,synth_cells,42388
+dsk_part-6400,timed_endpoints,47073
+dsk_part-6400,wire_length_um,377775
 dsk_top,bench_monitor_slices,38
 dsk_top,bench_read_latency_cycles,5
 dsk_top,bench_sweep_cycles,16384
