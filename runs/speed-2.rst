@@ -170,3 +170,57 @@ partition 0's south edge (GRT-0116, 1,129 nets across 1,111 tracks between x = 1
 which was not looked into before the session ended. Its lane skew from the top's pins was
 therefore not measured, and the committed flow keeps the floor at 30 ps on one register a branch.
 
+
+Power and the other targets of the partition
+--------------------------------------------
+
+The whole sign-off of the partition at 6.4 Gb/s on the layout of ``fc69381``
+(``runs/signoff/dsk_part-6400.txt``) passed 24 checks and failed three, each listed in
+``signoff/pending``: the drop (0.558% on VDD and 0.581% on VSS against 0.5%, at
+``clkbuf_leaf_95`` on the north edge beside the output port registers), the clock check's port
+skew (34 of 1,236 port registers more than 31.25 ps from the lane mean, the worst
+``u_capture.shdw_q[11]`` 33.4 ps ahead; the 606 output port registers are listed under timing
+offsets), and the power goal. ``make power-breakdown-part POWER_RUN=build/signoff-6400
+SIGNOFF_GRADE=6400`` split that run's power as below, against release 1.2 at 5.6 Gb/s
+(``runs/power-2.rst``).
+
+.. table:: ``dsk_part`` by group (mW)
+
+   ==================================== ============ ==============
+   Group                                Release 1.2  6.4 Gb/s
+   ==================================== ============ ==============
+   Clock tree buffers and wires         4.173        5.152
+   Flip-flops' clock pins and internals 12.835       15.547
+   Flip-flops' data                     2.429        2.745
+   Combinational logic                  7.475        9.281
+   Clock gates                          0.109        0.140
+   Leakage of the standard cells        0.098        0.160
+   Total                                27.119       33.026
+   ==================================== ============ ==============
+
+.. table:: ``dsk_part`` by unit (mW, with its clock gates and combinational logic)
+
+   =============== ============ ============
+   Unit            Release 1.2  6.4 Gb/s
+   =============== ============ ============
+   ``u_align``     7.105        8.179
+   ``u_dqout``     5.429        7.527
+   ``u_capture``   5.278        6.206
+   ``u_monitor``   3.917        4.504
+   ``u_drift``     0.398        0.505
+   ``u_cfg``       0.050        0.065
+   ``u_repair``    0.001        0.002
+   ``u_flush_tx``  0.434        0.501
+   other units     0.309        0.359
+   Clock tree      4.192        5.172
+   Port to port    0.005        0.006
+   Total           27.119       33.026
+   =============== ============ ============
+
+The rise of 5.9 mW is 22% against the 14% that the faster lane clocks alone would give (30.9 mW),
+so about 2.1 mW is the repair's. ``u_dqout`` rose 39% (2.1 mW), where the port registers are now
+SDFHx4 and their port buffers BUFx6f, and the clock tree 23% (1.0 mW) with its early branches,
+against 15% for ``u_align`` and ``u_monitor``. Utilization is
+62.3% (``make check-util``, 8,056 um\ :sup:`2`) and the SLVT share 15.6% at the partition and 17.8%
+at the top (``make check-vt``). The levers the plan names next (the shadow samples of the pins that
+no slice serves, then the SRAMs' clock at the top) are not yet taken.
