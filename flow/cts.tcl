@@ -44,7 +44,7 @@ if {$level eq "dsk_part"} {
 # get a buffer of their own beside them, driven from the deepest net above that brings their
 # registers to the mean less EARLY_PS (20) or earlier, and is then slowed until they are no more
 # than 30 ps ahead of the latest lane register before the repair, within the specification's lane
-# skew of 60 ps (specification, Clocks and modes, Lane clock mux). Hanging the leaves on those nets
+# skew of 60 ps (specification, Clocks and modes, Lane tree). Hanging the leaves on those nets
 # directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
 # The paths out of these registers are held by the later repairs in every mode.
 proc rise_arrival {pin clock} {

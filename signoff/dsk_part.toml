@@ -111,7 +111,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 # Port registers on an early clock branch: at 6.4 Gb/s the outputs need their clock ahead of the lane
-# mean (specification, Clocks and modes, Lane clock mux)
+# mean (specification, Clocks and modes, Lane tree)
 [[timing.offset]]
 name = ["u_dqout.dq_data*", "u_dqout.dq_vld*", "u_dqout.st_perr*", "u_drift.cu_*", "u_drift.st_hold*",
         "u_sweep.shadow_offset*", "u_sweep.busy*", "u_rate_seq.rate_out*", "u_rate_seq.rate_status*"]
