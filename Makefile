@@ -345,16 +345,16 @@ function: check-grades
 early: $(PART)/placed.def $(TOP)/placed.def
 	signoff run signoff/dsk_part.toml --early $(PART)/placed.def --out $(SIGNOFF_OUT)/dsk_part.early
 	-signoff run signoff/dsk_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_OUT)/dsk_top.early
-	$(PYTHON_EXE) checks/early_listed.py $(SIGNOFF_OUT)/dsk_top.early/report.json signoff/pending
+	$(PYTHON_EXE) checks/early_listed.py $(SIGNOFF_OUT)/dsk_top.early/report.json signoff/pending dsk_top
 
 # The same reading must fail on a copy of the top's report with one item of exceptions failed, which
 # the pending list does not name
 early-fault:
 	$(PYTHON_EXE) tests/cases/early_failed_item.py $(SIGNOFF_OUT)/dsk_top.early/report.json exceptions \
 	    $(SIGNOFF_OUT)/dsk_top.early/fault_report.json
-	! $(PYTHON_EXE) checks/early_listed.py $(SIGNOFF_OUT)/dsk_top.early/fault_report.json signoff/pending \
+	! $(PYTHON_EXE) checks/early_listed.py $(SIGNOFF_OUT)/dsk_top.early/fault_report.json signoff/pending dsk_top \
 	    > $(SIGNOFF_OUT)/dsk_top.early/fault.log
-	grep -q '^MISS dsk_top: exceptions:.* failed in the early run and is not in the pending list' \
+	grep -q '^MISS dsk_top-[0-9]*: exceptions:.* failed in the early run and is not in the pending list' \
 	    $(SIGNOFF_OUT)/dsk_top.early/fault.log
 	@echo "early fault caught"
 
