@@ -104,10 +104,14 @@ module dsk_part
   logic                   vld_q;
   logic [NCHANNEL-1:0]    wperr_q;
   logic                   halted_q;
+  logic [1:0]             pin_group;
+  logic [1:0]             pin_group_next;
 
   dsk_capture u_capture (
-    .clk        (clk_lane),
-    .rst        (lane_rst),
+    .clk            (clk_lane),
+    .rst            (lane_rst),
+    .test_en        (scan_en),
+    .pin_group_next (pin_group_next),
     .phy_main   (phy_main),
     .phy_shdw   (phy_shdw),
     .phy_vld    (phy_vld),
@@ -258,8 +262,6 @@ module dsk_part
   logic                  discard;
   logic                  side_early;
   logic                  side_late;
-  logic [1:0]            pin_group;
-  logic [1:0]            pin_group_next;
   logic                  group_done;
   logic                  group_tainted;
   logic [1:0]            done_group;
