@@ -15,6 +15,11 @@ add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -
 # the dq_ outputs along the north edge.
 add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 17.1 -number_of_straps 7
 add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 98.7 -number_of_straps 8
+# And over the band between them along the north edge, where the dq_ port registers (SDFHx4 since
+# the 6.4 Gb/s grade), their port buffers and the clock leaves beside them dropped 0.558% on VDD and
+# 0.581% on VSS at x 50 to 100 um with the 4.8 um pitch alone (run signoff-6400, the layout of commit
+# fc69381).
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 50.7 -number_of_straps 10
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid partition -layers {M1 M2}
 add_pdn_connect -grid partition -layers {M2 M5}
