@@ -104,8 +104,10 @@ if {$level eq "dsk_part"} {
                 set below [expr {max($below, [rise_arrival $load $lane_clock] - [rise_arrival [get_pins [$leaf getName]/A] $lane_clock])}]
             }
         }
-        # Nets above the leaves, deepest first, with the arrival that a branch from each would give
+        # Nets above the leaves, deepest first, with the arrival that a branch from each would give;
+        # the branch starts from the deepest that meets the aim, and the nets above it stay at hand
         set source ""
+        set chain {}
         set inst $parent
         while {1} {
             set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
@@ -113,15 +115,19 @@ if {$level eq "dsk_part"} {
                 break
             }
             set at [expr {[rise_arrival [get_pins [$driver getName]/Y] $lane_clock] + $branch_delay + $below}]
-            set source [[$driver findITerm Y] getNet]
-            if {$at <= $target} {
-                break
+            lappend chain [[$driver findITerm Y] getNet]
+            if {$source eq "" && $at <= $target} {
+                set source [lindex $chain end]
             }
             set inst $driver
         }
-        if {$source eq ""} {
+        if {[llength $chain] == 0} {
             continue
         }
+        if {$source eq ""} {
+            set source [lindex $chain end]
+        }
+        set chain [lrange $chain [lsearch -exact $chain $source] end]
         set x 0
         set y 0
         foreach leaf $leaves {
@@ -148,30 +154,101 @@ if {$level eq "dsk_part"} {
         }
         $branch setLocation [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]
         $branch setPlacementStatus PLACED
-        lappend branch_leaves $branch [lindex $leaves 0]
+        lappend branch_leaves $branch $leaves $chain
         incr branches
     }
     global_connect
     detailed_placement
 
-    # A branch one level up can land more than the floor ahead: its buffer steps down in size, which
-    # adds 5 to 15 ps a step, until its registers are no earlier than the floor
+    # The branch's own delay is an estimate: a branch that spans a long row of leaves came out 23 ps
+    # later than it, behind the lane mean (the tree of the gated shadow samples). Measured once
+    # placed, a branch later than the aim moves to the next net up while there is one.
+    # A branch one level up can land more than the floor ahead: of its buffer's sizes, which step
+    # by 5 to 20 ps under a long row of leaves, it takes the one whose registers land earliest at or
+    # after the floor. Where the smallest size is still ahead of the floor, a delay buffer goes in
+    # front of the branch and the sizes are tried again, up to three times. Without it, the branch of the cu_ port
+    # registers and the input samples beside them at the south-west corner stayed at BUFx3 and 33.4
+    # ps ahead of the lane mean at sign-off, over the specification's port skew of 5% of the period
+    # (run speed2/part-h, the layout of commit fc69381).
+    # The arrival of a branch is the mean over the first register of each of its leaves.
+    proc branch_arrival {leaves lane_clock} {
+        set sum 0.0
+        foreach leaf $leaves {
+            set leaf_out [get_pins [$leaf getName]/Y]
+            set register_clock [lindex [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] 0]
+            set sum [expr {$sum + [rise_arrival $register_clock $lane_clock]}]
+        }
+        return [expr {$sum / [llength $leaves]}]
+    }
     estimate_parasitics -placement
-    set sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
-    set slowed 0
-    foreach {branch leaf} $branch_leaves {
-        set leaf_out [get_pins [$leaf getName]/Y]
-        set register_clock [lindex [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] 0]
-        foreach size $sizes {
-            if {[rise_arrival $register_clock $lane_clock] >= $floor} {
-                break
-            }
-            $branch swapMaster [[ord::get_db] findMaster $size]
-            incr slowed
+    set sizes {}
+    foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3} {
+        if {[[ord::get_db] findMaster ${size}_ASAP7_75t_SL] ne "NULL"} {
+            lappend sizes ${size}_ASAP7_75t_SL
         }
     }
-    puts [format "cts: %d port branches for %d port register leaves, aim %.1f ps, not before %.1f (lane mean %.1f), %d size steps down" \
-        $branches [dict size $port_leaves] $target $floor $mean $slowed]
+    set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set slowed 0
+    set delays 0
+    set raised 0
+    foreach {branch leaves chain} $branch_leaves {
+        set up 0
+        while {[branch_arrival $leaves $lane_clock] > $target + 3.0 && $up + 1 < [llength $chain]} {
+            incr up
+            [$branch findITerm A] disconnect
+            [$branch findITerm A] connect [lindex $chain $up]
+            estimate_parasitics -placement
+            incr raised
+        }
+        set rounds 0
+        while {1} {
+            # Of all sizes, the one whose registers land earliest at or after the floor
+            set best ""
+            set best_at 0.0
+            foreach size $sizes {
+                $branch swapMaster [[ord::get_db] findMaster $size]
+                set at [branch_arrival $leaves $lane_clock]
+                if {$at >= $floor && ($best eq "" || $at < $best_at)} {
+                    set best $size
+                    set best_at $at
+                }
+            }
+            if {$best ne "" || $rounds == 3} {
+                break
+            }
+            set in_net [[$branch findITerm A] getNet]
+            set delay [odb::dbInst_create $block $delay_master "port_branch_delay_$delays"]
+            set delay_net [odb::dbNet_create $block "port_branch_delay_net_$delays"]
+            $delay_net setSigType CLOCK
+            [$branch findITerm A] disconnect
+            [$delay findITerm A] connect $in_net
+            [$delay findITerm Y] connect $delay_net
+            [$branch findITerm A] connect $delay_net
+            lassign [$branch getLocation] bx by
+            $delay setLocation $bx $by
+            $delay setPlacementStatus PLACED
+            estimate_parasitics -placement
+            incr delays
+            incr rounds
+        }
+        if {$best eq ""} {
+            set best [lindex $sizes end]
+        }
+        $branch swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne [lindex $sizes 0]} {
+            incr slowed
+        }
+        puts [format "cts: port branch %s from %s (%d up), %s, %.1f ps, %d delay buffers" [$branch getName] \
+            [[[$branch findITerm A] getNet] getName] $up [[$branch getMaster] getName] \
+            [branch_arrival $leaves $lane_clock] $rounds]
+    }
+    if {$delays > 0} {
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %d port branches for %d port register leaves, aim %.1f ps, not before %.1f (lane mean %.1f), %d moves up, %d resized, %d delay buffers" \
+        $branches [dict size $port_leaves] $target $floor $mean $raised $slowed $delays]
 }
 
 # Cells that drive a clock, from each clock's source through buffers, gates and muxes
