@@ -42,9 +42,9 @@ if {$level eq "dsk_part"} {
 # the mean of the lane registers, since they stand at the north and south edges, farthest from the
 # root. At 6.4 Gb/s the outputs need them ahead of the mean instead. The port leaves under one buffer
 # get a buffer of their own beside them, driven from the deepest net above that brings their
-# registers to the mean less EARLY_PS (20) or earlier, and is then slowed until they are no more
-# than 30 ps ahead of the latest lane register before the repair, within the specification's lane
-# skew of 60 ps (specification, Clocks and modes, Lane tree). Hanging the leaves on those nets
+# registers to within 5 ps of a floor 27 ps ahead of the lane mean, and is then slowed until they
+# are no earlier than that floor, within the specification's port skew and lane skew of 60 ps
+# (specification, Clocks and modes, Lane tree). Hanging the leaves on those nets
 # directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
 # The paths out of these registers are held by the later repairs in every mode.
 proc rise_arrival {pin clock} {
@@ -78,11 +78,15 @@ if {$level eq "dsk_part"} {
         set latest [expr {max($latest, $at)}]
     }
     set mean [expr {$sum / [llength $sinks]}]
-    set early [expr {[info exists ::env(EARLY_PS)] ? $::env(EARLY_PS) : 20}]
-    set target [expr {$mean - $early}]
-    # No port register ahead of the latest lane register by more than 30 ps before routing. With 40,
-    # routing took the lane skew from the top's pin to 64.8 ps at SS.
-    set floor [expr {$latest - 30.0}]
+    # The floor: no port register more than 27 ps ahead of the lane mean, inside the specification's
+    # port skew of 5% of the period (31.25 ps) by 4 ps, nor more than 40 ps ahead of the latest lane
+    # register, which with the top's 16 ps between partitions keeps the lane skew from the top's
+    # pins within 60 ps. Port groups kept their place against the mean from here to sign-off within
+    # 1 ps, and the latest register moved from 7.7 to 10.9 ps behind it (run sx/part-l1-slack). A
+    # floor 30 ps before the latest register left the output ports 6.2 ps short at sign-off.
+    set floor [expr {max($mean - 27.0, $latest - 40.0)}]
+    # The aim: a branch later than 5 ps behind the floor with its strongest buffer moves up the tree
+    set target [expr {$floor + 5.0}]
     set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
     set branch_delay 25.0
 
