@@ -4,12 +4,42 @@ read_db $build/placed.odb
 read_constraints
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Trees from each clock's source; the lane tree starts at the lane mux's merge gate near the south
 # edge. SLVT buffers and clusters of up to 32 sinks keep insertion near 260 ps at SS across the
 # partition (the first tree, in LVT with clusters of 24, had six levels and 357 ps to the ports).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 32 -sink_clustering_max_diameter 60 {*}$cts_options
+
+# The lane legs' test muxes straight on the clock pins. The tree builder gives each clock pin a
+# root buffer for the few registers that it clocks directly, and hung the high leg's test mux behind
+# it, 16.3 ps that every lane register and port register paid in func_hi, where the partition's
+# output ports missed the budget by 0.16 ps (run sx/part-l4-slack). The mux input goes onto the pin's
+# own net, beside that buffer.
+if {$level eq "dsk_part"} {
+    set bypassed 0
+    foreach leg {hi lo} {
+        set mux [$block findInst u_clk_mux.u_tmux_$leg.u_mux]
+        set port_net [[$block findBTerm lclk_$leg] getNet]
+        foreach iterm [$mux getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            if {[[[$driver getInst] findITerm A] getNet] ne $port_net} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $port_net
+            incr bypassed
+        }
+    }
+    puts "cts: $bypassed lane test mux inputs moved onto their clock pins"
+}
 
 # Port register leaves at full strength
 # The clock gates' subtrees changed the tree's clustering, and two leaves of dq_ port registers came
@@ -42,7 +72,7 @@ if {$level eq "dsk_part"} {
 # the mean of the lane registers, since they stand at the north and south edges, farthest from the
 # root. At 6.4 Gb/s the outputs need them ahead of the mean instead. The port leaves under one buffer
 # get a buffer of their own beside them, driven from the deepest net above that brings their
-# registers to within 5 ps of a floor 27 ps ahead of the lane mean, and is then slowed until they
+# registers to within 5 ps of a floor 23 ps ahead of the lane mean, and is then slowed until they
 # are no earlier than that floor, within the specification's port skew and lane skew of 60 ps
 # (specification, Clocks and modes, Lane tree). Hanging the leaves on those nets
 # directly loaded them with 45 um of wire each and made the rest of the tree 15 ps later.
@@ -78,13 +108,15 @@ if {$level eq "dsk_part"} {
         set latest [expr {max($latest, $at)}]
     }
     set mean [expr {$sum / [llength $sinks]}]
-    # The floor: no port register more than 27 ps ahead of the lane mean, inside the specification's
-    # port skew of 5% of the period (31.25 ps) by 4 ps, nor more than 40 ps ahead of the latest lane
+    # The floor: no port register more than 23 ps ahead of the lane mean, inside the specification's
+    # port skew of 5% of the period (31.25 ps), nor more than 40 ps ahead of the latest lane
     # register, which with the top's 16 ps between partitions keeps the lane skew from the top's
-    # pins within 60 ps. Port groups kept their place against the mean from here to sign-off within
-    # 1 ps, and the latest register moved from 7.7 to 10.9 ps behind it (run sx/part-l1-slack). A
-    # floor 30 ps before the latest register left the output ports 6.2 ps short at sign-off.
-    set floor [expr {max($mean - 27.0, $latest - 40.0)}]
+    # pins within 60 ps. The earliest port register lands 1.5 to 2.5 ps further ahead of the mean
+    # at sign-off than here (runs sx/part-l2-slack, sx/part-l6-slack). At 27 ps the output ports
+    # met the budget by 10.3 ps but the port skew read 29.6 ps and the lane spread 41.2 ps inside
+    # the partition (run sx/part-l6-slack); at 30 ps before the latest register instead of the mean,
+    # the output ports missed by 6.2 ps (run sx/part-l1-slack).
+    set floor [expr {max($mean - 23.0, $latest - 40.0)}]
     # The aim: a branch later than 5 ps behind the floor with its strongest buffer moves up the tree
     set target [expr {$floor + 5.0}]
     set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -94,13 +126,13 @@ if {$level eq "dsk_part"} {
     set groups [dict create]
     foreach leaf [dict values $port_leaves] {
         set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
-        dict lappend groups [$parent getName] $leaf
+        dict lappend groups [list [$parent getName]] $leaf
     }
 
     set branches 0
     set branch_leaves {}
-    foreach {parent_name leaves} $groups {
-        set parent [$block findInst $parent_name]
+    foreach {key leaves} $groups {
+        set parent [$block findInst [lindex $key 0]]
         set below 0.0
         foreach leaf $leaves {
             set leaf_out [get_pins [$leaf getName]/Y]
@@ -192,6 +224,7 @@ if {$level eq "dsk_part"} {
         }
     }
     set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set delay_sizes {BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
     set slowed 0
     set delays 0
     set raised 0
@@ -204,21 +237,34 @@ if {$level eq "dsk_part"} {
             estimate_parasitics -placement
             incr raised
         }
-        set rounds 0
+        # Configurations: no delay buffer or up to three in front, the one nearest the branch in
+        # any of four sizes, and the branch in any of its sizes. The one whose registers land
+        # earliest at or after the floor stands; a delay buffer is tried only while none lands within
+        # 2 ps after the floor, and taken out again if it lands no closer.
+        set delay_list {}
+        set best ""
+        set best_at 0.0
         while {1} {
-            # Of all sizes, the one whose registers land earliest at or after the floor
-            set best ""
-            set best_at 0.0
-            foreach size $sizes {
-                $branch swapMaster [[ord::get_db] findMaster $size]
-                set at [branch_arrival $leaves $lane_clock]
-                if {$at >= $floor && ($best eq "" || $at < $best_at)} {
-                    set best $size
-                    set best_at $at
+            set dsizes [expr {[llength $delay_list] > 0 ? $delay_sizes : [list ""]}]
+            foreach dsize $dsizes {
+                if {$dsize ne ""} {
+                    [lindex $delay_list end] swapMaster [[ord::get_db] findMaster $dsize]
+                }
+                foreach size $sizes {
+                    $branch swapMaster [[ord::get_db] findMaster $size]
+                    set at [branch_arrival $leaves $lane_clock]
+                    if {$at >= $floor && ($best eq "" || $at < $best_at)} {
+                        set best [list [llength $delay_list] $dsize $size]
+                        set best_at $at
+                    }
                 }
             }
-            if {$best ne "" || $rounds == 3} {
+            if {($best ne "" && $best_at <= $floor + 2.0) || [llength $delay_list] == 3
+                    || ($best ne "" && [lindex $best 0] < [llength $delay_list])} {
                 break
+            }
+            if {[llength $delay_list] > 0} {
+                [lindex $delay_list end] swapMaster [[ord::get_db] findMaster [lindex $delay_sizes end]]
             }
             set in_net [[$branch findITerm A] getNet]
             set delay [odb::dbInst_create $block $delay_master "port_branch_delay_$delays"]
@@ -232,14 +278,32 @@ if {$level eq "dsk_part"} {
             $delay setLocation $bx $by
             $delay setPlacementStatus PLACED
             estimate_parasitics -placement
+            lappend delay_list $delay
             incr delays
-            incr rounds
         }
         if {$best eq ""} {
-            set best [lindex $sizes end]
+            set best [list [llength $delay_list] [lindex $delay_sizes end] [lindex $sizes end]]
         }
-        $branch swapMaster [[ord::get_db] findMaster $best]
-        if {$best ne [lindex $sizes 0]} {
+        # Back to the best configuration: delay buffers beyond it come out
+        lassign $best keep dsize size
+        while {[llength $delay_list] > $keep} {
+            set delay [lindex $delay_list end]
+            set delay_list [lrange $delay_list 0 end-1]
+            set in_net [[$delay findITerm A] getNet]
+            set out_net [[$delay findITerm Y] getNet]
+            [$branch findITerm A] disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $out_net
+            [$branch findITerm A] connect $in_net
+            incr delays -1
+        }
+        if {$dsize ne ""} {
+            [lindex $delay_list end] swapMaster [[ord::get_db] findMaster $dsize]
+        }
+        $branch swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set rounds [llength $delay_list]
+        if {$size ne [lindex $sizes 0]} {
             incr slowed
         }
         puts [format "cts: port branch %s from %s (%d up), %s, %.1f ps, %d delay buffers" [$branch getName] \
@@ -329,6 +393,41 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The partition's 1,216 sample inputs from the PHY each feed one capture register, which stands at
+# its pin, with over 130 ps of setup and hold at both grades. Their port buffers carried the samples'
+# toggles for 1.08 mW of the partition's 31.52 mW at 6.4 Gb/s, where the goal is 31.5 (run
+# sx/part-l2-pwr), so they go once the trees stand and each pin drives its register's D pin; the
+# top's own port buffer drives the pin, as before. Taken out at placement instead, they moved the
+# capture registers and the tree around them, and the port branches came out 28 to 42 ps ahead of
+# the lane mean at sign-off, over the port skew (run sx/part-l3-slack).
+if {$level eq "dsk_part"} {
+    set unbuffered 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^phy_(main|shdw)\[} [$bterm getName]]} {
+            continue
+        }
+        set port_net [$bterm getNet]
+        if {[llength [$port_net getITerms]] != 1} {
+            error "cts: [$bterm getName] drives [llength [$port_net getITerms]] pins, not its port buffer alone"
+        }
+        set buffer [[lindex [$port_net getITerms] 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            error "cts: [$bterm getName] drives [[$buffer getMaster] getName], not a port buffer"
+        }
+        set out [[$buffer findITerm Y] getNet]
+        set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            error "cts: [$bterm getName] has [llength $loads] loads behind its port buffer, not one"
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+        [lindex $loads 0] connect $port_net
+        incr unbuffered
+    }
+    puts "cts: $unbuffered sample inputs without a port buffer"
+    estimate_parasitics -placement
+}
 
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -27,17 +27,6 @@ proc driver_of {net} {
     return ""
 }
 
-# The buffer that buffer_ports put on an input port's net, or ""
-proc driver_of_input {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-            return $inst
-        }
-    }
-    return ""
-}
-
 proc remove_if_unloaded {inst} {
     set block [ord::get_db_block]
     while {$inst ne "" && ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -136,42 +125,6 @@ scan_stitch $chains
 # SLVT at outputs
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
-# The partition's 1,216 sample inputs from the PHY each feed one capture register, which stands at
-# its pin, and have over 130 ps of setup and hold at both grades. Their buffers carried the samples'
-# toggles for 1.08 mW of the partition's 31.52 mW at 6.4 Gb/s, where the goal is 31.5 (run
-# sx/part-l2-pwr), so they go again and each pin drives its register's D pin. The top's own port
-# buffer drives the pin, as before.
-if {$level eq "dsk_part"} {
-    set unbuffered 0
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^phy_(main|shdw)\[} [$bterm getName]]} {
-            continue
-        }
-        set port_net [$bterm getNet]
-        set buffer [driver_of_input $port_net]
-        if {$buffer eq ""} {
-            continue
-        }
-        set out [[$buffer findITerm Y] getNet]
-        set loads {}
-        foreach iterm [$out getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "place: [$bterm getName] has [llength $loads] loads behind its port buffer, not one"
-        }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm Y] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $out
-        set load [lindex $loads 0]
-        $load connect $port_net
-        incr unbuffered
-    }
-    puts "place: $unbuffered sample inputs without a port buffer"
-}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [regexp {^(cu_|dq_|st_)} [$bterm getName]]} {
         lappend port_cells [[driver_of [$bterm getNet]] getName]
