@@ -520,10 +520,15 @@ of these are held against the later repairs, which size cells for area and would
 their weak size.
 
 The port registers stand at the north and south edges, farthest from the root, so a balanced tree
-clocks them late. The flow's clock tree step therefore gives them an early branch, aimed at the mean
-arrival of the lane registers less 20 ps, and never lets them run more than 40 ps ahead of the
-latest lane register before routing. Routing can widen that spread, and the whole must stay inside
-the lane skew of 60 ps (`Sample inputs`_). The sign-off configuration of the partition must list the
+clocks them late. The flow's clock tree step therefore gives them an early branch that lands them
+23 ps ahead of the mean arrival of the lane registers before routing, and never more than 40 ps
+ahead of the latest lane register. Routing moves them 1.5 to 2.5 ps further ahead, and the whole
+must stay inside the lane skew of 60 ps (`Sample inputs`_) and each port register within the port
+skew of 5% of the period of the mean. Each clock pin drives its leg's test mux directly: the tree
+builder's root buffer on the pin serves only the registers that the pin clocks directly, so the
+lane tree does not pass it. The 1,216 sample inputs have no port buffer in the partition: each pin
+drives the D pin of its capture register, which stands at the pin, and the top's port buffer
+drives the pin. The sign-off configuration of the partition must list the
 branch as a timing offset (``[[timing.offset]]``) with its reason, and the paths out of the port
 registers are timed for hold in every mode, scan shift included.
 
@@ -604,9 +609,17 @@ clock-pin load as seven flops, so only groups of dozens of flops or more are gat
      - repair shift decode
      - 296
      - lane reset or the cycle after a ring write to ``REPAIR0`` or ``REPAIR1``
+   * - ``u_capture.g_shdw[g].u_shdw_icg``, four
+     - shadow samples of pin group g (38 pins)
+     - 152 each
+     - the monitor reads group g in the next cycle (``pin_group_next`` is g), release 1.3
 
 The repair decode registers take the map one cycle after it is written, so their gate opens one cycle
-late, on a flop (``repair_load``) that the write sets. The monitor has its own gates (see Monitor),
+late, on a flop (``repair_load``) that the write sets. The monitor reads the shadow samples of one pin
+group at a time, and the sweep names the group of the next cycle's word a cycle ahead
+(``pin_group_next``), so each group's shadow registers load only in the cycles whose word the monitor
+reads; the other three groups hold. Nothing else reads the shadow samples. This is the 6.4 Gb/s
+grade's power lever (release 1.3). The monitor has its own gates (see Monitor),
 and the lane clock mux has its leg gates.
 
 No output port register is gated, even where it loads on an enable (``cu_pin``, ``cu_code``,
