@@ -224,3 +224,128 @@ against 15% for ``u_align`` and ``u_monitor``. Utilization is
 62.3% (``make check-util``, 8,056 um\ :sup:`2`) and the SLVT share 15.6% at the partition and 17.8%
 at the top (``make check-vt``). The levers the plan names next (the shadow samples of the pins that
 no slice serves, then the SRAMs' clock at the top) are not yet taken.
+
+
+Power, drop, port skew and the early branch (commits ``4855c72`` to ``aa86eb9``)
+--------------------------------------------------------------------------------
+
+The misses of the layout of ``fc69381`` were read at their causes before anything changed:
+
+* Port skew. The 34 registers over 31.25 ps were the ``cu_`` output registers and the input samples
+  on the same leaf at the south-west corner, all at 197.5 ps against a lane mean of 230.8. Their
+  branch had stepped down to ``BUFx3``, its smallest size, and was still ahead of the floor, so the
+  step had no way to slow it further.
+* Drop. The hot spot was the row of ``SDFHx4`` output registers, their ``BUFx6f`` port buffers and
+  the clock leaves beside them along the north edge at x = 50 to 100 um (3.9 mV on VDD, 4.1 on VSS
+  against 3.5), a band that had the M5 straps at the full 4.8 um pitch.
+* Power. The monitor reads the shadow samples of one pin group of four at a time, yet all 608
+  shadow registers took every edge (``u_capture`` 6.2 mW).
+
+Each step below is one build of the partition (``make final-part THREADS=8``) read by
+``signoff run signoff/dsk_part.toml --only slack`` and, where named, ``--only power,ir``, into
+``build/sx/part-NAME``. Port skew and spread are read from the sinks that the slack run lists, at
+SS in func_hi, against the mean of the lane registers; they are our reading of those lists, not the
+clock check's.
+
+.. list-table:: Partition steps at 6.4 Gb/s (ps, mW)
+   :header-rows: 1
+   :widths: 6 40 9 9 9 9 9 9
+
+   * - Run
+     - Change
+     - Slack
+     - Hold
+     - Earliest port register
+     - Spread
+     - Power
+     - Drop
+   * - l1
+     - A clock gate for each pin group's shadow samples (``4855c72``), M5 at half pitch over x = 50
+       to 94 um (``f58a587``), branches that are later than the aim move up the tree and choose
+       among nine sizes, with delay buffers where none reaches the floor (``c3b147b``)
+     - -6.2 (outputs, 323 of 660)
+     - +8.1
+     - -23.4
+     - 34.3
+     - 31.39
+     - 0.30% VDD, 0.34% VSS
+   * - l2
+     - Floor 27 ps ahead of the lane mean instead of 30 ps ahead of the latest register
+       (``3384a9d``)
+     - +0.94
+     - +7.7
+     - -28.9
+     - 40.0
+     - 31.52
+     - 0.30%, 0.33%
+   * - l3
+     - The sample inputs' port buffers taken out at placement (``c24f05e``)
+     - +0.55
+     - +7.2
+     - -42.0
+     - 54.2
+     - not read
+     - not read
+   * - l4
+     - Those buffers taken out once the trees stand instead
+     - -0.16 (``st_perr[3]``)
+     - +10.7
+     - -28.5
+     - 40.6
+     - 30.39
+     - 0.34%, 0.32%
+   * - l5
+     - Branches split by 30 um columns, and delay buffers in four sizes (a trial)
+     - -0.66 (``st_perr[2]``)
+     - +10.3
+     - not read
+     - not read
+     - not read
+     - not read
+   * - l6
+     - No column split; the lane legs' test muxes on the clock pins, past the pin's root buffer
+     - +10.3
+     - +7.9
+     - -29.6
+     - 41.2
+     - not read
+     - not read
+   * - l7
+     - Floor 23 ps ahead of the lane mean (``aa86eb9``)
+     - +7.6
+     - +10.7
+     - -25.1
+     - 36.4
+     - in the release run
+     - in the release run
+
+The shadow gates took ``u_capture`` from 6.2 to 4.7 mW and the partition from 33.0 to 31.4 mW
+(l1); the half-pitch band took the drop from 0.558% on VDD and 0.581% on VSS to 0.30% and 0.34%. At l2 the more thorough repair that
+the earlier branches asked for cost 0.13 mW (161 more cells), 31.52 mW against the goal of 31.5.
+A breakdown by instance name on that run gave 1.08 mW to the 1,253 input port buffers, 1,216 of
+them on the PHY's sample inputs, which carry every sample's toggles into one capture register each
+and have more than 130 ps of setup and hold; they went (30.39 mW at l4). Taken out at placement (l3)
+they moved the capture registers and the tree around them: every port branch then came out 10 to
+15 ps further ahead of the mean at sign-off than before routing, the south-west one 42 ps. Taken
+out after the tree (l4), the tree stayed as at l2.
+
+At l4 the output ports missed by 0.16 ps, clock limited: the branches sat at their floor, and the
+far leaf of the widest branch clocked ``st_perr[3]`` 10 ps after its near leaves. Splitting the
+branches by column (l5) did not help. The clock path that every lane register shares did: the tree
+builder gives the ``lclk_hi`` pin a root buffer for the six registers that the pin clocks
+directly, and the high leg's test mux hung behind it for 16.3 ps. With the mux on the pin's own
+net the whole lane tree came 10.4 ps earlier, and the outputs met the budget by 10.3 ps (l6). That
+left room to move the floor from 27 to 23 ps ahead of the mean (l7), which gives the port skew 6 ps
+of margin and takes the spread inside the partition from 41.2 to 36.4 ps, for the lane skew from
+the top's pins.
+
+The plan's second power lever, the SRAMs' clock at the top (PR-2), was tried on branch ``h-sram``
+(commit ``c91f162``, not merged): a gate on each SRAM's enable, its clock input moved up the top's
+tree until the SRAM clock came within 3 ps of the ``ctl_clk`` register mean (392 to 415 ps before,
+331 to 382 after). The top built on the l2 partition then missed the crossing from ``u_rx7``'s read
+pointer into partition 7 by 20.5 ps at global route, since placement put ``u_rx7`` 148 um further
+west, and its ECO stage stopped on a capture hold round that the guard rounds did not mend. That
+crossing spends 225 ps of its 700 inside the partition, 340 ps of it in three ``HB4xp67`` capture
+hold cells that the capture round puts on the synchronizer's input for about 70 ps of hold at FF.
+With the sample inputs' buffers gone the partition meets its goal without this lever, so it stays
+out of release 1.3.
