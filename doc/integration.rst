@@ -272,9 +272,8 @@ at the top's pins from the lane clock edge of the same partition at the rate in 
      - See `Clocks`_, `Resets`_, `Register ring`_ and `Scan`_
 
 The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF, and
-every switching data port has a port buffer at the top. Inside a partition the output ports and
-the control inputs have port buffers too, and the 1,216 PHY sample inputs drive their capture
-registers directly (release 1.3). The interface specification (Top ports)
+every switching data port has a port buffer at each level. Inside a partition the 1,216 PHY
+sample inputs meet a hold buffer or a BUFx2 port buffer at the pin (release 1.3). The interface specification (Top ports)
 gives each port with its width and meaning.
 
 Signals inside the top route on M2 to M7, and the supply grid takes M1, M2 and M5 to M9. The

@@ -365,8 +365,8 @@ edge.
      - The top's own chains, 5 ns outside. Tied to 0 until stitched.
 
 The flush link (``fl_``) and the partitions' ring ports are internal to the top. Every switching
-data port has a port buffer at the top; inside a partition every port has one except the 1,216 PHY
-sample inputs, which drive their capture registers directly (release 1.3).
+data port has a port buffer at each level; inside a partition the PHY sample inputs meet a hold
+buffer or a BUFx2 port buffer at the pin (release 1.3).
 
 
 Register ring

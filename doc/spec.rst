@@ -526,9 +526,10 @@ ahead of the latest lane register. Routing moves them 1.5 to 2.5 ps further ahea
 must stay inside the lane skew of 60 ps (`Sample inputs`_) and each port register within the port
 skew of 5% of the period of the mean. Each clock pin drives its leg's test mux directly: the tree
 builder's root buffer on the pin serves only the registers that the pin clocks directly, so the
-lane tree does not pass it. The 1,216 sample inputs have no port buffer in the partition: each pin
-drives the D pin of its capture register, which stands at the pin, and the top's port buffer
-drives the pin. The sign-off configuration of the partition must list the
+lane tree does not pass it. The 1,216 sample inputs lose the partition's own port buffers once the tree
+stands, since they carried every sample's toggles; the hold repair then puts a hold buffer on most
+of them, and the routing stage gives the rest a small port buffer again, so that every pin still
+meets one buffer before its capture register. The sign-off configuration of the partition must list the
 branch as a timing offset (``[[timing.offset]]``) with its reason, and the paths out of the port
 registers are timed for hold in every mode, scan shift included.
 
