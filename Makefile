@@ -35,7 +35,7 @@ grade_period = $(shell printf 'set GRADE %s\nsource constraints/grade.sdc\nputs 
 check-grades:
 	python3 designs/grades.py --check
 
-.PHONY: check-grades signoff-grade
+.PHONY: check-grades signoff-grade release-grade
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
 	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-eco-fault check-flat check-flat-fault mutants ci signoff pictures \
 	proof-mux proof-mux-fault
@@ -328,6 +328,14 @@ signoff:
 signoff-grade:
 	signoff run signoff/dsk_part.toml -D grade=$(SIGNOFF_GRADE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/dsk_part
 	signoff run signoff/dsk_top.toml -D grade=$(SIGNOFF_GRADE) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/dsk_top
+
+# The release bars at one grade on the layout as built, building nothing. The sign-off compares the
+# figures with runs/signoff.csv and refuses to record in the same run, so the record comes first, from
+# make signoff SIGNOFF_RECORD=--record or a run with --only and --record of the checks whose figures
+# moved.
+release-grade:
+	signoff run signoff/dsk_part.toml -D grade=$(SIGNOFF_GRADE) --release --out $(SIGNOFF_DIR)/dsk_part
+	signoff run signoff/dsk_top.toml -D grade=$(SIGNOFF_GRADE) --release --out $(SIGNOFF_DIR)/dsk_top
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets
