@@ -121,7 +121,7 @@ ECO_STEPS_dsk_part := design:SS:func_hi hold:FF:scan_shift hold:SS:scan_shift ho
 # a dozen hold buffers, and the sign-off's extraction read one of them 11.5 ps worse than ours. Other
 # endpoints keep 5, since shift-mode hold buffers on functional inputs cost setup in func_hi.
 ECO_STEPS_dsk_top := design:SSFF:func_hi hold:SSFF:scan_shift hold:SSFF:scan_capture hold:SSFF:func_hi hold:SSFF:func_lo \
-	setup:SSFF:func_hi hold:SSFF:scan_shift:20
+	setup:SSFF:func_hi unhold:SSFF:func_hi hold:SSFF:scan_shift:20
 
 # The stage checks every mode's hold at SS and FF before and after each round, each mode and corner
 # in a session of its own: a round that leaves another mode's hold worse than it found it, and under

@@ -22,7 +22,49 @@ foreach inst [$block getInsts] {
 puts [format "eco %s before: setup %.1f, hold %.1f" $::env(STEP) [worst_slack -max] [worst_slack -min]]
 
 global_route -start_incremental
+set extra_nets {}
 switch $::env(STEP) {
+    unhold {
+        # Hold cells on the paths that miss setup in this mode, where the modes that asked for them
+        # no longer need them. At the top of the flow of commit 130ca8c, the write pointer's
+        # crossing from partition 0 into its receiver missed its bound by 30.8 ps behind seven hold
+        # cells (85 ps at SS), while its capture hold had 124 ps at FF and no other mode timed it
+        # for hold. The stage's guard times every mode's hold after this round and mends any that it
+        # took under its floor.
+        set names {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set name [get_full_name [get_property $pin instance]]
+                if {[regexp {^(hold|capture_hold)[0-9]+$} $name] && $name ni $names} {
+                    lappend names $name
+                }
+            }
+        }
+        set loads {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        if {[llength $names] > 0} {
+            remove_buffers {*}$names
+        }
+        foreach load $loads {
+            lassign $load inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL"} {
+                lappend extra_nets [[$inst findITerm $pin_name] getNet]
+            }
+        }
+        puts "eco: [llength $names] hold cells taken off paths that miss setup"
+    }
     design {
         # scan_en is held by case analysis in every mode, which hides its long net from the repair,
         # while its slew at the scan flops still counts
@@ -156,6 +198,11 @@ detailed_placement
 
 # Wires of every net on a new, resized or moved cell go, and the router lays them again
 set touched {}
+foreach net $extra_nets {
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
