@@ -443,6 +443,25 @@ means the figure was not taken in that run.
      - 0
      - -
      - ``speed-2.rst``
+   * - speed-2, l1 to l7
+     - partition to GDS at 6.4 Gb/s a step (shadow gates, north M5 band, early branch, sample
+       inputs' buffers, test muxes on the clock pins), signoff slack and power
+     - signoff -6.2 (l1, outputs) to +7.6 (l7)
+     - -
+     - signoff +7.2 to +10.7
+     - none
+     - 0
+     - 7,974 (l7)
+     - ``speed-2.rst``
+   * - speed-2, h-sram trial
+     - top with a clock gate on each SRAM, on l2's views
+     - global route -20.5 (crossing into partition 7)
+     - -
+     - ECO stage stopped on a capture hold round
+     - none
+     - -
+     - -
+     - ``speed-2.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.

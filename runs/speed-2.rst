@@ -311,13 +311,22 @@ clock check's.
      - not read
      - not read
    * - l7
-     - Floor 23 ps ahead of the lane mean (``aa86eb9``)
+     - Floor 23 ps ahead of the lane mean (``aa86eb9``); ``make signoff``'s clean build
      - +7.6
      - +10.7
      - -25.1
      - 36.4
-     - in the release run
-     - in the release run
+     - 30.25 (record run)
+     - not read
+   * - l8
+     - A BUFx2 port buffer before routing on the 172 sample inputs that the hold repair left with
+       none (``130ca8c``)
+     - +6.9
+     - +7.7
+     - -22.8 (the clock check's)
+     - not read
+     - 30.60
+     - 0.338%, 0.335%
 
 The shadow gates took ``u_capture`` from 6.2 to 4.7 mW and the partition from 33.0 to 31.4 mW
 (l1); the half-pitch band took the drop from 0.558% on VDD and 0.581% on VSS to 0.30% and 0.34%. At l2 the more thorough repair that
@@ -349,3 +358,67 @@ crossing spends 225 ps of its 700 inside the partition, 340 ps of it in three ``
 hold cells that the capture round puts on the synchronizer's input for about 70 ps of hold at FF.
 With the sample inputs' buffers gone the partition meets its goal without this lever, so it stays
 out of release 1.3.
+
+The release run of l7's partition failed one item of the electrical check: 172 sample inputs met
+their capture registers with no buffer between (the port buffer rule). The hold repair had put hold
+buffers on the other 1,044, so the routing stage now gives those 172 a BUFx2 port buffer (l8), for
+0.35 mW. l8's release run gave SIGNOFF PASS (``runs/signoff/dsk_part-6400.txt``).
+
+The top built on l8's views missed setup by 30.8 ps on the write pointer's crossing from partition
+0 into its receiver (``u_part0/fl_wptr[3]`` to ``u_rx0.u_wptr_sync``, run ``sx/top-l8``), behind a
+capture hold cell and six hold cells (85 ps at SS), although the path's capture hold had 124 ps at
+FF and no other mode times it for hold. The same path had +70.8 ps on the top built on l7's views,
+whose arcs differ by under 1 ps, so the cells came from a repair round of that one build. The top's
+ECO stage now ends with an unhold round (``994b11b``): it takes the hold cells off every path that
+still misses setup in ``func_hi`` (79 cells), and the stage's guard then times every mode's hold,
+which took one hold round in ``func_lo`` to mend. The top's sign-off slack then read +8.5 ps and
+hold +14.1 ps (run ``sx/top-l9``).
+
+Power of release 1.3 by group and unit
+--------------------------------------
+
+``make power-breakdown-part`` on the partition's release run at 6.4 Gb/s
+(``POWER_RUN=build/signoff-6400``) and on its ``--only slack,power,goals`` run at 5.6 Gb/s
+(``POWER_RUN=build/sx/p5600``), both on the layout of commit ``994b11b``, against release 1.2 at
+5.6 Gb/s (``runs/power-2.rst``) and the layout of ``fc69381`` at 6.4 Gb/s (above):
+
+.. table:: ``dsk_part`` by group (mW)
+
+   ==================================== ============ ========= ============ ============
+   Group                                Release 1.2  fc69381   1.3, 5.6     1.3, 6.4
+                                        5.6 Gb/s     6.4 Gb/s  Gb/s         Gb/s
+   ==================================== ============ ========= ============ ============
+   Clock tree buffers and wires         4.173        5.152     4.496        5.124
+   Flip-flops' clock pins and internals 12.835       15.547    12.663       14.438
+   Flip-flops' data                     2.429        2.745     2.174        2.479
+   Combinational logic                  7.475        9.281     7.251        8.271
+   Clock gates                          0.109        0.140     0.112        0.128
+   Leakage of the standard cells        0.098        0.160     0.160        0.160
+   Total                                27.119       33.026    26.855       30.600
+   ==================================== ============ ========= ============ ============
+
+.. table:: ``dsk_part`` by unit (mW, with its clock gates and combinational logic)
+
+   =============== ============ ========= ============ ============
+   Unit            Release 1.2  fc69381   1.3, 5.6     1.3, 6.4
+   =============== ============ ========= ============ ============
+   ``u_align``     7.105        8.179     7.152        8.156
+   ``u_dqout``     5.429        7.527     6.497        7.403
+   ``u_capture``   5.278        6.206     3.435        3.918
+   ``u_monitor``   3.917        4.504     3.987        4.542
+   ``u_drift``     0.398        0.505     0.433        0.487
+   ``u_cfg``       0.050        0.065     0.066        0.074
+   ``u_repair``    0.001        0.002     0.005        0.005
+   ``u_flush_tx``  0.434        0.501     0.441        0.504
+   other units     0.309        0.359     0.317        0.356
+   Clock tree      4.192        5.172     4.518        5.147
+   Port to port    0.005        0.006     0.006        0.007
+   Total           27.119       33.026    26.855       30.600
+   =============== ============ ========= ============ ============
+
+``u_capture`` fell from 6.2 to 3.9 mW at 6.4 Gb/s with the shadow gates and the sample inputs'
+port buffers, and the partition from 33.0 to 30.6 mW, 0.9 mW inside its goal; at 5.6 Gb/s the
+partition draws 26.9 mW, 0.26 mW less than release 1.2. The SLVT share is 15.5% at the partition
+and 18.3% at the top, and the cell area 7,990 um\ :sup:`2`, 61.7% of the core (``make check-util``),
+inside the band. The drop at 6.4 Gb/s is 0.338% on VDD and 0.335% on VSS at the partition
+(release run) and TOPDROP at the top (whole run); the drop at 5.6 Gb/s was not run on this layout.
