@@ -59,17 +59,17 @@ dsk_top-6400,bench_read_latency_cycles,5
 dsk_top-6400,bench_sweep_cycles,16384
 dsk_top-6400,bench_traffic_end_ns,18161
 dsk_top-6400,bench_traffic_start_ns,7705
-dsk_top-6400,cell_area_um2,4741.34
+dsk_top-6400,cell_area_um2,5279.62
 dsk_top-6400,core_area_um2,165540
 dsk_top-6400,die_area_um2,172468
-dsk_top-6400,excepted_endpoints,71776
+dsk_top-6400,excepted_endpoints,71744
 dsk_top-6400,exceptions,27
-dsk_top-6400,hold_slack_ns,0.01432
+dsk_top-6400,hold_slack_ns,0.014118
 dsk_top-6400,max_delays_ns,4.533
 dsk_top-6400,period_ns,0.625
-dsk_top-6400,power_mw,507.769
-dsk_top-6400,setup_slack_ns,0.000177
+dsk_top-6400,power_mw,493.967
+dsk_top-6400,setup_slack_ns,0.008494
 dsk_top-6400,sweep_slice_cycles,622592
 dsk_top-6400,synth_cells,11709
 dsk_top-6400,timed_endpoints,77616
-dsk_top-6400,wire_length_um,433247
+dsk_top-6400,wire_length_um,436010
