@@ -177,10 +177,15 @@ run on the design as committed with this table.
      - The top's power is eight partitions, 24 SRAMs and the top's own logic; skipping an SRAM access
        that changes no word saves nothing in the kit's view.
      - serious
-     - The top's goal follows from the partitions. SRAM access skipping was not done, and stopping the
-       SRAMs' clock was left out, since the partitions meet both goals.
-     - Power breakdown of both levels before and after (``runs/power-1.rst``, ``runs/power-2.rst``)
-     - passes (top 455.8 mW against the goal of 495, partitions 8 x 27.12 mW)
+     - The top's goal follows from the partitions. SRAM access skipping was not done. Stopping the
+       SRAMs' clock was tried for the 6.4 Gb/s grade on branch ``h-sram`` (commit ``c91f162``): the
+       gates' clock inputs were moved up the top's tree to keep each SRAM's launch time, but the top
+       built on it missed a read pointer crossing by 20.5 ps at global route and its ECO stage
+       stopped, so it stays out of release 1.3; the partitions' own levers met both goals
+       (``runs/speed-2.rst``).
+     - Power breakdown of both levels before and after (``runs/power-1.rst``, ``runs/power-2.rst``,
+       ``runs/speed-2.rst``)
+     - passes at 5.6 Gb/s in release 1.2 (455.8 mW against 495); release 1.3 at 6.4 Gb/s 493.97 mW (whole run of the top), partitions 8 x 30.60 mW (release run)
    * - PR-3
      - A gate per entry would load the leaves as much as the flops it stops, so the tree would save
        nothing.
@@ -217,22 +222,23 @@ run on the design as committed with this table.
        Budgets, Output ports; ``runs/speed-2.rst``).
      - Port slack of ``dq_``, ``st_``, ``cu_`` at ``func_hi`` SS at both levels on every layout of
        the grade
-     - open: on the layout of commit ``fc69381`` the partition reads -2.5 ps against the 290 ps of
-       its constraints (+6.5 against its 281 ps budget, listed in ``signoff/pending``) and the top
-       +0.18 ps at its pins (``runs/speed-2.rst``); the whole sign-off of release 1.3 is still to
-       run
+     - passes on the layout of commit ``994b11b``: the partition's release run at 6.4 Gb/s reads its
+       output ports +6.9 ps against the 290 ps of its constraints (15.9 ps inside its 281 ps budget),
+       and the top's whole run +12.0 ps at its ``st_`` pins (+8.5 over all paths)
    * - SR-2
      - An early branch that carries the whole cut would clock the port registers 65 ps or more
        ahead of the balanced tree, past the requirements' 60 ps of lane skew, and the paths out of
        them lose that much hold.
      - serious
-     - The shared clock path gives what it can (ICGx3 leg gates and OR2x6 merge, about 10 ps on
-       the trial trees of ``runs/speed-1.rst``), the port registers' own cells give about 30, and
-       the early branch is bounded to the lane mean less 20 ps and to no more than 40 ps ahead of
-       the latest lane register before routing, under ``[[timing.offset]]``. Hold out of those
-       registers is repaired and guarded in every mode (``runs/hold-1.rst``).
+     - The shared clock path gives what it can: ICGx3 leg gates and an OR2x6 merge, about 10 ps on
+       the trial trees of ``runs/speed-1.rst``, and the test muxes on the clock pins past the tree
+       builder's root buffer, 16.3 ps. The port registers' own cells give about 30, and the early
+       branch lands them 23 ps ahead of the lane mean and never more than 40 ps ahead of the latest
+       lane register before routing, under ``[[timing.offset]]``. Hold out of those registers is
+       repaired and guarded in every mode (``runs/hold-1.rst``).
      - Trial trees (``runs/speed-1.rst``), lane insertion and skew from the top's pin in both legs
        at SS and FF (``make check-clocks``), hold in every mode
-     - open: trial trees recorded; ``make check-clocks`` on the layout of ``fc69381`` reads the
-       lane skew from the top's pins at 62.0 ps at SS (listed miss) and 40.6 at FF, insertion at
-       most 298.5 ps; hold in every mode +7.4 ps or more at both levels
+     - passes on the layout of commit ``994b11b``: ``make check-clocks`` reads the lane skew from
+       the top's pins at 52.5 ps (high leg) and 52.0 ps (low leg) at SS and 32.0 and 31.5 at FF,
+       insertion at most 272.4 and 289.4 ps; the partition's release run reads the port skew at
+       22.8 ps against 31.25 and hold at +7.7 ps in every mode, the top's whole run +14.1 ps

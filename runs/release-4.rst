@@ -31,11 +31,13 @@ layout of commit ``994b11b``. It was built so:
 Results::
 
     SIGNOFF PASS dsk_part-6400: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-    TOPLINE
+    SIGNOFF PASS dsk_top-6400: 30 passed; not applicable: frozen, antenna, faults, record
 
 The partition's release run: 30.60 mW against the goal of 31.5, setup +6.9 ps at SS with the output
 ports (290 ps outside the pins), hold +7.7 ps, drop 0.338% on VDD and 0.335% on VSS, port skew
-22.8 ps against 31.25, record 20 of 20 figures within 2%. TOPRESULT
+22.8 ps against 31.25, record 20 of 20 figures within 2%. The top's whole run: 493.97 mW against the goal of 495, setup +8.5 ps
+(+12.0 ps at the ``st_`` pins), hold +14.1 ps, drop 1.12% on VDD and 1.13% on VSS, the level
+check reading the partition's release run as PASS, and 12 figures written to the record.
 
 The project's own checks on the same databases (``make reports-part reports-top check-flow
 check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv
@@ -53,5 +55,5 @@ only because a run without the placement check measures no die area. No whole ru
 of either level was made at 5.6 Gb/s on this layout, so the grade's last sign-off stays release
 1.2's (commit ``cd8523e``, ``runs/release-3.rst``).
 
-``doc/timing.rst`` is not yet generated from these runs, and the views for chip integration
-(``make handoff``) were not built from these databases.
+``doc/timing.rst`` is generated from these two runs (``make timing-summary``). ``make handoff``
+built the views of both levels from these databases, and its 36 SDC read-backs (both grades) passed; its fault case was not run.

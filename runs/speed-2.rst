@@ -421,4 +421,4 @@ port buffers, and the partition from 33.0 to 30.6 mW, 0.9 mW inside its goal; at
 partition draws 26.9 mW, 0.26 mW less than release 1.2. The SLVT share is 15.5% at the partition
 and 18.3% at the top, and the cell area 7,990 um\ :sup:`2`, 61.7% of the core (``make check-util``),
 inside the band. The drop at 6.4 Gb/s is 0.338% on VDD and 0.335% on VSS at the partition
-(release run) and TOPDROP at the top (whole run); the drop at 5.6 Gb/s was not run on this layout.
+(release run) and 1.13% at the top (whole run); the drop at 5.6 Gb/s was not run on this layout.
