@@ -51,7 +51,8 @@ the PHY view at both grades, the constraints table and the bump sites.
 
 At 5.6 Gb/s the partition's ``--only slack,power,goals`` run on the same databases (``build/sx/
 p5600/dsk_part``) passed slack (+15.0 ps, hold +7.7 ps) and power (26.86 mW); its goals item errs
-only because a run without the placement check measures no die area. No whole run or release run
+only because a run without the placement check measures no die area. The top's ``--only slack`` run
+at 5.6 Gb/s (``build/sx/p5600/dsk_top``) passed, +22.7 ps with hold +14.1 ps. No whole run or release run
 of either level was made at 5.6 Gb/s on this layout, so the grade's last sign-off stays release
 1.2's (commit ``cd8523e``, ``runs/release-3.rst``).
 
