@@ -330,6 +330,59 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clock gates at the top. Each SRAM's clock passes a gate of its own that the tree builder
+# balances as a register sink, so the SRAM clock came a gate's delay after the registers. Its data
+# out leaves ctl_clk's registers only some 20 ps of setup (the plan's review, PR-2), so each gate's
+# clock input moves up the tree, one buffer level at a time, until the SRAM's clock pin comes no
+# later than 3 ps after the mean of ctl_clk's registers.
+if {$level eq "dsk_top"} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks ctl_clk] -clock_pins] {
+        if {[string match *u_macro* [get_full_name $pin]]} {
+            continue
+        }
+        set sum [expr {$sum + [rise_arrival $pin ctl_clk]}]
+        incr count
+    }
+    set ctl_mean [expr {$sum / $count}]
+    set moves 0
+    set gates 0
+    foreach gate [$block getInsts] {
+        if {![string match {u_sram*.u_icg.u_gate} [$gate getName]]} {
+            continue
+        }
+        set macro [$block findInst "[string range [$gate getName] 0 end-[string length .u_icg.u_gate]].u_macro"]
+        set macro_clock [get_pins "[$macro getName]/clk"]
+        incr gates
+        set start [rise_arrival $macro_clock ctl_clk]
+        set up 0
+        while {[rise_arrival $macro_clock ctl_clk] > $ctl_mean + 3.0} {
+            set clock_net [[$gate findITerm CLK] getNet]
+            set driver [$clock_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $upper
+            # A buffer that drove only this gate drives nothing now
+            if {[llength [$clock_net getITerms]] == 1} {
+                set idle [$driver getInst]
+                [$idle findITerm A] disconnect
+                odb::dbInst_destroy $idle
+                odb::dbNet_destroy $clock_net
+            }
+            estimate_parasitics -placement
+            incr up
+            incr moves
+        }
+        puts [format "cts: %s clock %.1f ps, %d levels up, %.1f ps (ctl_clk register mean %.1f)" \
+            [$macro getName] $start $up [rise_arrival $macro_clock ctl_clk] $ctl_mean]
+    }
+    puts "cts: $gates SRAM clock gates, $moves moves up the tree"
+}
+
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

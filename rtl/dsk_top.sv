@@ -376,30 +376,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram0_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[0][0]),
-    .we    (sram_we[0][0]),
-    .addr  (sram_addr[0][0]),
-    .wdata (sram_wdata[0]),
-    .rdata (sram_rdata[0][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[0][0]),
+    .we      (sram_we[0][0]),
+    .addr    (sram_addr[0][0]),
+    .wdata   (sram_wdata[0]),
+    .rdata   (sram_rdata[0][0])
   );
 
   dsk_sram u_sram0_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[0][1]),
-    .we    (sram_we[0][1]),
-    .addr  (sram_addr[0][1]),
-    .wdata (sram_wdata[0]),
-    .rdata (sram_rdata[0][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[0][1]),
+    .we      (sram_we[0][1]),
+    .addr    (sram_addr[0][1]),
+    .wdata   (sram_wdata[0]),
+    .rdata   (sram_rdata[0][1])
   );
 
   dsk_sram u_sram0_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[0][2]),
-    .we    (sram_we[0][2]),
-    .addr  (sram_addr[0][2]),
-    .wdata (sram_wdata[0]),
-    .rdata (sram_rdata[0][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[0][2]),
+    .we      (sram_we[0][2]),
+    .addr    (sram_addr[0][2]),
+    .wdata   (sram_wdata[0]),
+    .rdata   (sram_rdata[0][2])
   );
 
   // Partition 1
@@ -477,30 +480,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram1_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[1][0]),
-    .we    (sram_we[1][0]),
-    .addr  (sram_addr[1][0]),
-    .wdata (sram_wdata[1]),
-    .rdata (sram_rdata[1][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[1][0]),
+    .we      (sram_we[1][0]),
+    .addr    (sram_addr[1][0]),
+    .wdata   (sram_wdata[1]),
+    .rdata   (sram_rdata[1][0])
   );
 
   dsk_sram u_sram1_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[1][1]),
-    .we    (sram_we[1][1]),
-    .addr  (sram_addr[1][1]),
-    .wdata (sram_wdata[1]),
-    .rdata (sram_rdata[1][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[1][1]),
+    .we      (sram_we[1][1]),
+    .addr    (sram_addr[1][1]),
+    .wdata   (sram_wdata[1]),
+    .rdata   (sram_rdata[1][1])
   );
 
   dsk_sram u_sram1_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[1][2]),
-    .we    (sram_we[1][2]),
-    .addr  (sram_addr[1][2]),
-    .wdata (sram_wdata[1]),
-    .rdata (sram_rdata[1][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[1][2]),
+    .we      (sram_we[1][2]),
+    .addr    (sram_addr[1][2]),
+    .wdata   (sram_wdata[1]),
+    .rdata   (sram_rdata[1][2])
   );
 
   // Partition 2
@@ -578,30 +584,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram2_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[2][0]),
-    .we    (sram_we[2][0]),
-    .addr  (sram_addr[2][0]),
-    .wdata (sram_wdata[2]),
-    .rdata (sram_rdata[2][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[2][0]),
+    .we      (sram_we[2][0]),
+    .addr    (sram_addr[2][0]),
+    .wdata   (sram_wdata[2]),
+    .rdata   (sram_rdata[2][0])
   );
 
   dsk_sram u_sram2_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[2][1]),
-    .we    (sram_we[2][1]),
-    .addr  (sram_addr[2][1]),
-    .wdata (sram_wdata[2]),
-    .rdata (sram_rdata[2][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[2][1]),
+    .we      (sram_we[2][1]),
+    .addr    (sram_addr[2][1]),
+    .wdata   (sram_wdata[2]),
+    .rdata   (sram_rdata[2][1])
   );
 
   dsk_sram u_sram2_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[2][2]),
-    .we    (sram_we[2][2]),
-    .addr  (sram_addr[2][2]),
-    .wdata (sram_wdata[2]),
-    .rdata (sram_rdata[2][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[2][2]),
+    .we      (sram_we[2][2]),
+    .addr    (sram_addr[2][2]),
+    .wdata   (sram_wdata[2]),
+    .rdata   (sram_rdata[2][2])
   );
 
   // Partition 3
@@ -679,30 +688,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram3_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[3][0]),
-    .we    (sram_we[3][0]),
-    .addr  (sram_addr[3][0]),
-    .wdata (sram_wdata[3]),
-    .rdata (sram_rdata[3][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[3][0]),
+    .we      (sram_we[3][0]),
+    .addr    (sram_addr[3][0]),
+    .wdata   (sram_wdata[3]),
+    .rdata   (sram_rdata[3][0])
   );
 
   dsk_sram u_sram3_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[3][1]),
-    .we    (sram_we[3][1]),
-    .addr  (sram_addr[3][1]),
-    .wdata (sram_wdata[3]),
-    .rdata (sram_rdata[3][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[3][1]),
+    .we      (sram_we[3][1]),
+    .addr    (sram_addr[3][1]),
+    .wdata   (sram_wdata[3]),
+    .rdata   (sram_rdata[3][1])
   );
 
   dsk_sram u_sram3_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[3][2]),
-    .we    (sram_we[3][2]),
-    .addr  (sram_addr[3][2]),
-    .wdata (sram_wdata[3]),
-    .rdata (sram_rdata[3][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[3][2]),
+    .we      (sram_we[3][2]),
+    .addr    (sram_addr[3][2]),
+    .wdata   (sram_wdata[3]),
+    .rdata   (sram_rdata[3][2])
   );
 
   // Partition 4
@@ -780,30 +792,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram4_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[4][0]),
-    .we    (sram_we[4][0]),
-    .addr  (sram_addr[4][0]),
-    .wdata (sram_wdata[4]),
-    .rdata (sram_rdata[4][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[4][0]),
+    .we      (sram_we[4][0]),
+    .addr    (sram_addr[4][0]),
+    .wdata   (sram_wdata[4]),
+    .rdata   (sram_rdata[4][0])
   );
 
   dsk_sram u_sram4_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[4][1]),
-    .we    (sram_we[4][1]),
-    .addr  (sram_addr[4][1]),
-    .wdata (sram_wdata[4]),
-    .rdata (sram_rdata[4][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[4][1]),
+    .we      (sram_we[4][1]),
+    .addr    (sram_addr[4][1]),
+    .wdata   (sram_wdata[4]),
+    .rdata   (sram_rdata[4][1])
   );
 
   dsk_sram u_sram4_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[4][2]),
-    .we    (sram_we[4][2]),
-    .addr  (sram_addr[4][2]),
-    .wdata (sram_wdata[4]),
-    .rdata (sram_rdata[4][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[4][2]),
+    .we      (sram_we[4][2]),
+    .addr    (sram_addr[4][2]),
+    .wdata   (sram_wdata[4]),
+    .rdata   (sram_rdata[4][2])
   );
 
   // Partition 5
@@ -881,30 +896,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram5_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[5][0]),
-    .we    (sram_we[5][0]),
-    .addr  (sram_addr[5][0]),
-    .wdata (sram_wdata[5]),
-    .rdata (sram_rdata[5][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[5][0]),
+    .we      (sram_we[5][0]),
+    .addr    (sram_addr[5][0]),
+    .wdata   (sram_wdata[5]),
+    .rdata   (sram_rdata[5][0])
   );
 
   dsk_sram u_sram5_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[5][1]),
-    .we    (sram_we[5][1]),
-    .addr  (sram_addr[5][1]),
-    .wdata (sram_wdata[5]),
-    .rdata (sram_rdata[5][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[5][1]),
+    .we      (sram_we[5][1]),
+    .addr    (sram_addr[5][1]),
+    .wdata   (sram_wdata[5]),
+    .rdata   (sram_rdata[5][1])
   );
 
   dsk_sram u_sram5_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[5][2]),
-    .we    (sram_we[5][2]),
-    .addr  (sram_addr[5][2]),
-    .wdata (sram_wdata[5]),
-    .rdata (sram_rdata[5][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[5][2]),
+    .we      (sram_we[5][2]),
+    .addr    (sram_addr[5][2]),
+    .wdata   (sram_wdata[5]),
+    .rdata   (sram_rdata[5][2])
   );
 
   // Partition 6
@@ -982,30 +1000,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram6_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[6][0]),
-    .we    (sram_we[6][0]),
-    .addr  (sram_addr[6][0]),
-    .wdata (sram_wdata[6]),
-    .rdata (sram_rdata[6][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[6][0]),
+    .we      (sram_we[6][0]),
+    .addr    (sram_addr[6][0]),
+    .wdata   (sram_wdata[6]),
+    .rdata   (sram_rdata[6][0])
   );
 
   dsk_sram u_sram6_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[6][1]),
-    .we    (sram_we[6][1]),
-    .addr  (sram_addr[6][1]),
-    .wdata (sram_wdata[6]),
-    .rdata (sram_rdata[6][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[6][1]),
+    .we      (sram_we[6][1]),
+    .addr    (sram_addr[6][1]),
+    .wdata   (sram_wdata[6]),
+    .rdata   (sram_rdata[6][1])
   );
 
   dsk_sram u_sram6_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[6][2]),
-    .we    (sram_we[6][2]),
-    .addr  (sram_addr[6][2]),
-    .wdata (sram_wdata[6]),
-    .rdata (sram_rdata[6][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[6][2]),
+    .we      (sram_we[6][2]),
+    .addr    (sram_addr[6][2]),
+    .wdata   (sram_wdata[6]),
+    .rdata   (sram_rdata[6][2])
   );
 
   // Partition 7
@@ -1083,30 +1104,33 @@ module dsk_top (
   );
 
   dsk_sram u_sram7_0 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[7][0]),
-    .we    (sram_we[7][0]),
-    .addr  (sram_addr[7][0]),
-    .wdata (sram_wdata[7]),
-    .rdata (sram_rdata[7][0])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[7][0]),
+    .we      (sram_we[7][0]),
+    .addr    (sram_addr[7][0]),
+    .wdata   (sram_wdata[7]),
+    .rdata   (sram_rdata[7][0])
   );
 
   dsk_sram u_sram7_1 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[7][1]),
-    .we    (sram_we[7][1]),
-    .addr  (sram_addr[7][1]),
-    .wdata (sram_wdata[7]),
-    .rdata (sram_rdata[7][1])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[7][1]),
+    .we      (sram_we[7][1]),
+    .addr    (sram_addr[7][1]),
+    .wdata   (sram_wdata[7]),
+    .rdata   (sram_rdata[7][1])
   );
 
   dsk_sram u_sram7_2 (
-    .clk   (ctl_clock),
-    .ce    (sram_ce[7][2]),
-    .we    (sram_we[7][2]),
-    .addr  (sram_addr[7][2]),
-    .wdata (sram_wdata[7]),
-    .rdata (sram_rdata[7][2])
+    .clk     (ctl_clock),
+    .test_en (scan_en),
+    .ce      (sram_ce[7][2]),
+    .we      (sram_we[7][2]),
+    .addr    (sram_addr[7][2]),
+    .wdata   (sram_wdata[7]),
+    .rdata   (sram_rdata[7][2])
   );
 
 endmodule
