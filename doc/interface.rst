@@ -84,7 +84,7 @@ South edge
      - 4
      - out
      - lane
-     - As ``cu_vld``. Current shadow offset, a level.
+     - As ``cu_vld``. Current shadow offset, a level. Reset value 0.
    * - ``cu_rate``
      - 1
      - out
@@ -132,7 +132,8 @@ North edge
      - 2
      - out
      - lane
-     - 320 ps outside. Bit ``c`` is high while channel ``c``'s code updates are held.
+     - 320 ps outside. Bit ``c`` is high while channel ``c``'s code updates are held. No update of
+       channel ``c`` appears on ``cu_`` in a cycle in which ``st_hold[c]`` is high.
    * - ``st_busy``
      - 1
      - out
@@ -423,6 +424,9 @@ enters ``ring_din``.
    * - Operation
      - Taken (acknowledge set)
      - Refused (acknowledge clear)
+   * - None
+     - Never.
+     - Always. Nothing is done, and the packet passes with the acknowledge clear.
    * - Write
      - The node was idle and its far side out of reset. The write is performed once in the far
        domain.
@@ -468,13 +472,13 @@ Addresses and data are 16 bits. Unmapped addresses read 0 and ignore writes, and
      - RW
      - [9:0] window length in valid cycles
      - 256
-     - A write below 256 stores 256.
+     - A value below 256 in [9:0] stores 256.
    * - 0x0002
      - ``LEAD``
      - RW
      - [3:0] offset lead in lane cycles
      - 0
-     - Set to the PHY's offset latency plus 2.
+     - Set to the PHY's offset latency plus 2. Values 0 and 1 act as 2.
    * - 0x0003
      - ``DRIFT_K``
      - RW
@@ -503,8 +507,9 @@ Addresses and data are 16 bits. Unmapped addresses read 0 and ignore writes, and
    * - 0x0007
      - ``STATUS``
      - RO, bit 4 W1C
-     - [0] rate in use, [1] ``st_busy``, [3:2] ``st_hold``, [4] flush overrun, [8:5] current offset,
-       [10:9] current group, [11] rate change under way
+     - [0] rate in use, [1] ``st_busy``, [3:2] ``st_hold``, [4] flush overrun, [8:5] offset and
+       [10:9] group of the open window, or of the window that follows while none is open, [11] rate
+       change under way
      - 0x0001
      - Bit 4 is sticky and cleared by writing 1.
    * - 0x0100 + p
@@ -561,7 +566,8 @@ The top node is position 0. Its far side is the ``ctl_clk`` domain.
      - [15:0] count of one bin. A write sets the count, so 0 clears it. Pins 152 and above read 0 and
        ignore writes.
 
-The histogram SRAMs have no reset. Their contents are unknown after power-up until they are cleared.
+Other addresses read 0 and ignore writes. The histogram SRAMs have no reset. Their contents are
+unknown after power-up until they are cleared.
 
 Flush word
 ==========
@@ -620,6 +626,7 @@ Where requests meet
        are held and then replaced by the reload, which sends the new rate's 152 codes. So no old-rate
        code reaches the PHY after the change has started, and the old rate's steps go out at the next
        change back.
+       A pin may be sent twice in the reload, each time with the new rate's code.
    * - A ring configuration write against its lane-domain use
      - The far side performs the write in one lane cycle, so the register changes between two lane
        cycles. The aligner uses a new skew from the cycle after the write, and the lane shifts use a
@@ -663,6 +670,7 @@ Where requests meet
    * - Setting and clearing ``STATUS.overrun`` in one cycle
      - The set wins.
    * - ``CTRL.sweep_run`` cleared during a window
-     - The window completes and is flushed, then the sweep stops.
+     - The window completes and is flushed, then the sweep stops. If a rate change or a gap in the
+       traffic discards that window, it is not repeated and the sweep stops.
    * - ``CTRL.sweep_run`` set during a rate change
      - The sweep starts when the rate sequencer is back in IDLE.

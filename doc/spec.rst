@@ -117,7 +117,7 @@ the ``l``-th pin of the channel that is not marked, so each lane is shifted by 0
 pin 10 of channel 0 is marked, lanes 0 to 9 come from pins 0 to 9, lanes 10 to 73 come from pins 11
 to 74, and pin 75 is unused. The shifts are computed from the repair map in the lane cycle after a
 write and are used from the cycle after that. The monitor and the drift controller work on pins, not
-lanes, and skip the pins marked as failed.
+lanes, and the monitor counts the marked pins too.
 
 Data parity is even and is checked per UI. In channel ``c``, lane 72 must equal the XOR of DQ lanes
 0 to 31 and lane 73 the XOR of DQ lanes 32 to 63. ``st_perr[2c + d]`` is high in a ``dq_`` cycle in
@@ -195,10 +195,13 @@ Normal operation runs as follows.
    After offset 15 the next offset is offset 0 of the next group, or of group 0 when a full sweep
    ends and ``sweep_run`` is still set.
 #. At ``D`` valid cycles the window closes with a snapshot, and the next window opens in the
-   following cycle. Windows are back to back.
+   following cycle. Windows are back to back. Between full sweeps one lane cycle passes with no
+   window open, so under continuous traffic at ``D = 256`` full sweeps repeat every
+   ``4096 * 152 / MON_SLICES + 1`` lane cycles.
 #. After window 15 of a group closes, the sweep raises ``group_done`` for the drift controller.
 #. When ``sweep_run`` is cleared, the sweep stops after the open window closes. That window is still
-   flushed.
+   flushed. Once ``sweep_run`` is clear, no next offset is sent, so ``cu_shoff`` keeps the offset of
+   the last window, or of the next one if it was sent before the bit was cleared.
 
 Under continuous traffic a full sweep takes ``4096 * 152 / MON_SLICES`` valid cycles at ``D = 256``,
 which is |sweep_cycles| lane cycles at present, plus ``T`` once at the start. ``st_busy`` is high from
@@ -226,11 +229,11 @@ Rate changes inside a sweep
 ---------------------------
 
 When the rate sequencer leaves its idle state, the open window is discarded and the current group is
-marked as tainted. When the sequencer is idle again, ``cu_shoff`` returns to the offset of the
-window, the sweep waits ``T`` lane cycles and repeats the window at the new rate. A tainted group
-gives no drift step. Its histogram bins still receive only whole windows, each taken at one rate.
-The histograms do not record the rate, so software that wants a one-rate eye clears them
-(``HCLEAR``) after a change.
+marked as tainted. A change while the sweep is idle taints no group. When the sequencer is idle
+again, ``cu_shoff`` returns to the offset of the window, the sweep waits ``T`` lane cycles and
+repeats the window at the new rate. A tainted group gives no drift step. Its histogram bins still
+receive only whole windows, each taken at one rate. The histograms do not record the rate, so
+software that wants a one-rate eye clears them (``HCLEAR``) after a change.
 
 
 Drift and the code-update port
@@ -255,11 +258,12 @@ yet walked keep their codes.
 
 A changed code marks its pin as pending. A ring write to the code of the rate in use marks the pin
 pending too, and a rate change marks all 152 pins. A scan pointer walks pins 0 to 151, one per lane
-cycle. Where the pin is pending and its channel is not held, it sends ``cu_vld = 1``, ``cu_pin`` and
-the code of the rate in use on ``cu_code``, and clears the pending bit. So at most one update leaves
-per lane cycle. While ``phy_wperr[c]`` (registered in R1) is high, no update for a pin of channel
-``c`` leaves, and those pins stay pending. ``st_hold[c]`` is that registered flag, registered once
-more.
+cycle. It stands still while a drift walk reads the code table, so an update can wait up to
+``MON_SLICES`` cycles longer. Where the pin is pending and its channel is not held, it sends
+``cu_vld = 1``, ``cu_pin`` and the code of the rate in use on ``cu_code``, and clears the pending
+bit. So at most one update leaves per lane cycle. While ``phy_wperr[c]`` (registered in R1) is high,
+no update for a pin of channel ``c`` leaves, and those pins stay pending. ``st_hold[c]`` is that
+registered flag, registered once more.
 
 ``cu_shoff`` carries the current shadow offset as a level, and ``cu_rate`` the rate in use (1 is the
 high rate).
@@ -770,7 +774,10 @@ A ring reset:
      - Effect
    * - Ring nodes
      - The ring side of all nine nodes is reset. Bytes on the ring are lost, ``req`` falls, and the
-       read-data register is cleared, so a fetch is refused until the next read.
+       read-data register is cleared, so a fetch is refused until the next read. The host takes every
+       packet that is on the ring from ``ring_rst_n`` falling to four ``ring_clk`` cycles after it
+       rises as lost, because it can still come back cut short, or with its frame bit and acknowledge
+       set but its later bytes cleared.
    * - Far sides
      - An access in flight is performed at most once. No register in a lane or ``ctl_clk`` domain
        changes.
