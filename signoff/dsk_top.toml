@@ -97,7 +97,7 @@ reason = "outside resets, asserted asynchronously and released through reset syn
 scheme = "other"
 from = ["u_rx*.fl_rptr", "u_ctl_rst_sync.rst_q[1]"]
 to = ["u_part*.fl_rptr", "u_part*.fl_crst"]
-reason = "the flush link's Gray read pointer and reset, synchronized inside each partition by a three-stage chain that the partition's sign-off checks"
+reason = "the flush link's Gray read pointer and reset, synchronized inside each partition by a two-stage chain that the partition's sign-off checks"
 
 [[crossing]]
 scheme = "synchroniser"
