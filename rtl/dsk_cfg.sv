@@ -21,7 +21,7 @@ module dsk_cfg
   output logic                      repair_load,
   input  logic                      rate_cur,
   output logic [SAMPLE_BITS-1:0]    skew,
-  input  logic                      rate_out,
+  input  logic                      rate_status,
   input  logic                      st_busy,
   input  logic [1:0]                st_hold,
   input  logic                      rate_busy,
@@ -195,7 +195,7 @@ module dsk_cfg
         register_data = repair1;
       end
       ADDR_STATUS[7:0]: begin
-        register_data = {4'd0, rate_busy, window_group, window_offset, overrun, st_hold, st_busy, rate_out};
+        register_data = {4'd0, rate_busy, window_group, window_offset, overrun, st_hold, st_busy, rate_status};
       end
       default: begin
       end

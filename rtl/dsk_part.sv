@@ -246,7 +246,7 @@ module dsk_part
     .repair_load   (repair_load),
     .rate_cur      (rate_cur),
     .skew          (skew),
-    .rate_out      (rate_out),
+    .rate_status   (rate_status),
     .st_busy       (st_busy),
     .st_hold       (st_hold),
     .rate_busy     (rate_busy),

@@ -1,7 +1,9 @@
 // Rate change sequencer on the lane clock. A new request on rate_hi first holds drift updates and
 // waits for the PHY to halt and for the pipeline and the code-update port to stay quiet for eight
-// cycles; a request that returns to the rate in use before the switch ends the change there. Only then is the clock mux switched, and once the new leg alone is running the tables move
-// to the new rate, every pin's code is sent again, and the new rate is reported.
+// cycles; a request that returns to the rate in use before the switch ends the change there. Only
+// then is the clock mux switched, and once the new leg alone is running the tables move to the new
+// rate, every pin's code is sent again, and the new rate is reported. From the switch on the change
+// always runs through, and a request that has returned meanwhile is served by a change back.
 module dsk_rate_seq
   import dsk_pkg::*;
 #(
@@ -129,7 +131,9 @@ module dsk_rate_seq
 
   // Leg select and rates. The rate in use is held twice, once for the code-update port on the south
   // edge and once for the status on the north edge, so neither port waits for a wire across the
-  // partition.
+  // partition. From SWITCH to DONE cu_rate shows the rate other than the request, so a request that
+  // returns to the old rate never finds cu_rate equal to it for the eight cycles after which the PHY
+  // would resume on a clock that is being switched.
   always_ff @(posedge clk) begin
     if (rst) begin
       sel_hi     <= 1'b1;
@@ -144,8 +148,12 @@ module dsk_rate_seq
       if (state_q == SWITCH && state_next == RELOAD) begin
         rate_cur <= sel_hi;
       end
-      if (state_q == RELOAD && state_next == DONE) begin
+      if (state_next == SWITCH || state_next == RELOAD) begin
+        rate_out <= ~request_hi;
+      end else if (state_q == RELOAD) begin
         rate_out <= rate_cur;
+      end
+      if (state_q == RELOAD && state_next == DONE) begin
         rate_status <= rate_cur;
       end
       reload_req <= state_q == SWITCH && state_next == RELOAD;
