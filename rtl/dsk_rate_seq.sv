@@ -7,7 +7,9 @@
 module dsk_rate_seq
   import dsk_pkg::*;
 #(
-  parameter int RELOAD_WAIT = 1
+  parameter int RELOAD_WAIT = 1,
+  parameter int AGREE_CYCLES = 4,
+  parameter int HALT_WAIT = 96
 ) (
   input  logic clk,
   input  logic rst,
@@ -45,6 +47,7 @@ module dsk_rate_seq
   logic       leg_switched;
   logic       reload_waited;
   logic [2:0] count_q;
+  logic       halted_new;
 
   // Synchronizers
   dsk_sync #(
@@ -82,7 +85,7 @@ module dsk_rate_seq
       WAIT_HALT: begin
         if (request_hi == rate_cur) begin
           state_next = IDLE;
-        end else if (halted_q) begin
+        end else if (halted_new) begin
           state_next = DRAIN;
         end
       end
@@ -159,6 +162,49 @@ module dsk_rate_seq
       reload_req <= state_q == SWITCH && state_next == RELOAD;
     end
   end
+
+  // Old and new phy_halted
+  // The PHY resumes once cu_rate has equalled its request for eight cycles, and its count can run up
+  // to four cycles ahead of ours. A phy_halted that is high once our count has reached four may
+  // therefore be about to fall, so it answers no later request until it has been seen low, or until
+  // it has stayed high for HALT_WAIT cycles, which a PHY that had counted its eight would not do.
+  localparam int AGREE_BITS = $clog2(AGREE_CYCLES);
+  localparam int WAIT_BITS = $clog2(HALT_WAIT);
+
+  logic                  agree;
+  logic                  agreed;
+  logic [AGREE_BITS-1:0] agree_count;
+  logic                  halted_old;
+  logic [WAIT_BITS-1:0]  old_count;
+
+  assign agree = rate_out == request_hi;
+  assign agreed = agree && agree_count == AGREE_BITS'(AGREE_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      agree_count <= '0;
+      halted_old <= 1'b0;
+      old_count <= '0;
+    end else begin
+      if (!agree) begin
+        agree_count <= '0;
+      end else if (!agreed) begin
+        agree_count <= agree_count + AGREE_BITS'(1);
+      end
+
+      if (agreed && halted_q) begin
+        halted_old <= 1'b1;
+        old_count <= '0;
+      end else if (halted_old) begin
+        old_count <= old_count + WAIT_BITS'(1);
+        if (!halted_q || old_count == WAIT_BITS'(HALT_WAIT - 1)) begin
+          halted_old <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign halted_new = halted_q && !halted_old;
 
   // Status
   assign busy = state_q != IDLE;
