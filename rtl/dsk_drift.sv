@@ -2,7 +2,8 @@
 // late count at offset 15 - k differ by more than the threshold, the pin's code steps by one toward
 // balance. Drift steps, ring writes to the rate in use and a rate-change reload mark pins pending, and a
 // scan pointer sends one pending pin per cycle on cu_ unless its channel is held. The walk and the scan
-// share one table read port, and the walk has precedence.
+// share one table read port, and the walk has precedence. Once the rate sequencer leaves IDLE the walk
+// stops and the steps in flight are dropped.
 module dsk_drift
   import dsk_pkg::*;
 (
@@ -21,6 +22,7 @@ module dsk_drift
   input  logic [COUNT_BITS-1:0]         late_count,
   input  logic                          rate_cur,
   input  logic [1:0]                    wperr_q,
+  input  logic                          rate_busy,
   input  logic                          hold_cu,
   input  logic                          reload_req,
   output logic                          pending_any,
@@ -68,6 +70,8 @@ module dsk_drift
       walk_index <= '0;
       walk_pin <= 8'd0;
       walk_rate <= 1'b1;
+    end else if (rate_busy) begin
+      walking <= 1'b0;
     end else if (walking) begin
       walk_index <= walk_index + INDEX_BITS'(1);
       walk_pin <= walk_pin + 8'd1;
@@ -98,7 +102,7 @@ module dsk_drift
     if (rst) begin
       balance_valid <= 1'b0;
     end else begin
-      balance_valid <= walking;
+      balance_valid <= walking && !rate_busy;
     end
   end
 
@@ -126,7 +130,7 @@ module dsk_drift
     if (rst) begin
       compare_valid <= 1'b0;
     end else begin
-      compare_valid <= balance_valid && !balance_failed;
+      compare_valid <= balance_valid && !balance_failed && !rate_busy;
     end
   end
 
@@ -193,7 +197,7 @@ module dsk_drift
       step_valid <= 1'b0;
       step_ring_hit <= 1'b0;
     end else begin
-      step_valid <= compare_valid && (step_up || step_down);
+      step_valid <= compare_valid && (step_up || step_down) && !rate_busy;
       step_ring_hit <= ring_write && (ring_rate == compare_rate) && (ring_pin == compare_pin);
     end
   end
@@ -206,7 +210,7 @@ module dsk_drift
 
   // A ring write to the same code in this or the previous cycle wins over the step.
   assign step_code = step_raise ? port_code + CODE_BITS'(1) : port_code - CODE_BITS'(1);
-  assign step_write = step_valid && (step_raise ? (port_code != CODE_TOP) : (port_code != '0)) && !step_ring_hit && !(ring_write && (ring_rate == step_rate) && (ring_pin == step_pin));
+  assign step_write = step_valid && !rate_busy && (step_raise ? (port_code != CODE_TOP) : (port_code != '0)) && !step_ring_hit && !(ring_write && (ring_rate == step_rate) && (ring_pin == step_pin));
 
   // Table clock gates
   // Each table loads only on a ring write or a drift step to its own rate, so one gate per table stops

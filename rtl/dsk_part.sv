@@ -335,6 +335,7 @@ module dsk_part
     .late_count    (late_count),
     .rate_cur      (rate_cur),
     .wperr_q       (wperr_q),
+    .rate_busy     (rate_busy),
     .hold_cu       (hold_cu),
     .reload_req    (reload_req),
     .pending_any   (pending_any),
