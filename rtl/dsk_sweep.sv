@@ -61,6 +61,12 @@ module dsk_sweep
   logic       switch_now;
 
   // Window points
+  // The points hold from the send of the next offset to the close, so the close stays T valid cycles
+  // after the send whatever DWELL and LEAD do meanwhile. A write then applies from the next window.
+  logic points_held;
+
+  assign points_held = (state == OPEN) && (sent || send_now);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lead_used <= LEAD_MIN;
@@ -69,9 +75,11 @@ module dsk_sweep
       close_point <= 10'(DWELL_MIN) - 10'd1;
     end else begin
       lead_used <= (lead < LEAD_MIN) ? LEAD_MIN : lead;
-      send_point <= dwell - 10'(lead_used) - 10'd1;
-      switch_point <= dwell - 10'd3;
-      close_point <= dwell - 10'd1;
+      if (!points_held) begin
+        send_point <= dwell - 10'(lead_used) - 10'd1;
+        switch_point <= dwell - 10'd3;
+        close_point <= dwell - 10'd1;
+      end
     end
   end
 
