@@ -427,14 +427,16 @@ the high rate), which the PHY sees as well. The exchange runs as follows.
 #. The block waits for eight quiet lane cycles, switches its clock mux to the other leg and sends
    the new rate's 152 delay codes on ``cu_``.
 #. The block shows the new rate on ``cu_rate_pN`` and ``st_rate_pN``.
-#. The PHY, seeing ``cu_rate_pN`` equal to its request, lowers ``phy_halted_pN`` and resumes at the
-   new rate.
+#. The PHY, once ``cu_rate_pN`` has equalled its request for 8 lane cycles, lowers
+   ``phy_halted_pN`` within 64 lane cycles and resumes at the new rate.
 
 A change from the high to the low rate takes about 230 ns at 5.6 Gb/s without the PHY's own part.
 Every step counts lane cycles, so at 6.4 Gb/s it takes the same number of cycles and some 12% less
 time. A request that returns to the rate in use before the switch ends the change, ``cu_rate_pN``
-stays, and the PHY resumes at the old rate. The reset state is the high rate with ``cu_rate_pN``
-at 1. A sweep that a change interrupts repeats its window at the new rate, but the histograms do
+stays, and the PHY resumes at the old rate. One that returns after the switch has begun lets the
+change run through and is served by a change back, with the PHY halted throughout, because
+``cu_rate_pN`` shows the rate other than the request until the change is done. The reset state is
+the high rate with ``cu_rate_pN`` at 1. A sweep that a change interrupts repeats its window at the new rate, but the histograms do
 not record the rate, so software that wants the eye of one rate clears them with ``HCLEAR`` after a
 change. The specification (Rate changes, PHY black-box view) gives the sequence in full.
 

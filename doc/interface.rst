@@ -89,7 +89,8 @@ South edge
      - 1
      - out
      - lane
-     - As ``cu_vld``. Rate in use, 1 for high. Reset value 1.
+     - As ``cu_vld``. Rate in use, 1 for high. Reset value 1. From SWITCH to DONE of a rate change it
+       shows the rate other than the request.
 
 The sample pins are in PHY pin order, each pin's four main bits followed by its four shadow bits,
 channel 0 west and channel 1 east of the centre. The clocks, ``lane_rst_n``, ``phy_vld``,
@@ -121,7 +122,7 @@ North edge
      - 1
      - out
      - lane
-     - 320 ps outside. Rate in use, equal to ``cu_rate``.
+     - 320 ps outside. Rate in use, equal to ``cu_rate`` outside a rate change.
    * - ``st_perr``
      - 4
      - out
@@ -615,19 +616,28 @@ Where requests meet
      - The top pops nothing. A word written in one lane cycle can be popped once its pointer has
        crossed the top's three synchronizer stages. No word is read twice.
    * - Drift steps against a rate change's code reload
-     - No step is taken while the sequencer is away from IDLE, and a walk under way when it leaves
-       is abandoned. Steps taken before stay in the old rate's table. Updates that were still pending
-       are held and then replaced by the reload, which sends the new rate's 152 codes. So no old-rate
-       code reaches the PHY after the change has started, and the old rate's steps go out at the next
-       change back.
+     - No step is taken while the sequencer is away from IDLE. A walk under way when it leaves is
+       abandoned, and steps in flight are dropped. Steps taken before stay in the old rate's table.
+       Updates that were still pending are held and then replaced by the reload, which sends the new
+       rate's 152 codes. So no old-rate code reaches the PHY after the change has started, and the
+       old rate's steps go out at the next change back.
    * - A ring configuration write against its lane-domain use
      - The far side performs the write in one lane cycle, so the register changes between two lane
        cycles. The aligner uses a new skew from the cycle after the write, and the lane shifts use a
        new repair map from the second cycle after it. Data already in the pipeline is not re-timed, so
        changing a pin's skew from ``s`` to ``s'`` repeats or skips ``|s' - s|`` UI of that pin once.
        Skews and the repair map are written while traffic is stopped, or the words around the change
-       are discarded. ``DWELL`` and ``LEAD`` take effect at once, so a window open at the change has
-       a length between the old and new values.
+       are discarded. ``DWELL`` and ``LEAD`` take effect at once until the open window has sent its
+       next offset, and after that from the next window. A window open at the change therefore has
+       a length between the old and new values and counts only samples taken at its offset.
+   * - A rate request that returns to the rate in use
+     - In WAIT_HALT or DRAIN the change ends there without touching the clocks. From SWITCH on the
+       change runs through, ``cu_rate`` shows the rate other than the request, and the sequencer
+       then changes back. The PHY stays halted until the change back is done.
+   * - A rate request while ``phy_halted`` is still high from the previous change
+     - If ``cu_rate`` had equalled the request for 4 cycles with ``phy_halted`` high, the PHY may be
+       about to resume. The sequencer then waits in WAIT_HALT until ``phy_halted`` has been low and
+       rises again, or for 96 lane cycles if it stays high.
    * - A code write during a rate change
      - The write is stored in the table it addresses. It queues an update only if that table belongs
        to the rate in use at the write, which changes at RELOAD. A write to the old rate before

@@ -193,7 +193,8 @@ Normal operation runs as follows.
    goes to 0, and after ``T`` lane cycles window (group 0, offset 0) opens.
 #. When the open window has counted ``D - T`` valid cycles, ``cu_shoff`` moves to the next offset.
    After offset 15 the next offset is offset 0 of the next group, or of group 0 when a full sweep
-   ends and ``sweep_run`` is still set.
+   ends and ``sweep_run`` is still set. From this send on, the window's ``D`` and ``T`` are fixed,
+   and a write to ``DWELL`` or ``LEAD`` takes effect from the next window.
 #. At ``D`` valid cycles the window closes with a snapshot, and the next window opens in the
    following cycle. Windows are back to back.
 #. After window 15 of a group closes, the sweep raises ``group_done`` for the drift controller.
@@ -250,8 +251,10 @@ main sampler, a centred eye gives equal counts and its code never moves. For exa
 and ``THR = 20``, counts of 300 early and 250 late step the code up by one, and counts of 60 and 60
 leave it alone. Pins marked as failed are skipped. The decision is taken once per sweep of a group,
 because a rule applied at every dwell would move a centred pin whenever the shadow sweeps outside the
-eye. A walk that is under way when the rate sequencer leaves its idle state is abandoned, and pins not
-yet walked keep their codes.
+eye. No step is taken once the rate sequencer has left its idle state. A walk under way then is
+abandoned, the steps already in the controller's pipeline are dropped, and pins not yet walked keep
+their codes. The walk therefore never holds up the reload, whose scan shares the table's read port
+with it.
 
 A changed code marks its pin as pending. A ring write to the code of the rate in use marks the pin
 pending too, and a rate change marks all 152 pins. A scan pointer walks pins 0 to 151, one per lane
@@ -644,12 +647,14 @@ the change itself in ``dsk_rate_seq``, which runs on ``clk_lane`` and synchroniz
    * - IDLE
      - The rate in use equals the request. Leaves when the synchronized request differs.
    * - WAIT_HALT
-     - Holds code updates on ``cu_`` and waits for the registered ``phy_halted``.
+     - Holds code updates on ``cu_`` and waits for a registered ``phy_halted`` that is not old (see
+       below).
    * - DRAIN
      - Waits for 8 consecutive cycles with the registered ``phy_vld`` low and ``cu_vld`` low.
    * - SWITCH
      - Sets ``sel_hi`` to the request and waits until the synchronized enable of the new leg is 1 and
-       that of the old leg is 0.
+       that of the old leg is 0. From here to DONE ``cu_rate`` shows the rate other than the
+       synchronized request.
    * - RELOAD
      - Selects the new rate's skew and code tables, marks all 152 codes pending and waits until none
        is pending.
@@ -660,13 +665,31 @@ The drain count starts only after ``phy_halted``, because a quiet ``phy_vld`` al
 that the PHY has stopped. The PHY may still hold samples for a request that it has not yet seen. Eight
 cycles cover the pipeline depth of 5, the two cycles by which the latest pin trails ``phy_vld`` and
 one more, so ``dq_`` has drained with ``dq_vld`` low before the old leg closes. The PHY resumes only
-when ``cu_rate`` shows its new rate. Dwell and count logic advance only on valid cycles, so no lane
-cycle is lost, repeated or counted twice.
+after ``cu_rate`` has shown its request for 8 cycles (see `PHY black-box view`_). Dwell and count
+logic advance only on valid cycles, so no lane cycle is lost, repeated or counted twice.
 
 A request that returns to the rate in use while the sequencer is in WAIT_HALT or DRAIN ends the
 change there, and the sequencer goes back to IDLE without touching the clocks. The PHY then sees
 ``cu_rate`` equal to its request and carries on. The same rule covers the first cycles after a lane
 reset, when the request synchronizer still reads 0 while the rate in use is already high.
+
+Once the sequencer has left DRAIN for SWITCH the change runs through to the new rate. Until DONE
+``cu_rate`` shows the rate other than the synchronized request, so a request that returns to the old
+rate meets a ``cu_rate`` that differs from it within about 4 cycles (two synchronizer stages and the
+port register), and the PHY, which needs 8 equal cycles, stays halted. ``st_rate`` keeps showing the
+rate in use. After DONE the sequencer sees the request differ from the new rate and changes back as
+a normal change, and the PHY's ``phy_halted``, still high, answers it.
+
+The PHY lowers ``phy_halted`` up to 64 cycles after it has counted its 8 cycles, so a request that
+follows a change closely can meet a ``phy_halted`` that is still high from that change. The
+sequencer counts the consecutive cycles in which ``cu_rate`` equals the synchronized request. The
+PHY's count can run at most 4 cycles ahead of this one, because the two synchronizers sample the
+request up to 3 cycles apart and ``cu_rate`` leaves a register. A ``phy_halted`` that is high in a
+cycle in which the count has reached 4 is therefore old, since the PHY may be about to lower it, and
+it answers no request. It counts as an answer again once it has been seen low, because the next rise
+is the PHY's answer, or after 96 cycles high throughout (8 and 64 with a margin), because a PHY whose
+request moved before it had counted 8 cycles keeps it high. A lane reset clears this state, so a
+``phy_halted`` that the PHY still holds after it answers the request under way.
 
 As an example, a change from the high to the low rate takes about 3 cycles to see the request, the
 time the PHY takes to halt, 8 cycles of drain, about 6 cycles in SWITCH and 152 cycles of reload at
@@ -799,12 +822,12 @@ runs, as in mid-run, and the clock then stops with the logic in reset.
 
 While the clock stands with the logic out of reset, every lane output keeps the value that it had
 when the old leg closed. ``dq_vld``, ``st_perr`` and ``cu_vld`` are low, because the switch follows
-the drain and holds code updates. ``cu_rate`` and ``st_rate`` show the old rate, and ``cu_shoff``,
-``st_busy`` and ``st_hold`` keep their values. After the release the leg that the switch selected
-opens about seven of its cycles later, and the lane logic takes the reset. From 20 ns after the
-release every lane output shows its reset value, as after any lane reset. If the new leg is the low
-one, the mux then closes it and opens the high leg, so the partition restarts at the high rate in
-every case.
+the drain and holds code updates. ``st_rate`` shows the old rate and ``cu_rate`` the rate other than
+the request, and ``cu_shoff``, ``st_busy`` and ``st_hold`` keep their values. After the release the
+leg that the switch selected opens about seven of its cycles later, and the lane logic takes the
+reset. From 20 ns after the release every lane output shows its reset value, as after any lane
+reset. If the new leg is the low one, the mux then closes it and opens the high leg, so the
+partition restarts at the high rate in every case.
 
 What follows comes from the rate sequencer's row in the table above, because ``rate_hi`` still asks
 for the new rate:
@@ -1112,10 +1135,16 @@ The block expects the following of the PHY, and the PHY model of the bench behav
 * ``phy_vld`` marks the cycles in which the earliest pin carries valid data, and the later pins are
   driven for two more cycles. ``phy_wperr[c]`` is the write-data parity flag of channel ``c``, a
   level with the same timing. It is low while the PHY is halted.
-* On a rate request on ``rate_hi`` the PHY delivers all outstanding samples, stops, and raises
-  ``phy_halted``, which has the same timing as ``phy_vld``. It keeps ``phy_vld`` low until
-  ``cu_rate`` equals the requested rate, and it then lowers ``phy_halted`` and resumes at that rate.
-  So a request that is withdrawn before the change starts lets it resume at the old rate.
+* The PHY takes ``rate_hi`` through a synchronizer of its own of at most 3 lane cycles. On a rate
+  request it delivers all outstanding samples, stops, and raises ``phy_halted``, which has the same
+  timing as ``phy_vld``.
+* While halted, it counts the consecutive lane cycles in which ``cu_rate`` equals its request. Once
+  it has counted 8, it lowers ``phy_halted`` within 64 lane cycles and resumes at that rate, even if
+  its request has moved again meanwhile, and it then halts again for the new request. So a request
+  that is withdrawn before the change starts lets it resume at the old rate.
+* A PHY whose request moves before it has counted 8 cycles keeps ``phy_halted`` high and waits on.
+* After a lane reset ``cu_rate`` shows the high rate, and a PHY halted for the low rate keeps
+  ``phy_halted`` high.
 * ``phy_vld`` stays low while ``lane_rst_n`` is low and for 20 ns after it rises.
 * The offset latency ``P`` is the number of lane cycles from the first cycle in which ``cu_shoff``
   shows a new offset at the port to the first cycle in which the earliest pin's shadow sample at the
