@@ -208,7 +208,6 @@ package dsk_tb_pkg;
     int          late_halts;
     int          halt_count;
     int          resume_left;
-    int          resume_extra;
     int          last_beat_cycle;
     int          switches_done;
     int          switch_cycle;
@@ -219,6 +218,20 @@ package dsk_tb_pkg;
     int          shoff_hold_value;
     int          shoff_holds_checked;
     bit          pending_saved [NPIN];
+    int          agree_count;
+    int          halts_raised;
+    int          resume_delay_min;
+    int          resume_delay_max;
+    int          owed_gap;
+    int          owed_beats;
+    int          owed_left;
+    bit          returns_late;
+    bit          change_loose;
+    int          late_returns;
+    int          loose_updates;
+    int          loose_last [NPIN];
+    bit          loose_prev_vld;
+    logic [7:0]  loose_prev_pin;
 
     // Stream state: source UIs of each pin, newest nibble at the top
     logic [31:0] stream [NPIN];
@@ -384,7 +397,18 @@ package dsk_tb_pkg;
       late_gap_left = 0;
       late_burst_left = 0;
       late_halts = 0;
-      resume_extra = 8;
+      agree_count = 0;
+      halts_raised = 0;
+      resume_delay_min = 0;
+      resume_delay_max = -1;
+      owed_gap = 0;
+      owed_beats = 4;
+      owed_left = 0;
+      returns_late = 1'b0;
+      change_loose = 1'b0;
+      late_returns = 0;
+      loose_updates = 0;
+      loose_prev_vld = 1'b0;
       switches_done = 0;
       switch_cycle = -1;
       change_withdrawn = 1'b0;
@@ -1044,6 +1068,10 @@ package dsk_tb_pkg;
     function void check_code_port(bit cu_vld, logic [7:0] cu_pin, logic [6:0] cu_code);
       int pin;
       int channel;
+      if (change_loose) begin
+        check_loose_update(cu_vld, cu_pin, cu_code);
+        return;
+      end
       if (cu_vld !== 1'b1) begin
         if (cu_vld !== 1'b0) begin
           tb_error($sformatf("%s cu_vld is unknown", name));
@@ -1106,6 +1134,40 @@ package dsk_tb_pkg;
       end
       drift.pending[pin] = 1'b0;
       phy_code[rate_target][pin] = int'(cu_code);
+    endfunction
+
+    // Code-update port while a returned request leaves open whether the block switched. Each update
+    // must carry one of the pin's two codes. The PHY may tick at twice the rate of the leg that sends,
+    // so an update seen in two ticks in a row is taken once.
+    function void check_loose_update(bit cu_vld, logic [7:0] cu_pin, logic [6:0] cu_code);
+      int pin;
+      bit repeated;
+      repeated = loose_prev_vld && cu_vld === 1'b1 && cu_pin == loose_prev_pin;
+      loose_prev_vld = cu_vld === 1'b1;
+      loose_prev_pin = cu_pin;
+      if (cu_vld !== 1'b1) begin
+        if (cu_vld !== 1'b0) begin
+          tb_error($sformatf("%s cu_vld is unknown", name));
+        end
+        return;
+      end
+      if (repeated) begin
+        return;
+      end
+      pin = int'(cu_pin);
+      check_count++;
+      if (pin >= NPIN) begin
+        tb_error($sformatf("%s cu_pin %0d out of range", name, pin));
+        return;
+      end
+      cu_updates++;
+      pin_updates[pin]++;
+      loose_updates++;
+      loose_last[pin] = int'(cu_code);
+      if (int'(cu_code) != drift.code[0][pin] && int'(cu_code) != drift.code[1][pin]) begin
+        tb_error($sformatf("%s code update of pin %0d carries %0d, which is neither rate's code (%0d, %0d)",
+                           name, pin, cu_code, drift.code[0][pin], drift.code[1][pin]));
+      end
     endfunction
 
     // Sweep: shadow offset, busy and window bookkeeping
@@ -1327,23 +1389,39 @@ package dsk_tb_pkg;
       end
     endfunction
 
-    // PHY side of a rate change
+    // PHY side of a rate change (PHY black-box view). While halted the PHY follows its own
+    // synchronized request, and it resumes only after cu_rate has equalled that request for
+    // AGREE_CYCLES lane cycles in a row. Once it has counted them it is committed: it lowers
+    // phy_halted after a delay of its own and resumes at that rate even if the request has moved
+    // again, and then halts for the new request.
+    localparam int AGREE_CYCLES = 8;
+
     function void phy_rate_control(bit rate_request, bit cu_rate);
       request_sync = {request_sync[0], rate_request};
-      // A request that returns to the rate in use before the change starts ends it: the PHY, which
-      // halts for any request it has seen, resumes at the old rate, since cu_rate already equals its
-      // request (PHY black-box view; Rate changes)
       if ((phy_state == PHY_STOPPING || phy_state == PHY_HALTED || phy_state == PHY_WAIT_RATE)
-          && !change_withdrawn && rate_target != rate_in_use && request_sync[1] == rate_in_use) begin
-        withdraw_change();
+          && request_sync[1] != rate_target) begin
+        retarget();
       end
       case (phy_state)
         PHY_RUN: begin
+          if (owed_left > 0) begin
+            owed_left--;
+            if (owed_left == 0) begin
+              pause_for_switch = 1'b0;
+            end
+          end
           if (request_sync[1] != rate_target && !in_reset) begin
             rate_target = request_sync[1];
             react_left = random.range(0, react_max);
             phy_state = PHY_STOPPING;
             rate_change_begin();
+            // Read data owed from the last resume is delivered before the halt
+            if (owed_left > 0) begin
+              react_left = 0;
+              late_gap_left = owed_left;
+              late_burst_left = owed_beats;
+              owed_left = 0;
+            end
           end
         end
         // A late halt pauses longer than the drain count and then sends a few more beats
@@ -1361,6 +1439,7 @@ package dsk_tb_pkg;
             if (!next_vld && cycle > last_beat_cycle + 2) begin
               phy_state = PHY_HALTED;
               halt_count = 0;
+              halts_raised++;
             end
           end
         end
@@ -1372,22 +1451,27 @@ package dsk_tb_pkg;
           if (halt_count == 5) begin
             phy_on_hi = rate_target;
             phy_state = PHY_WAIT_RATE;
+            agree_count = 0;
           end
         end
         PHY_WAIT_RATE: begin
-          if (cu_rate === rate_target && shoff_hold_armed) begin
-            // The sequencer is idle only from the cycle after DONE, so cu_shoff still shows the
-            // offset that it showed when the change began
-            shoff_hold_armed = 1'b0;
-            shoff_holds_checked++;
-            check_count++;
-            if (shoff_history[cycle_slot(cycle)] != shoff_hold_value) begin
-              tb_error($sformatf("%s cu_shoff %0d when the new rate is reported, %0d when the change began",
-                                 name, shoff_history[cycle_slot(cycle)], shoff_hold_value));
+          agree_count = (cu_rate === rate_target) ? agree_count + 1 : 0;
+          if (agree_count == 1) begin
+            if (shoff_hold_armed) begin
+              // The sequencer is idle only from the cycle after DONE, so cu_shoff still shows the
+              // offset that it showed when the change began
+              shoff_hold_armed = 1'b0;
+              shoff_holds_checked++;
+              check_count++;
+              if (shoff_history[cycle_slot(cycle)] != shoff_hold_value) begin
+                tb_error($sformatf("%s cu_shoff %0d when the new rate is reported, %0d when the change began",
+                                   name, shoff_history[cycle_slot(cycle)], shoff_hold_value));
+              end
             end
+            rate_change_reported();
+            resume_left = resume_delay();
           end
-          if (cu_rate === rate_target) begin
-            resume_left = sweep.lead + resume_extra + random.range(0, react_max);
+          if (agree_count == AGREE_CYCLES) begin
             phy_state = PHY_RESUMING;
             rate_change_done();
           end
@@ -1398,18 +1482,34 @@ package dsk_tb_pkg;
           end else begin
             rate_change_resolve();
             phy_state = PHY_RUN;
-            pause_for_switch = 1'b0;
-            if (change_withdrawn) begin
+            if (owed_gap > 0) begin
+              owed_left = owed_gap;
+            end else begin
+              pause_for_switch = 1'b0;
+            end
+            if (change_loose) begin
+              late_returns++;
+            end else if (change_withdrawn) begin
               withdrawals++;
             end else begin
               switches_done++;
             end
             change_withdrawn = 1'b0;
+            change_loose = 1'b0;
             vld_window_check = 1'b0;
           end
         end
         default: ;
       endcase
+    endfunction
+
+    // The PHY's own time from its commitment to lowering phy_halted. By default it waits out the
+    // sweep's lead, because the bench's sweep model takes the first words after a resume as counted.
+    function int resume_delay();
+      if (resume_delay_max >= 0) begin
+        return random.range(resume_delay_min, resume_delay_max);
+      end
+      return sweep.lead + 1 + random.range(0, react_max);
     endfunction
 
     function void rate_change_begin();
@@ -1438,8 +1538,32 @@ package dsk_tb_pkg;
       end
     endfunction
 
-    // The sequencer goes back to IDLE without touching the clocks or reloading the codes, so the
-    // updates pending before the request are still pending, and no others
+    // The PHY's request moved before it was committed
+    function void retarget();
+      if (request_sync[1] == rate_in_use) begin
+        withdraw_change();
+      end else begin
+        // The request left the rate in use again
+        if (verbose) begin
+          tb_note($sformatf("%s rate request renewed in cycle %0d", name, cycle));
+        end
+        rate_target = request_sync[1];
+        change_withdrawn = 1'b0;
+        if (!change_loose) begin
+          drift.reload_all();
+        end
+      end
+      agree_count = 0;
+      if (phy_state == PHY_WAIT_RATE) begin
+        phy_on_hi = rate_target;
+      end
+    endfunction
+
+    // A request that returns to the rate in use in WAIT_HALT or DRAIN ends the change: the sequencer
+    // goes back to IDLE without touching the clocks or reloading the codes, so the updates pending
+    // before the request are still pending, and no others. One that returns later, once the change
+    // may have been committed, leaves the bench unsure which of the two the block did, and the code
+    // port is then judged loosely until the PHY resumes (see check_loose_update).
     function void withdraw_change();
       if (verbose) begin
         tb_note($sformatf("%s rate request withdrawn in cycle %0d", name, cycle));
@@ -1447,19 +1571,67 @@ package dsk_tb_pkg;
       change_withdrawn = 1'b1;
       rate_target = rate_in_use;
       phy_on_hi = rate_in_use;
-      foreach (pending_saved[pin]) begin
-        drift.pending[pin] = pending_saved[pin];
+      if (returns_late && !change_loose) begin
+        change_loose = 1'b1;
+        loose_updates = 0;
+        loose_prev_vld = 1'b0;
+        pointer_known = 1'b0;
+        foreach (loose_last[pin]) begin
+          loose_last[pin] = -1;
+        end
+      end
+      if (!change_loose) begin
+        foreach (pending_saved[pin]) begin
+          drift.pending[pin] = pending_saved[pin];
+        end
+      end
+    endfunction
+
+    // Every code of the new rate has gone out before the new rate is reported
+    function void rate_change_reported();
+      if (!change_withdrawn && !change_loose && drift.pending_count() != 0) begin
+        tb_error($sformatf("%s new rate reported with %0d code updates still due", name, drift.pending_count()));
       end
     endfunction
 
     function void rate_change_done();
-      // Every code of the new rate has gone out before the new rate is reported
-      if (!change_withdrawn && drift.pending_count() != 0) begin
-        tb_error($sformatf("%s new rate reported with %0d code updates still due", name, drift.pending_count()));
+      if (change_loose) begin
+        loose_change_done();
       end
       rate_in_use = rate_target;
       pointer_known = 1'b0;
       vld_window_check = 1'b0;
+    endfunction
+
+    // After a loose change either no update went out (the change ended before the switch, and the
+    // updates pending before the request are still due) or the last update of every pin carried the
+    // code of the rate in which the PHY resumes, so the last reload was that rate's
+    function void loose_change_done();
+      int wrong;
+      int first_wrong;
+      if (loose_updates == 0) begin
+        foreach (pending_saved[pin]) begin
+          drift.pending[pin] = pending_saved[pin];
+        end
+        return;
+      end
+      wrong = 0;
+      first_wrong = -1;
+      foreach (loose_last[pin]) begin
+        if (loose_last[pin] != drift.code[rate_target][pin]) begin
+          wrong++;
+          if (first_wrong < 0) begin
+            first_wrong = pin;
+          end
+        end
+        drift.pending[pin] = 1'b0;
+      end
+      check_count++;
+      if (wrong > 0) begin
+        tb_error($sformatf("%s rate %0d reported after a returned request with %0d pins whose last update is not that rate's code (first pin %0d: %0d, expected %0d)",
+                           name, rate_target, wrong, first_wrong, loose_last[first_wrong],
+                           drift.code[rate_target][first_wrong]));
+      end
     endfunction
 
     function void rate_change_resolve();
