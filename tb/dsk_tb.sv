@@ -2149,16 +2149,18 @@ module dsk_tb;
     wait_lanes(8'h03, 200);
   endtask
 
-  // Drift at the low rate. Partition 2 changes to the low rate and sweeps groups 0 to 2 with drift
-  // on. Pins p with p mod 4 = 1 sit one code off centre at the low rate and step their low-rate code
-  // once, and every other pin is centred and keeps it. Pins 0 to 7 carry the beat number, whose
+  // Drift at the low rate. Partition 2 changes to the low rate and sweeps groups 0 to 2 (every group
+  // where there are fewer) with drift on. Pins p with p mod 4 = 1 in those groups sit one code off
+  // centre at the low rate and step their low-rate code once, and every other pin is centred and
+  // keeps it. Pins 0 to 7 carry the beat number, whose
   // upper nibbles rarely change, and stay centred. A change to the high rate and back then
   // reloads both tables, so that every code of both rates reaches cu_ and is checked against the
   // model: the low-rate walk moved only the off-centre pins' low-rate codes.
   localparam int LOW_DRIFT_PART = 2;
+  localparam int LOW_DRIFT_GROUPS = (NGROUP < 3) ? NGROUP : 3;
 
   function automatic bit low_drifting(int pin);
-    return pin % 4 == 1 && pin >= 8 && pin < 3*MON_SLICES;
+    return pin % 4 == 1 && pin >= 8 && pin < LOW_DRIFT_GROUPS*MON_SLICES;
   endfunction
 
   task automatic setup_low_drift(int part);
@@ -2180,7 +2182,7 @@ module dsk_tb;
     agent[part].drift.enable = 1'b1;
     part_write(part, REG_CTRL, 16'h0003);
     wait_locked(8'(1) << part);
-    stop_sweeps(8'(1) << part, 2, OFFSETS - 1, 1'b1);
+    stop_sweeps(8'(1) << part, LOW_DRIFT_GROUPS - 1, OFFSETS - 1, 1'b1);
     wait_lanes(8'(1) << part, 2*NPIN);
     tb_check(agent[part].drift.pending_count() == 0,
              $sformatf("p%0d %0d low-rate code updates never left", part, agent[part].drift.pending_count()));
