@@ -232,6 +232,7 @@ package dsk_model_pkg;
     int     offset;
     int     count;
     bit     next_sent;
+    int     close_at;
     int     wait_left;
     bit     stop_at_close;
     bit     tainted;
@@ -288,6 +289,7 @@ package dsk_model_pkg;
       offset = other.offset;
       count = other.count;
       next_sent = other.next_sent;
+      close_at = other.close_at;
       wait_left = other.wait_left;
       stop_at_close = other.stop_at_close;
       tainted = other.tainted;
@@ -359,12 +361,15 @@ package dsk_model_pkg;
       end
       count++;
 
-      if (count == dwell - lead) begin
+      // DWELL takes effect at once, but once the next offset has gone out the close stays where the
+      // lead protects it, T valid cycles later
+      if (!next_sent && count >= dwell - lead) begin
         next_sent = 1'b1;
+        close_at = count + lead;
         shoff_value.push_back(next_offset());
         shoff_cause.push_back(cycle);
       end
-      if (count == dwell) begin
+      if (next_sent && count >= close_at) begin
         close_window(cycle);
       end
     endfunction
