@@ -128,6 +128,7 @@ module dsk_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($value$plusargs("error_limit=%d", error_limit));
     lane_clocks_on = 1'b1;
     for (int part = 0; part < NPART; part++) begin
       part_clock_on[part] = 1'b1;
@@ -2108,6 +2109,7 @@ module dsk_tb;
                $sformatf("p%0d full sweep at offset latency %0d took %0d cycles", part, latency[part],
                          agent[part].busy_last_run));
     end
+    tb_note($sformatf("sweep_cycles %0d at %0d slices", agent[3].busy_last_run, MON_SLICES));
 
     // Gaps in phy_vld: spoilt windows are repeated
     for (int part = 0; part < 4; part++) begin
@@ -3007,6 +3009,462 @@ module dsk_tb;
     checks_required = 3000;
   endtask
 
+  // Rate-change and sweep cases of the issue list
+
+  // One lane cycle, after which the agent has ticked
+  task automatic phy_tick(int part);
+    phy_cycle(part);
+    #(0.05);
+  endtask
+
+  // Waits, in ring cycles, for a PHY to run again at its request after a change
+  localparam int RESUME_LIMIT = 3000;
+
+  task automatic wait_running(int part, string what);
+    int limit;
+    limit = 0;
+    while (!(agent[part].phy_state == PHY_RUN && agent[part].rate_in_use == rate_hi[part]
+             && agent[part].request_sync[1] == rate_hi[part]) && limit < RESUME_LIMIT) begin
+      @(negedge ring_clk);
+      limit++;
+    end
+    check_count++;
+    if (limit == RESUME_LIMIT) begin
+      tb_error($sformatf("p%0d %s: the PHY was not running at rate %0d after %0d ring cycles (state %0d, rate %0d, cu_rate %b)",
+                         part, what, rate_hi[part], RESUME_LIMIT, agent[part].phy_state, agent[part].rate_in_use,
+                         cu_rate[part]));
+    end
+  endtask
+
+  // Low-rate codes that differ from the high-rate ones at every third pin, so that the code port shows
+  // which rate a reload was for. At the high rate the writes queue no update.
+  task automatic distinct_low_codes(int part);
+    for (int pin = 0; pin < NPIN; pin += 3) begin
+      int code;
+      code = CODE_RESET - 1 - (pin + part) % 5;
+      agent[part].drift.code[0][pin] = code;
+      write_list.push_back('{part + 1, REG_CODE_LO + 16'(pin), 16'(code)});
+    end
+  endtask
+
+  // A partition whose pins all arrive 8 UI after the earliest one, so that both skew tables stay at
+  // their reset value of 0, also after a lane reset
+  task automatic latest_pins(int part);
+    for (int pin = 0; pin < NPIN; pin++) begin
+      agent[part].set_latest(pin);
+      agent[part].datapath.skew[0][pin] = 0;
+      agent[part].datapath.skew[1][pin] = 0;
+    end
+  endtask
+
+  // A request that returns to the rate in use once the drain may have ended. The return comes a
+  // set number of old-leg cycles after phy_halted rises, plus a random part of a cycle, or, with a
+  // point of 0, in the lane cycle in which cu_rate first shows the new rate.
+  task automatic return_after_drain(int part, int point);
+    int      returns;
+    int      limit;
+    bit      old_rate;
+    realtime old_period;
+    realtime start;
+    wait_lane(part, agent[part].random.range(80, 240));
+    #(real'(agent[part].random.range(0, 1500)) / 1000.0);
+    returns = agent[part].late_returns;
+    old_rate = rate_hi[part];
+    old_period = old_rate ? 2.0*hi_half : 2.0*lo_half;
+    rate_hi[part] = !old_rate;
+    limit = 0;
+    while (!agent[part].halted_out && limit < 400) begin
+      phy_tick(part);
+      limit++;
+    end
+    if (point > 0) begin
+      start = halt_at[part] + real'(point)*old_period + real'(agent[part].random.range(0, 999))*old_period/1000.0;
+      if (start > $realtime) begin
+        #(start - $realtime);
+      end
+    end else begin
+      limit = 0;
+      while (cu_rate[part] !== !old_rate && limit < 2000) begin
+        phy_tick(part);
+        limit++;
+      end
+    end
+    if (agent[part].verbose) begin
+      tb_note($sformatf("p%0d request returns to rate %0d, %0.2f old-leg cycles after phy_halted", part, old_rate,
+                        ($realtime - halt_at[part])/old_period));
+    end
+    rate_hi[part] = old_rate;
+    wait_running(part, $sformatf("request returned at point %0d", point));
+    check_count++;
+    if (agent[part].late_returns != returns + 1 || cu_rate[part] !== old_rate) begin
+      tb_error($sformatf("p%0d request returned at point %0d: %0d returns ended, cu_rate %b, requested %0d", part,
+                         point, agent[part].late_returns - returns, cu_rate[part], old_rate));
+    end
+  endtask
+
+  // Case 1: requests withdrawn after the drain, from 12 old-leg cycles after phy_halted (the
+  // sequencer has left DRAIN) through RELOAD to the cycle of DONE, in changes to the low rate
+  // (partitions 0 and 1) and to the high rate (2 and 3), under read traffic
+  task automatic test_rate_return();
+    int points [4][5];
+    points = '{'{12, 14, 20, 60, 0}, '{13, 16, 40, 150, 0}, '{12, 14, 20, 40, 0}, '{13, 16, 30, 60, 0}};
+    bring_up(24, 8, 1'b1);
+    park(8'hF0);
+    for (int part = 0; part < 4; part++) begin
+      agent[part].beat_check = 1'b1;
+      agent[part].parity_error_percent = 2;
+      agent[part].returns_late = 1'b1;
+      agent[part].resume_delay_min = 0;
+      agent[part].resume_delay_max = 64;
+      distinct_low_codes(part);
+    end
+    write_batch();
+    agent[0].latency_armed = 1'b1;
+    all_traffic(TRAFFIC_CONTINUOUS);
+    for (int part = 0; part < 4; part++) begin
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          if (p >= 2) begin
+            switch_rates(p, 1);
+          end
+          foreach (points[p][item]) begin
+            return_after_drain(p, points[p][item]);
+          end
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    quiesce(active);
+    for (int part = 0; part < 4; part++) begin
+      tb_check(agent[part].beat_queue.size() == 0,
+               $sformatf("p%0d %0d beats never reached dq_", part, agent[part].beat_queue.size()));
+      tb_check(agent[part].late_returns == 5, $sformatf("p%0d ended %0d of 5 returned requests", part,
+                                                         agent[part].late_returns));
+      tb_check(cu_rate[part] === rate_hi[part] && st_rate[part] === rate_hi[part],
+               $sformatf("p%0d ends at cu_rate %b st_rate %b, requested %b", part, cu_rate[part], st_rate[part],
+                         rate_hi[part]));
+      tb_note($sformatf("p%0d %0d returned requests, %0d halts, %0d beats, %0d code updates", part,
+                        agent[part].late_returns, agent[part].halts_raised, agent[part].beats_received,
+                        agent[part].cu_updates));
+    end
+    tb_check(agent[0].latency_measured == 5, $sformatf("read latency %0d lane cycles at 8 UI of skew, expected 5",
+                                                        agent[0].latency_measured));
+    $display("FIGURE read_latency_cycles %0d", agent[0].latency_measured);
+    checks_required = 40000;
+  endtask
+
+  // A change to the low rate and a request for the high rate a set number of lane cycles after
+  // cu_rate has fallen. The PHY's request may move before it has counted its 8 cycles, so that it
+  // never lowers phy_halted, or after, so that it resumes, lowers phy_halted and owes read data.
+  task automatic request_after_done(int part, int delay_cycles);
+    int limit;
+    wait_lane(part, agent[part].random.range(40, 80));
+    #(real'(agent[part].random.range(0, 700)) / 1000.0);
+    rate_hi[part] = 1'b0;
+    limit = 0;
+    while (cu_rate[part] !== 1'b0 && limit < 2000) begin
+      phy_tick(part);
+      limit++;
+    end
+    repeat (delay_cycles) phy_tick(part);
+    #(real'(agent[part].random.range(0, 1000)) / 1000.0);
+    rate_hi[part] = 1'b1;
+    wait_running(part, $sformatf("high rate asked %0d cycles after the change to the low rate", delay_cycles));
+  endtask
+
+  // A change to the low rate with a lane reset of the minimum length around its clock gap. The PHY
+  // keeps phy_halted high for the low rate, the partition restarts at the high rate and changes to
+  // the low rate again on that phy_halted (Resets, "Lane reset in a rate switch"). Every beat sent
+  // after the reset is checked.
+  task automatic reset_then_change(int part, int point);
+    fork
+      begin
+        int limit;
+        limit = 0;
+        while (!agent[part].in_reset && limit < 20000) begin
+          @(negedge ring_clk);
+          limit++;
+        end
+        while (agent[part].in_reset) begin
+          @(negedge ring_clk);
+        end
+        check_count++;
+        if (agent[part].phy_state != PHY_HALTED && agent[part].phy_state != PHY_WAIT_RATE) begin
+          tb_error($sformatf("p%0d the PHY was not halted at the release of the lane reset", part));
+        end
+        agent[part].beat_check = 1'b1;
+      end
+    join_none
+    switch_with_reset(part, point);
+    wait_running(part, "change to the low rate after a lane reset in the switch");
+    switch_rates(part, 1);
+  endtask
+
+  // Case 2: a request 0 to 20 lane cycles after a change to the low rate completes. The PHY's delay
+  // from its 8 cycles of agreement to lowering phy_halted is 7.5 ns in partition 0, 0 in 1, 64 lane
+  // cycles in 2 and drawn from 0 to 64 in 3, and read data that it owes from a resume arrives 16
+  // lane cycles after it. Then, in partitions 1 to 3, a lane reset inside a change to the low rate.
+  task automatic test_halt_answer();
+    int delay [4];
+    release_resets();
+    setup_skews(0, 24, 1'b1);
+    for (int part = 1; part < NPART; part++) begin
+      latest_pins(part);
+    end
+    park(8'hF0);
+    delay[0] = $rtoi(7.5 / (2.0*lo_half) + 0.5);
+    delay[1] = 0;
+    delay[2] = 64;
+    for (int part = 0; part < 4; part++) begin
+      agent[part].beat_check = 1'b1;
+      agent[part].parity_error_percent = 2;
+      agent[part].returns_late = 1'b1;
+      agent[part].owed_gap = 16;
+      agent[part].owed_beats = 4;
+      agent[part].resume_delay_min = (part == 3) ? 0 : delay[part];
+      agent[part].resume_delay_max = (part == 3) ? 64 : delay[part];
+      distinct_low_codes(part);
+    end
+    write_gated();
+    all_traffic(TRAFFIC_CONTINUOUS);
+    tb_note($sformatf("PHY delays after agreement: %0d, 0, 64 and 0 to 64 lane cycles", delay[0]));
+    for (int part = 0; part < 4; part++) begin
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          for (int cycles = 0; cycles <= 20; cycles++) begin
+            request_after_done(p, cycles);
+          end
+          if (p > 0) begin
+            reset_then_change(p, p + 1);
+          end
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    quiesce(active);
+    for (int part = 0; part < 4; part++) begin
+      tb_check(agent[part].beat_queue.size() == 0,
+               $sformatf("p%0d %0d beats never reached dq_", part, agent[part].beat_queue.size()));
+      tb_check(cu_rate[part] === rate_hi[part], $sformatf("p%0d ends at cu_rate %b, requested %b", part,
+                                                           cu_rate[part], rate_hi[part]));
+      tb_note($sformatf("p%0d %0d changes, %0d requests that moved before the PHY resumed, %0d beats", part,
+                        agent[part].switches_done, agent[part].late_returns, agent[part].beats_received));
+    end
+    tb_check(agent[0].late_returns > 0 && agent[0].switches_done > 21,
+             $sformatf("p0 had %0d requests that moved before the PHY resumed and %0d changes", agent[0].late_returns,
+                       agent[0].switches_done));
+    checks_required = 40000;
+  endtask
+
+  // Case 3: drift on, every pin's eye one code off centre, and a request for the low rate about
+  // three lane cycles after group 0's last window closes. The walk of the group is abandoned when
+  // the sequencer leaves IDLE, so only its first pins may step. The write-parity flag holds both
+  // channels from the last window until the PHY halts, so that no step goes out before the change.
+  localparam int CUT_PART = 1;
+  localparam int CUT_WALK_MAX = 10;
+
+  task automatic test_drift_cut();
+    int      part;
+    int      close;
+    int      limit;
+    int      updates;
+    int      last_stepped;
+    realtime first_update;
+    realtime rate_reported;
+    realtime halted;
+    realtime update_bound;
+    realtime rate_bound;
+    logic [15:0] addrs [$];
+    logic [15:0] values [$];
+    part = CUT_PART;
+    bring_up(0, 0, 1'b0);
+    park(8'hFF & ~(8'(1) << part));
+    for (int pin = 0; pin < NPIN; pin++) begin
+      agent[part].set_eye(1'b1, pin, 3, 12);
+      agent[part].eye_shift[pin] = 1;
+    end
+    setup_sweep(part, 256, 2, 2, 150);
+    agent[part].beat_check = 1'b1;
+    write_batch();
+    all_traffic(TRAFFIC_CONTINUOUS);
+    start_sweeps(8'(1) << part, 1'b1);
+    // The model takes no step, and the codes of the group are read back instead
+    agent[part].drift.enable = 1'b0;
+    wait_locked(8'(1) << part);
+
+    limit = 0;
+    while (!(agent[part].sweep.group == 0 && agent[part].sweep.offset == OFFSETS - 1
+             && agent[part].sweep.count > 100) && limit < 40000) begin
+      phy_tick(part);
+      limit++;
+    end
+    agent[part].wperr_drive = 2'b11;
+    while (agent[part].sweep.group == 0 && agent[part].sweep.offset == OFFSETS - 1 && limit < 40000) begin
+      phy_tick(part);
+      limit++;
+    end
+    close = agent[part].commit_queue[agent[part].commit_queue.size() - 1].close_cycle;
+    while (agent[part].cycle < close + 6) begin
+      phy_tick(part);
+    end
+    rate_hi[part] = 1'b0;
+    tb_note($sformatf("p%0d low rate asked %0d lane cycles after the word that closed group 0", part,
+                      agent[part].cycle - close));
+
+    // Times from phy_halted: the first code update of the reload and the new rate on cu_rate
+    limit = 0;
+    while (!agent[part].halted_out && limit < 400) begin
+      phy_tick(part);
+      limit++;
+    end
+    agent[part].wperr_drive = 2'b00;
+    halted = halt_at[part];
+    updates = agent[part].cu_updates;
+    while (agent[part].cu_updates == updates && limit < 4000) begin
+      phy_tick(part);
+      limit++;
+    end
+    first_update = $realtime;
+    while (cu_rate[part] !== 1'b0 && limit < 4000) begin
+      phy_tick(part);
+      limit++;
+    end
+    rate_reported = $realtime;
+    // Registering phy_halted, the drain and the old leg's last two cycles, then the clock gap, the
+    // enable synchronizer, the scan pointer and the PHY's sampling on the new leg
+    update_bound = 12.0*(2.0*hi_half) + 10.0*(2.0*lo_half);
+    rate_bound = update_bound + real'(NPIN + 4)*(2.0*lo_half);
+    $display("FIGURE first_reload_update_ns %0.1f", first_update - halted);
+    $display("FIGURE rate_change_ns %0.1f", rate_reported - halted);
+    tb_check(first_update - halted <= update_bound,
+             $sformatf("p%0d first code update of the reload %0.1f ns after phy_halted, drain and switch take %0.1f ns",
+                       part, first_update - halted, update_bound));
+    tb_check(rate_reported - halted <= rate_bound && rate_reported - halted >= real'(NPIN)*2.0*lo_half,
+             $sformatf("p%0d cu_rate shows the low rate %0.1f ns after phy_halted, expected %0.1f to %0.1f ns",
+                       part, rate_reported - halted, real'(NPIN)*2.0*lo_half, rate_bound));
+    wait_running(part, "change to the low rate after the group's close");
+
+    // Pins of the group in walk order: no step beyond the first CUT_WALK_MAX
+    for (int slice = 0; slice < MON_SLICES; slice++) begin
+      if (slice < CUT_WALK_MAX + 6 || slice % 4 == 3) begin
+        addrs.push_back(REG_CODE_HI + 16'(slice));
+      end
+    end
+    read_list(part + 1, addrs, values);
+    last_stepped = -1;
+    foreach (addrs[item]) begin
+      int slice;
+      slice = int'(addrs[item] - REG_CODE_HI);
+      check_count++;
+      if (values[item] == 16'(CODE_RESET + 1)) begin
+        last_stepped = slice;
+      end
+      if (values[item] != 16'(CODE_RESET) && (slice >= CUT_WALK_MAX || values[item] != 16'(CODE_RESET + 1))) begin
+        tb_error($sformatf("p%0d CODE_HI[%0d] reads %0d after the change, a pin walked after the sequencer left IDLE keeps %0d",
+                           part, slice, values[item], CODE_RESET));
+      end
+      agent[part].drift.code[1][slice] = int'(values[item]);
+    end
+    tb_note($sformatf("p%0d last pin of group 0 stepped: %0d", part, last_stepped));
+    quiesce(8'(1) << part);
+    checks_required = 20000;
+  endtask
+
+  // Case 4: LEAD 15 for a PHY offset latency of 13, DWELL 256 and every eye open at offsets 1 to 14.
+  // In window 14 of each group a write of DWELL = 1023 lands 2 to 7 lane cycles after cu_shoff has
+  // moved to 15, and in window 0 of the next group one of 256 after cu_shoff has moved to 1. The
+  // lane clocks stand while each write crosses the ring (see code_race), from 1 to 4 cycles after the
+  // move. Every bin of offsets 1 to 14 must stay at 0.
+  task automatic dwell_write_after_send(int part, int group, int offset, int dwell, int hold);
+    int limit;
+    int id;
+    limit = 0;
+    while (!(agent[part].sweep_tracking && agent[part].sweep.group == group && agent[part].sweep.offset == offset
+             && agent[part].sweep.next_sent
+             && agent[part].shoff_history[agent[part].cycle_slot(agent[part].cycle)] == (offset + 1) % OFFSETS)
+           && limit < 100000) begin
+      phy_tick(part);
+      limit++;
+    end
+    lane_hold_after(part, agent[part].cycle + hold);
+    agent[part].sweep.dwell = dwell;
+    id = host.post(4'(part + 1), RING_OP_WRITE, REG_DWELL, 16'(dwell));
+    ring_write_id(id, $sformatf("p%0d DWELL write in window %0d/%0d", part, group, offset));
+    part_clock_on[part] = 1'b1;
+  endtask
+
+  task automatic test_dwell_write();
+    int pins [NPART][$];
+    int offsets [NPART][$];
+    bring_up(12, 4, 1'b0);
+    park(8'hF0);
+    for (int part = 0; part < 4; part++) begin
+      agent[part].offset_latency = 13;
+      for (int pin = 0; pin < NPIN; pin++) begin
+        agent[part].set_eye(1'b1, pin, 1, OFFSETS - 2);
+      end
+      setup_sweep(part, 256, 15, 2, 200);
+    end
+    write_batch();
+    clear_histograms(8'h0F);
+    all_traffic(TRAFFIC_CONTINUOUS);
+    start_sweeps(8'h0F, 1'b0);
+    wait_locked(8'h0F);
+    for (int part = 0; part < 4; part++) begin
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          for (int group = 0; group < NGROUP; group++) begin
+            dwell_write_after_send(p, group, OFFSETS - 2, 1023, 1 + (2*group + p) % 4);
+            dwell_write_after_send(p, (group + 1) % NGROUP, 0, 256, 1 + (2*group + p + 1) % 4);
+          end
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    stop_sweeps(8'h0F, -1, 0, 1'b0);
+    quiesce(8'h0F);
+
+    // Offsets 1 and 14 of the first, middle and last slice of every group
+    for (int part = 0; part < 4; part++) begin
+      for (int pin = 0; pin < NPIN; pin++) begin
+        for (int offset = 1; offset < OFFSETS - 1; offset++) begin
+          tb_check(agent[part].histogram.expected(pin, offset) == 0,
+                   $sformatf("p%0d model counts %0d at pin %0d offset %0d inside the eye", part,
+                             agent[part].histogram.expected(pin, offset), pin, offset));
+        end
+        if (pin % MON_SLICES == 0 || pin % MON_SLICES == MON_SLICES/2 || pin % MON_SLICES == MON_SLICES - 1) begin
+          pins[part].push_back(pin);
+          offsets[part].push_back(1);
+          pins[part].push_back(pin);
+          offsets[part].push_back(OFFSETS - 2);
+        end
+      end
+      tb_check(agent[part].windows_committed >= NGROUP*OFFSETS,
+               $sformatf("p%0d closed %0d windows", part, agent[part].windows_committed));
+    end
+    lane_clocks_on = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      compare_bins(part, pins[part], offsets[part]);
+    end
+    lane_clocks_on = 1'b1;
+    checks_required = 20000;
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -3025,6 +3483,10 @@ module dsk_tb;
       "dwell_max": test_dwell_max();
       "repair_skew": test_repair_skew();
       "ring": test_ring();
+      "rate_return": test_rate_return();
+      "halt_answer": test_halt_answer();
+      "drift_cut": test_drift_cut();
+      "dwell_write": test_dwell_write();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
