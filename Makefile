@@ -292,6 +292,7 @@ include flow/pins.mk
 include checks/docs.mk
 include checks/formal.mk
 include flow/timing.mk
+include checks/bench_cases.mk
 
 check-flat: $(PART)/final.spef $(TOP)/final.spef
 	@mkdir -p $(TOP)/flat
@@ -428,7 +429,7 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 	LEVEL=dsk_part ODB=$(PART)/final.odb $(PNR) -exit checks/vt_share.tcl
 	LEVEL=dsk_top ODB=$(TOP)/final.odb $(PNR) -exit checks/vt_share.tcl
 
-ci: function mutants
+ci: function mutants bench-cases
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
