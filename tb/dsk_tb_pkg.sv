@@ -1474,42 +1474,50 @@ package dsk_tb_pkg;
           if (agree_count == AGREE_CYCLES) begin
             phy_state = PHY_RESUMING;
             rate_change_done();
+            if (resume_left == 0) begin
+              resume();
+            end
           end
         end
         PHY_RESUMING: begin
-          if (resume_left > 0) begin
-            resume_left--;
-          end else begin
-            rate_change_resolve();
-            phy_state = PHY_RUN;
-            if (owed_gap > 0) begin
-              owed_left = owed_gap;
-            end else begin
-              pause_for_switch = 1'b0;
-            end
-            if (change_loose) begin
-              late_returns++;
-            end else if (change_withdrawn) begin
-              withdrawals++;
-            end else begin
-              switches_done++;
-            end
-            change_withdrawn = 1'b0;
-            change_loose = 1'b0;
-            vld_window_check = 1'b0;
+          resume_left--;
+          if (resume_left <= 0) begin
+            resume();
           end
         end
         default: ;
       endcase
     endfunction
 
-    // The PHY's own time from its commitment to lowering phy_halted. By default it waits out the
-    // sweep's lead, because the bench's sweep model takes the first words after a resume as counted.
+    // phy_halted falls in the lane cycle after this one
+    function void resume();
+      rate_change_resolve();
+      phy_state = PHY_RUN;
+      if (owed_gap > 0) begin
+        owed_left = owed_gap;
+      end else begin
+        pause_for_switch = 1'b0;
+      end
+      if (change_loose) begin
+        late_returns++;
+      end else if (change_withdrawn) begin
+        withdrawals++;
+      end else begin
+        switches_done++;
+      end
+      change_withdrawn = 1'b0;
+      change_loose = 1'b0;
+      vld_window_check = 1'b0;
+    endfunction
+
+    // The PHY's own time, in lane cycles, from its eighth cycle of agreement to lowering phy_halted.
+    // By default it waits out the sweep's lead and a little more, because the bench's sweep model
+    // takes the first words after a resume as counted.
     function int resume_delay();
       if (resume_delay_max >= 0) begin
         return random.range(resume_delay_min, resume_delay_max);
       end
-      return sweep.lead + 1 + random.range(0, react_max);
+      return sweep.lead + 2 + random.range(0, react_max);
     endfunction
 
     function void rate_change_begin();
