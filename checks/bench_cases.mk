@@ -12,7 +12,7 @@ CASES_DIR ?= build/bench-cases
 CASES_JOBS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )))
 
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-case_rtl = $(patsubst rtl/dsk_pkg.sv,$(CASES_DIR)/s$(1)/dsk_pkg.sv,$(patsubst rtl/%,$(BENCH_RTL)/%,$(TOP_RTL)))
+case_rtl = $(patsubst $(BENCH_RTL)/dsk_pkg.sv,$(CASES_DIR)/s$(1)/dsk_pkg.sv,$(patsubst rtl/%,$(BENCH_RTL)/%,$(TOP_RTL)))
 CASE_LOGS := $(foreach slices,$(BENCH_SLICES),$(foreach period,$(BENCH_PERIODS),\
 	$(foreach test,$(BENCH_CASES),$(CASES_DIR)/s$(slices)/$(test)-$(period).log)))
 

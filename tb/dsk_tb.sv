@@ -3129,7 +3129,7 @@ module dsk_tb;
           if (p >= 2) begin
             switch_rates(p, 1);
           end
-          foreach (points[p][item]) begin
+          for (int item = 0; item < 5; item++) begin
             return_after_drain(p, points[p][item]);
           end
           switch_jobs--;
