@@ -43,7 +43,7 @@ bench-cases:
 	-@$(MAKE) --no-print-directory -k -j$(CASES_JOBS) $(CASE_LOGS) > $(CASES_DIR)/make.log 2>&1
 	@failed=0; for log in $(CASE_LOGS); do \
 	    last=$$(tail -1 $$log 2>/dev/null | cut -c1-150); \
-	    figures=$$(grep -hoE '^FIGURE [a-z_]+ [0-9.]+|sweep_cycles [0-9]+' $$log 2>/dev/null | sed 's/^FIGURE //' | tr '\n' ' '); \
+	    figures=$$(grep -hoE '^FIGURE [a-z_]+ [0-9.]+|(sweep_cycles|read_latency_cycles) [0-9]+' $$log 2>/dev/null | sed 's/^FIGURE //' | tr '\n' ' '); \
 	    printf '%-44s %s %s\n' "$$log" "$$last" "$$figures"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \

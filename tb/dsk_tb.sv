@@ -1458,6 +1458,7 @@ module dsk_tb;
       agent[part].late_halt_percent = 40;
     end
     all_traffic(TRAFFIC_CONTINUOUS);
+    agent[0].latency_armed = 1'b1;
     write_batch();
     start_sweeps(active, 1'b1);
     wait_locked(active);
@@ -1500,6 +1501,9 @@ module dsk_tb;
                         part, agent[part].switches_done, agent[part].late_halts, agent[part].beats_received,
                         agent[part].windows_committed, agent[part].windows_repeated, agent[part].groups_tainted));
     end
+    tb_check(agent[0].latency_measured == 5, $sformatf("read latency %0d lane cycles at 8 UI of skew, expected 5",
+                                                        agent[0].latency_measured));
+    tb_note($sformatf("read_latency_cycles %0d", agent[0].latency_measured));
     tb_check(agent[0].switches_done == 18, $sformatf("p0 made %0d rate switches", agent[0].switches_done));
     tb_check(agent[0].withdrawals == 3, $sformatf("p0 saw %0d withdrawn requests", agent[0].withdrawals));
     tb_check(agent[0].late_halts >= 2, $sformatf("p0 halted late in only %0d switches", agent[0].late_halts));
