@@ -234,7 +234,8 @@ run on the design as committed with this table.
        the trial trees of ``runs/speed-1.rst``, and the test muxes on the clock pins past the tree
        builder's root buffer, 16.3 ps. The port registers' own cells give about 30, and the early
        branch lands them 23 ps ahead of the lane mean and never more than 40 ps ahead of the latest
-       lane register before routing, under ``[[timing.offset]]``. Hold out of those registers is
+       lane register before routing, and the sign-off holds them to the port skew with the other port
+       registers. Hold out of those registers is
        repaired and guarded in every mode (``runs/hold-1.rst``).
      - Trial trees (``runs/speed-1.rst``), lane insertion and skew from the top's pin in both legs
        at SS and FF (``make check-clocks``), hold in every mode

@@ -536,9 +536,10 @@ builder's root buffer on the pin serves only the registers that the pin clocks d
 lane tree does not pass it. The 1,216 sample inputs lose the partition's own port buffers once the tree
 stands, since they carried every sample's toggles; the hold repair then puts a hold buffer on most
 of them, and the routing stage gives the rest a small port buffer again, so that every pin still
-meets one buffer before its capture register. The sign-off configuration of the partition must list the
-branch as a timing offset (``[[timing.offset]]``) with its reason, and the paths out of the port
-registers are timed for hold in every mode, scan shift included.
+meets one buffer before its capture register. The sign-off holds every port register of the
+partition, the early branch's included, to the port skew of 5% of the period from the mean arrival of
+the port registers, and the paths out of the port registers are timed for hold in every mode, scan
+shift included.
 
 Modes
 -----
@@ -693,7 +694,7 @@ cycle in which the count has reached 4 is therefore old, since the PHY may be ab
 it answers no request. It counts as an answer again once it has been seen low, because the next rise
 is the PHY's answer, or after 96 cycles high throughout (8 and 64 with a margin), because a PHY whose
 request moved before it had counted 8 cycles keeps it high. A lane reset clears this state, so a
-``phy_halted`` that the PHY still holds after it answers the request under way.
+``phy_halted`` that the PHY still holds after the reset answers the request under way.
 
 As an example, a change from the high to the low rate takes about 3 cycles to see the request, the
 time the PHY takes to halt, 8 cycles of drain, about 6 cycles in SWITCH and 152 cycles of reload at

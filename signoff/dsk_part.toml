@@ -110,13 +110,6 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
-# Port registers on an early clock branch: at 6.4 Gb/s the outputs need their clock ahead of the lane
-# mean (specification, Clocks and modes, Lane tree)
-[[timing.offset]]
-name = ["u_dqout.dq_data*", "u_dqout.dq_vld*", "u_dqout.st_perr*", "u_drift.cu_*", "u_drift.st_hold*",
-        "u_sweep.shadow_offset*", "u_sweep.busy*", "u_rate_seq.rate_out*", "u_rate_seq.rate_status*"]
-reason = "the clock tree step hangs the output port registers' leaves on an early branch that lands them 23 ps ahead of the lane mean and never more than 40 ps ahead of the latest lane register before routing, so that cu_, dq_ and st_ meet 290 ps outside the pins at 625 ps; the port skew stays within 5% of the period and the lane skew within the specification's 60 ps"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
