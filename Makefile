@@ -321,7 +321,7 @@ signoff:
 	$(MAKE) handoff-pins
 	$(MAKE) signoff-grade
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-clocks check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
+	$(MAKE) check-flow check-flat check-clocks check-mux check-util check-bumps check-vt check-phy-view check-constraints-doc equiv \
 	    check-scan check-scan-top check-x proof-mux proof-mux-fault power-breakdown-part power-breakdown-top \
 	    power-breakdown-fault
 
@@ -431,7 +431,7 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 ci: function mutants
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
-	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-util check-util-fault check-bumps \
+	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-mux check-mux-fault check-util check-util-fault check-bumps \
 	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-eco-fault check-scan \
 	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault proof-mux proof-mux-fault
 

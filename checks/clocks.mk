@@ -40,3 +40,44 @@ check-clocks-fault: $(PART)/final.spef $(TOP)/final.spef
 	    $(call pnr,checks/clock_targets.tcl,$(TOP)/clocks/fault_held_lane.log); [ $$? -eq 2 ]
 	grep -q '^CLOCK TARGETS ERROR func_hi SS: .*u_part5' $(TOP)/clocks/fault_held_lane.log
 	@echo "clock faults caught"
+
+# Pulse width at the lane mux's gates and OR, and the clock gating check at the OR, flat across the
+# levels, in each rate at SS and FF and at both grades (checks/lane_mux.tcl). Every session runs; then
+# any miss or error fails, but for a gating check that the timer does not form while signoff/pending
+# lists it under the project's own key mux-gating.
+MUX_RUNS := $(foreach grade,$(GRADES),$(addsuffix :$(grade),$(CLOCK_RUNS)))
+MUX_LINES := '^mux p0:\|^required p0 \|^pulse worst \|^pulse .* MISS$$\|^gating p0 \|^gating worst \|^gating func\|^MUX CHECKS'
+
+.PHONY: check-mux check-mux-fault
+
+check-mux: $(PART)/final.spef $(TOP)/final.spef
+	@mkdir -p $(TOP)/mux
+	@failed=0; listed=0; for run in $(MUX_RUNS); do \
+	    IFS=: read -r mode corner grade <<< "$$run"; log=$(TOP)/mux/$${mode}_$${corner}_$$grade.log; \
+	    $(FLAT_INPUTS) SIGNOFF_MODE=$$mode CORNER=$$corner GRADE=$$grade \
+	        $(call pnr,checks/lane_mux.tcl,$$log); status=$$?; \
+	    grep -q "^MUX CHECKS PASS $$mode $$corner $$grade" $$log || [ $$status -ne 0 ] || status=1; \
+	    grep -h $(MUX_LINES) $$log || tail -3 $$log; \
+	    if [ $$status -eq 1 ] && grep -q '^mux-gating ' signoff/pending && \
+	        grep -q "^MUX CHECKS MISS $$mode $$corner $$grade: the gating check is not formed" $$log; then \
+	        echo "listed: gating check not formed in $$mode $$corner $$grade (signoff/pending, mux-gating)"; \
+	        listed=$$((listed + 1)); status=0; \
+	    fi; \
+	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "CHECK MUX FAIL: $$failed of 8 sessions"; exit 1; fi; \
+	echo "CHECK MUX PASS: 8 sessions, $$listed with the listed gating check not formed"
+
+# The check must miss the high pulse of partition 4's high leg at the gate's clock input, the gate
+# output and the OR, and nowhere else, when that lane clock's rising edge comes 300 ps late at the
+# top's pin (a high phase of 12.5 ps)
+check-mux-fault: $(PART)/final.spef $(TOP)/final.spef
+	@mkdir -p $(TOP)/mux
+	$(FLAT_INPUTS) MUX_SDC=tests/cases/mux_short_pulse.sdc SIGNOFF_MODE=func_hi CORNER=SS GRADE=6400 \
+	    $(call pnr,checks/lane_mux.tcl,$(TOP)/mux/fault_short_pulse.log); [ $$? -eq 1 ]
+	for kind in 'or hi' 'gclk hi' 'clk hi'; do \
+	    grep -q "^pulse p4 func_hi SS 6400 $$kind high: .* MISS$$" $(TOP)/mux/fault_short_pulse.log || exit 1; \
+	done
+	[ $$(grep -c '^pulse p[0-7] .* MISS$$' $(TOP)/mux/fault_short_pulse.log) -eq 3 ]
+	grep -q '^MUX CHECKS MISS func_hi SS 6400: 3 figures under their requirement' $(TOP)/mux/fault_short_pulse.log
+	@echo "mux pulse fault caught"
