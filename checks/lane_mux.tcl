@@ -135,41 +135,46 @@ proc main {} {
         puts [format "mux p%d: gates %s (hi) and %s (lo), merge %s" $n {*}$cells]
     }
 
-    # Gating check at the OR, with the other leg live. The timer infers gating checks only when
-    # asked, and the OR gets no margin beyond the check itself.
+    # Gating check at the OR, first with the other leg live, then held at 0 as the partition's
+    # constraints hold it in this mode. The timer infers gating checks only when asked, and the OR
+    # gets no margin beyond the check itself.
     set ::sta_gated_clock_checks_enabled 1
     foreach n $partitions {
         set_clock_gating_check -setup 0 -hold 0 [get_cells u_part$n/u_clk_mux.u_merge.u_or]
     }
-    set gating [gating_rows]
     set misses 0
     set unformed 0
     set worst_gating {}
-    foreach n $partitions {
-        set or u_part$n/u_clk_mux.u_merge.u_or
-        set formed [lsearch -all -inline -glob -index 0 $gating $or/*]
-        if {![llength $formed]} {
-            puts [format "gating p%d %s: not formed; %s/A carries {%s} and %s/B carries {%s}, and the timer forms a gating check only against an input that carries no clock" \
-                $n $run $or [clock_names $or/A] $or [clock_names $or/B]]
-            incr unformed
-            continue
+    foreach setting {live held} {
+        if {$setting eq "held"} {
+            foreach n $partitions {
+                set_case_analysis 0 [get_pins u_part$n/u_clk_mux.u_gate_$other_leg.u_gate/GCLK]
+            }
         }
-        foreach row $formed {
-            lassign $row pin check required actual slack
-            set result [expr {$slack >= 0 ? "PASS" : "MISS"}]
-            puts [format "gating p%d %s: %s %s slack %.1f ps %s" $n $run $pin $check $slack $result]
-            if {$result eq "MISS"} { incr misses }
-            if {![llength $worst_gating] || $slack < [lindex $worst_gating 0]} { set worst_gating [list $slack $pin $check] }
+        set gating [gating_rows]
+        foreach n $partitions {
+            set or u_part$n/u_clk_mux.u_merge.u_or
+            set formed [lsearch -all -inline -glob -index 0 $gating $or/*]
+            if {![llength $formed]} {
+                set reason [expr {$setting eq "live" ? "the timer forms a gating check only against an input that carries no clock"
+                                  : "the held input is a constant, which the timer does not time"}]
+                puts [format "gating p%d %s, other leg %s: not formed; %s/A carries {%s} and %s/B carries {%s}, and %s" \
+                    $n $run $setting $or [clock_names $or/A] $or [clock_names $or/B] $reason]
+                incr unformed
+                continue
+            }
+            foreach row $formed {
+                lassign $row pin check required actual slack
+                set result [expr {$slack >= 0 ? "PASS" : "MISS"}]
+                puts [format "gating p%d %s, other leg %s: %s %s slack %.1f ps %s" $n $run $setting $pin $check $slack $result]
+                if {$result eq "MISS"} { incr misses }
+                if {![llength $worst_gating] || $slack < [lindex $worst_gating 0]} { set worst_gating [list $slack $pin $check] }
+            }
         }
+        puts [format "gating %s, other leg %s: %d gating checks in the whole design, %d at the ORs" $run $setting \
+            [llength $gating] [llength [lsearch -all -glob -index 0 $gating u_part*/u_clk_mux.u_merge.u_or/*]]]
     }
-    puts [format "gating %s: %d gating checks in the whole design, %d at the ORs" $run [llength $gating] \
-        [llength [lsearch -all -glob -index 0 $gating u_part*/u_clk_mux.u_merge.u_or/*]]]
     set ::sta_gated_clock_checks_enabled 0
-
-    # The mode as the partition's constraints set it: the other leg's gate output held at 0
-    foreach n $partitions {
-        set_case_analysis 0 [get_pins u_part$n/u_clk_mux.u_gate_$other_leg.u_gate/GCLK]
-    }
 
     # Requirement past the gates: the widest pulse that any register behind the OR asks for
     set rows [pulse_rows]
@@ -260,7 +265,7 @@ proc main {} {
         exit 1
     }
     if {$unformed} {
-        puts "MUX CHECKS MISS $run: the gating check is not formed at $unformed of 8 ORs"
+        puts "MUX CHECKS MISS $run: the gating check is not formed in $unformed of 16 cases (8 ORs, the other leg live and held)"
         exit 1
     }
     puts "MUX CHECKS PASS $run"
