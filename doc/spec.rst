@@ -508,9 +508,13 @@ the lane clocks covers several times over the 71 ps by which a 40% phase of ``lc
 
 In ``func_hi`` the output of the low leg's gate is held at 0 by case analysis and the generated clock
 ``lclk_hi_mux`` is defined on the OR output, and in ``func_lo`` likewise ``lclk_lo_mux``. A generated
-clock keeps its master's name as a prefix. Clock gating checks apply at the OR in both modes, and
-pulse width checks at both gates and the OR in both rates. After clock tree synthesis all clocks are
-propagated.
+clock keeps its master's name as a prefix. After clock tree synthesis all clocks are propagated.
+Pulse-width checks apply in both rates at both gates' clock inputs, against the gate cell's own
+minimum, and at the open gate's output and the OR, against the widest minimum of the registers
+behind the OR. The timer forms no clock gating check at the OR in either rate, because there the
+other input is a constant, and with both legs live both inputs carry clocks. The gates' enables are
+timed as the gate cells' own setup and hold checks, and the interlock proof keeps the two gate
+outputs apart.
 
 The ring clock passes the same kind of test mux in each partition (``ck_ring``), and ``ctl_clk`` and
 ``ring_clk`` pass one at the top.
