@@ -51,9 +51,11 @@ run on the design as committed with this table.
        were lost or ``dq_`` held a word with ``dq_vld`` high for several more receiver edges.
      - serious
      - The rate sequencer drains the pipeline and ``cu_`` before switching, and reports the rate in use
-       on ``cu_rate`` and ``st_rate``. The PHY resumes only on ``cu_rate``.
-     - ``+test=rate_switch``
-     - passes (sign-off bench, all twelve runs)
+       on ``cu_rate`` and ``st_rate``. The PHY resumes only after ``cu_rate`` has equalled its request
+       for 8 cycles. From the switch to DONE ``cu_rate`` shows the rate other than the request, so a
+       request that returns then is served by a change back and the PHY stays halted throughout.
+     - ``+test=rate_switch``, ``+test=rate_return``
+     - passes (sign-off bench, all twelve runs; ``make bench-cases``, 48 runs)
    * - DR-5
      - One skew and code table for both rates. A 1070 ps flight skew is 6 UI high and 3 UI low, so after
        a switch three of four UI per word came from the previous cycle until the tables were reloaded.
@@ -119,9 +121,10 @@ run on the design as committed with this table.
        had not yet seen the request, was about to send more samples, and they were lost.
      - serious
      - The PHY raises ``phy_halted`` once it has seen the request and delivered everything. The drain
-       count starts only after it.
-     - ``+test=rate_switch``
-     - passes (sign-off bench, all twelve runs)
+       count starts only after it, and only on a ``phy_halted`` that is not left over from the change
+       before (the specification, Rate changes).
+     - ``+test=rate_switch``, ``+test=halt_answer``
+     - passes (sign-off bench, all twelve runs; ``make bench-cases``, 48 runs)
    * - R2-2
      - One ``phy_vld`` cannot qualify pins that arrive up to two cycles apart, and its meaning was open,
        so the PHY, RTL and model could each treat late pins and ``dq_vld`` differently.
