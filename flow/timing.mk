@@ -5,6 +5,7 @@ TIMING_PART ?= $(SIGNOFF_DIR)/dsk_part
 TIMING_TOP ?= $(SIGNOFF_DIR)/dsk_top
 TIMING_FLAT ?= build/dsk_top/flat
 TIMING_CLOCKS ?= build/dsk_top/clocks
+TIMING_MUX ?= build/dsk_top/mux
 TIMING_REPORTS_PART ?= build/dsk_part/reports
 TIMING_REPORTS_TOP ?= build/dsk_top/reports
 TIMING_FAULT := build/timing-fault
@@ -12,7 +13,7 @@ TIMING_FAULT_RUN = fault copy of commit $(shell git rev-parse --short HEAD)
 
 # $(call timing_summary,RUN,PART,TOP,FLAT,OUT)
 timing_summary = python3 flow/timing_summary.py --run "$(1)" --part $(2) --top $(3) --flat $(4) \
-	--clocks $(TIMING_CLOCKS) --reports-part $(TIMING_REPORTS_PART) --reports-top $(TIMING_REPORTS_TOP) --out $(5)
+	--clocks $(TIMING_CLOCKS) --mux $(TIMING_MUX) --grade $(SIGNOFF_GRADE) --reports-part $(TIMING_REPORTS_PART) --reports-top $(TIMING_REPORTS_TOP) --out $(5)
 
 .PHONY: timing-summary timing-summary-fault
 

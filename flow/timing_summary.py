@@ -159,6 +159,8 @@ class Run:
                      for mode in MODES for corner in CHECK_CORNERS}
         self.clocks = {(mode, corner): read_clocks(arguments.clocks, mode, corner)
                        for mode in CLOCK_MODES for corner in CHECK_CORNERS}
+        self.mux = {(mode, corner): read_mux(arguments.mux, mode, corner, arguments.grade)
+                    for mode in CLOCK_MODES for corner in CHECK_CORNERS}
 
     def cases(self, level):
         for mode in MODES:
@@ -308,6 +310,40 @@ def read_clocks(folder, mode, corner):
         raise Unreadable("%s has no ctl_clk top lines" % path)
     if "across" not in found:
         raise Unreadable("%s has no line on lane skew across the partitions" % path)
+    return found
+
+
+MUX_PULSE = re.compile(r"^pulse worst (\w+) (\w+) (\d+) (clk|gclk|or) (hi|lo) (high|low): slack (%s) ps \(p([0-7])\)$"
+                       % NUMBER)
+MUX_GATING = re.compile(r"^gating (\w+) (\w+) (\d+), other leg (live|held): (\d+) gating checks in the whole design, "
+                        r"(\d+) at the ORs$")
+MUX_VERDICT = re.compile(r"^MUX CHECKS (PASS|MISS|ERROR) (\w+) (\w+) (\d+)(: .*)?$")
+
+
+def read_mux(folder, mode, corner, grade):
+    path = os.path.join(folder, "%s_%s_%s.log" % (mode, corner, grade))
+    found = {"pulse": {}, "gating": {}}
+    with open(need(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            pulse, gating, verdict = (pattern.match(text) for pattern in (MUX_PULSE, MUX_GATING, MUX_VERDICT))
+            if pulse and pulse.group(1, 2, 3) == (mode, corner, grade):
+                found["pulse"][pulse.group(4, 5, 6)] = (float(pulse.group(7)), "p" + pulse.group(8))
+            elif gating and gating.group(1, 2, 3) == (mode, corner, grade):
+                found["gating"][gating.group(4)] = (int(gating.group(5)), int(gating.group(6)))
+            elif verdict and verdict.group(2, 3, 4) == (mode, corner, grade):
+                found["verdict"] = (verdict.group(1), (verdict.group(5) or "")[2:])
+            elif text.startswith(("pulse worst ", "MUX CHECKS ")) or re.match(r"^gating \w+ \w+ \d+, ", text):
+                raise Unreadable("%s:%d: unparsed line: %s" % (path, number, text))
+    if "verdict" not in found:
+        raise Unreadable("%s has no MUX CHECKS line" % path)
+    if found["verdict"][0] == "ERROR":
+        raise Unreadable("%s: the mux check stopped with an error, so it gives no figures" % path)
+    for kind in ("live", "held"):
+        if kind not in found["gating"]:
+            raise Unreadable("%s has no gating line with the other leg %s" % (path, kind))
+    if not found["pulse"]:
+        raise Unreadable("%s has no pulse-width line" % path)
     return found
 
 
@@ -566,6 +602,39 @@ def lane_mux(run):
     out += table(["Mode", "Corner", "``lclk_hi`` (ps)", "``lclk_lo`` (ps)", "``scan_clk`` (ps)", "Minimum period"],
                  rows, [10, 6, 12, 12, 12, 48])
 
+    out += section("The project's mux check", "-")
+    out += paragraph(
+        "``make check-mux`` times the mux flat across both levels, in each rate at SS and FF (the",
+        "``MODE_CORNER_%s.log`` files of the top's mux check). It gives the pulse width at both gates' clock" % run.arguments.grade,
+        "inputs against the gate cell's own minimum, and at the open gate's output and the OR against",
+        "the widest minimum of the registers behind the OR. The table gives the least slack over the",
+        "eight partitions and over high and low pulses, with the partition that has it.")
+    rows = []
+    formed = 0
+    for mode in CLOCK_MODES:
+        for corner in CHECK_CORNERS:
+            found = run.mux[mode, corner]
+            leg = mode[len("func_"):]
+            row = [literal(mode), corner]
+            for kind, legs in (("clk", ("hi", "lo")), ("gclk", (leg,)), ("or", (leg,))):
+                entries = [found["pulse"][kind, name, edge] for name in legs for edge in ("high", "low")
+                           if (kind, name, edge) in found["pulse"]]
+                if not entries:
+                    raise Unreadable("the mux check of %s %s has no %s pulse figure" % (mode, corner, kind))
+                slack, where = min(entries)
+                row.append("%.1f (%s)" % (slack, where))
+            row.append(found["verdict"][0])
+            rows.append(row)
+            formed += sum(at_or for _, at_or in found["gating"].values())
+    out += table(["Mode", "Corner", "Gate clock inputs (ps)", "Open gate's output (ps)", "OR (ps)", "Verdict"], rows)
+    if formed:
+        out += paragraph("The timer formed %d clock gating checks at the ORs in these sessions." % formed)
+    else:
+        out += paragraph(
+            "The timer forms no clock gating check at any OR in these sessions, with the other leg held at",
+            "0 or live: a held input is a constant, and a live one carries a clock. A MISS above is that",
+            "alone, which ``signoff/pending`` lists as ``mux-gating``.")
+
     out += section("The timer's pulse-width report", "-")
     empty = {level: [] for level in LEVELS}
     rows = []
@@ -735,10 +804,12 @@ def unchecked(run):
     out = section("Not in the reports")
     items = []
     if not any(check.startswith("gating") for facts in run.facts.values() for check, *_ in facts.slacks):
-        items.append("Clock gating checks, at the lane mux's OR or anywhere else, at either level.")
+        items.append("Clock gating checks, at the lane mux's OR or anywhere else, at either level. The mux check"
+                     " asks for one at the OR too and gets none.")
     if not any(pin.startswith(MUX_CELLS) for facts in run.facts.values() for _, pin in facts.widths):
-        items.append("Pulse width at the lane mux's two clock gates and at its OR. Only register clock pins and,"
-                     " at the top, the partitions' clock pins have pulse-width figures.")
+        items.append("Pulse width at the lane mux's two clock gates and at its OR in the sign-off's reports, where"
+                     " only register clock pins and, at the top, the partitions' clock pins have pulse-width"
+                     " figures. The mux check above gives them.")
     if not any(check == "removal" for facts in run.facts.values() for check, *_ in facts.slacks):
         items.append("Removal, because the asynchronous inputs carry no hold check.")
     items.append("The slack of every path from an input port. Only the worst path of each endpoint is listed.")
@@ -773,6 +844,7 @@ def document(run):
         ["The router's timing", "``eco_MODE_CORNER.summary`` and ``.log`` of each level's reports"],
         ["Clock insertion and skew", "``MODE_CORNER.log`` of the top's clock check"],
         ["Flat timing", "``MODE_CORNER.log`` of the top's flat check"],
+        ["Lane mux pulse width and gating", "``MODE_CORNER_GRADE.log`` of the top's mux check"],
     ], [35, 65])
     out += setup_hold(run)
     out += recovery_removal(run)
@@ -793,6 +865,8 @@ def main():
     parser.add_argument("--top", default="build/signoff/dsk_top")
     parser.add_argument("--flat", default="build/dsk_top/flat")
     parser.add_argument("--clocks", default="build/dsk_top/clocks")
+    parser.add_argument("--mux", default="build/dsk_top/mux")
+    parser.add_argument("--grade", default="6400", help="the grade of the run, for the mux check's logs")
     parser.add_argument("--reports-part", default="build/dsk_part/reports")
     parser.add_argument("--reports-top", default="build/dsk_top/reports")
     parser.add_argument("--out", default="doc/timing.rst")
