@@ -22,19 +22,19 @@ dsk_part-6400,bench_read_latency_cycles,5
 dsk_part-6400,bench_sweep_cycles,16384
 dsk_part-6400,bench_traffic_end_ns,18161
 dsk_part-6400,bench_traffic_start_ns,7705
-dsk_part-6400,cell_area_um2,7990.22
+dsk_part-6400,cell_area_um2,7982.91
 dsk_part-6400,core_area_um2,12940
 dsk_part-6400,die_area_um2,13446.3
 dsk_part-6400,excepted_endpoints,536
 dsk_part-6400,exceptions,29
-dsk_part-6400,hold_slack_ns,0.007712
+dsk_part-6400,hold_slack_ns,0.007353
 dsk_part-6400,max_delays_ns,3.013
 dsk_part-6400,period_ns,0.625
-dsk_part-6400,power_mw,30.5996
-dsk_part-6400,setup_slack_ns,0.006874
-dsk_part-6400,synth_cells,42532
-dsk_part-6400,timed_endpoints,47089
-dsk_part-6400,wire_length_um,376284
+dsk_part-6400,power_mw,30.1567
+dsk_part-6400,setup_slack_ns,0.005808
+dsk_part-6400,synth_cells,42928
+dsk_part-6400,timed_endpoints,47129
+dsk_part-6400,wire_length_um,381164
 dsk_top,bench_monitor_slices,38
 dsk_top,bench_read_latency_cycles,5
 dsk_top,bench_sweep_cycles,16384
