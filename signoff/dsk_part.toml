@@ -4,6 +4,9 @@ include = "signoff/dsk_part.limits.toml"
 # whose lane clock periods the bench runs, and the constraints' lane periods (constraints/grade.sdc).
 # The layout is built at 6400; "-D grade=5600" signs off the requirements' grade on the same databases.
 name = "dsk_part-$grade"                 # one record a grade (runs/signoff.csv)
+# The timer's audit of scan_shift at SS takes about an hour on this layout, and one on a shared
+# machine ran past the default time-out of 60 minutes
+patience = 6
 design = "designs/dsk_part-$grade.json"
 
 [vars]
