@@ -188,7 +188,8 @@ run on the design as committed with this table.
        (``runs/speed-2.rst``).
      - Power breakdown of both levels before and after (``runs/power-1.rst``, ``runs/power-2.rst``,
        ``runs/speed-2.rst``)
-     - passes at 5.6 Gb/s in release 1.2 (455.8 mW against 495); release 1.3 at 6.4 Gb/s 493.97 mW (whole run of the top), partitions 8 x 30.60 mW (release run)
+     - passes at 5.6 Gb/s in release 1.2 (455.8 mW against 495); at 6.4 Gb/s on the layout built from
+       commit ``3b65418``, 491.55 mW (whole run of the top), partitions 8 x 30.16 mW (whole run)
    * - PR-3
      - A gate per entry would load the leaves as much as the flops it stops, so the tree would save
        nothing.
@@ -225,9 +226,9 @@ run on the design as committed with this table.
        Budgets, Output ports; ``runs/speed-2.rst``).
      - Port slack of ``dq_``, ``st_``, ``cu_`` at ``func_hi`` SS at both levels on every layout of
        the grade
-     - passes on the layout of commit ``994b11b``: the partition's release run at 6.4 Gb/s reads its
-       output ports +6.9 ps against the 290 ps of its constraints (15.9 ps inside its 281 ps budget),
-       and the top's whole run +12.0 ps at its ``st_`` pins (+8.5 over all paths)
+     - passes on the layout built from commit ``3b65418``: the partition's whole run at 6.4 Gb/s
+       reads its output ports +5.8 ps against the 290 ps of its constraints, and the top's whole run
+       +9.8 (+10.9 at the ``st_`` pins)
    * - SR-2
      - An early branch that carries the whole cut would clock the port registers 65 ps or more
        ahead of the balanced tree, past the requirements' 60 ps of lane skew, and the paths out of
@@ -242,7 +243,8 @@ run on the design as committed with this table.
        repaired and guarded in every mode (``runs/hold-1.rst``).
      - Trial trees (``runs/speed-1.rst``), lane insertion and skew from the top's pin in both legs
        at SS and FF (``make check-clocks``), hold in every mode
-     - passes on the layout of commit ``994b11b``: ``make check-clocks`` reads the lane skew from
-       the top's pins at 52.5 ps (high leg) and 52.0 ps (low leg) at SS and 32.0 and 31.5 at FF,
-       insertion at most 272.4 and 289.4 ps; the partition's release run reads the port skew at
-       22.8 ps against 31.25 and hold at +7.7 ps in every mode, the top's whole run +14.1 ps
+     - passes on the layout built from commit ``3b65418``: ``make check-clocks`` reads the lane skew
+       from the top's pins at 47.7 ps (high leg) and 47.2 ps (low leg) at SS and 29.3 and 28.8 at FF,
+       insertion at most 266.4 and 284.0 ps; the partition's whole run at 6.4 Gb/s reads the port skew
+       over all 1,842 port registers, the early branch's included, at 20.2 ps against 31.25 and hold at
+       +7.4 ps in every mode, the top's whole run +15.7

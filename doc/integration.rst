@@ -297,14 +297,14 @@ sites or closer ones (the specification, Top floorplan).
 
 The specification (Budgets, Power, cells and latency) allows a static drop of 3% per rail at TT,
 shared as 0.5% in the partition (3.5 mV at 0.7 V) and 2.5% at the top (17.5 mV). The drops of the
-two levels add, and the top's share counts 6 mW per SRAM. In the closing run of release 1.2 the
-sign-off measured 0.365% in the partition on ``VDD`` (0.327% on ``VSS``) and 1.00% at the top,
-1.37% in all, at the power of the workload's sustained traffic; at 6.4 Gb/s in release 1.3 it
-measured 0.338% in the partition on ``VDD`` (0.335% on ``VSS``) and 1.13% at the top. Those runs feed the grid at the bump
+two levels add, and the top's share counts 6 mW per SRAM. On the layout built from commit ``3b65418``
+the sign-off measured, at the power of the workload's sustained traffic at 6.4 Gb/s, 0.475% in the
+partition on ``VDD`` (0.404% on ``VSS``) and 1.11% (VDD), 1.12% (VSS) at the top. Those runs feed the grid at the bump
 sites, so whatever the chip's bumps and package drop comes on top of these figures.
 
-At 6.4 Gb/s (release 1.3) the block draws 493.97 mW at TT over the bench's sustained traffic at the
-high rate, 30.60 mW in each partition (``runs/release-4.rst``). At 5.6 Gb/s
+At 6.4 Gb/s, on the layout built from commit ``3b65418``, the block draws 491.55 mW at TT over the
+bench's sustained traffic at the high rate, 30.16 mW in each partition (``runs/rate-1.rst``); at 5.6
+Gb/s the partition draws 26.47 mW there. At 5.6 Gb/s
 release 1.2 drew 455.8 mW: 27.1 mW in each partition, 215 mW in the 24 SRAMs and 23.8 mW in the
 rest of the top (``runs/power-2.rst``). Release 1.1 drew 528.8 mW. Most of the partition's registers that hold between writes (the delay codes and
 skews of both rates, the pending bits, the control registers and the repair decode) sit behind

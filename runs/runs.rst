@@ -462,6 +462,16 @@ means the figure was not taken in that run.
      - -
      - -
      - ``speed-2.rst``
+   * - rate-1
+     - both levels to GDS from commit ``3b65418`` (rate change, drift walk and sweep mends), sign-off
+       at 6.4 Gb/s (whole runs) and 5.6 Gb/s (``--only`` runs)
+     - signoff +5.8 (partition outputs), top +9.8
+     - -
+     - signoff +7.4 (partition), top +15.7
+     - none
+     - 0
+     - 7,983 (partition)
+     - ``rate-1.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
