@@ -37,7 +37,7 @@ check-grades:
 
 .PHONY: check-grades signoff-grade release-grade
 .PHONY: all part top synth-part floorplan-part place-part cts-part route-part eco-part final-part cts-top route-top eco-top final-top synth-top floorplan-top place-top clean \
-	function early early-fault check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-eco-fault check-flat check-flat-fault mutants ci signoff pictures \
+	function early early-part early-top early-fault ci-layout ci-function ci-mutants ci-early-top ci-routed check-floorplan check-util check-util-fault check-bumps check-vt check-faults check-flow check-eco-fault check-flat check-flat-fault mutants ci signoff pictures \
 	proof-mux proof-mux-fault
 
 all: part top
@@ -342,18 +342,33 @@ release-grade:
 # floorplan and scan targets
 SIGNOFF_OUT := build/signoff-ci
 
+# Cores of each sign-off run that CI starts; CI runs three of them beside the layout
+SIGNOFF_JOBS ?= 4
+
+# Coverage at the 6.4 Gb/s grade only: the RTL is the same at both grades, and the bench differs in
+# its clock period alone
 function: check-grades
 	signoff lock
 	for grade in 6400 5600; do \
-	    signoff run signoff/dsk_top.toml -D grade=$$grade --only lock,design,bench --out $(SIGNOFF_OUT)/dsk_top-$$grade || exit 1; \
-	    signoff run signoff/dsk_part.toml -D grade=$$grade --only lock,design,bench --out $(SIGNOFF_OUT)/dsk_part-$$grade || exit 1; \
+	    checks=lock,design,bench; if [ $$grade = 6400 ]; then checks=$$checks,coverage; fi; \
+	    signoff run signoff/dsk_top.toml -D grade=$$grade -j $(SIGNOFF_JOBS) --only $$checks --out $(SIGNOFF_OUT)/dsk_top-$$grade || exit 1; \
+	    signoff run signoff/dsk_part.toml -D grade=$$grade -j $(SIGNOFF_JOBS) --only $$checks --out $(SIGNOFF_OUT)/dsk_part-$$grade || exit 1; \
 	done
 
 # An early run takes no pending row, so the top's report is held to signoff/pending here: it fails
 # on any item that the list does not name
 early: $(PART)/placed.def $(TOP)/placed.def
-	signoff run signoff/dsk_part.toml --early $(PART)/placed.def --out $(SIGNOFF_OUT)/dsk_part.early
-	-signoff run signoff/dsk_top.toml --early $(TOP)/placed.def --out $(SIGNOFF_OUT)/dsk_top.early
+	$(MAKE) early-part early-top
+
+# Each level's early run on its placed DEF as it stands, with no prerequisite, so that CI can start
+# it while the same level is routed
+early-part:
+	@test -s $(PART)/placed.def || { echo "MISS $(PART)/placed.def is missing"; exit 1; }
+	signoff run signoff/dsk_part.toml --early $(PART)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dsk_part.early
+
+early-top:
+	@test -s $(TOP)/placed.def || { echo "MISS $(TOP)/placed.def is missing"; exit 1; }
+	-signoff run signoff/dsk_top.toml --early $(TOP)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dsk_top.early
 	$(PYTHON_EXE) checks/early_listed.py $(SIGNOFF_OUT)/dsk_top.early/report.json signoff/pending dsk_top
 
 # The same reading must fail on a copy of the top's report with one item of exceptions failed, which
@@ -404,7 +419,9 @@ check-flow:
 
 # The sign-off's mutants at the top, whose bench holds every module of both levels
 mutants:
-	signoff run signoff/dsk_top.toml --only mutants --out $(SIGNOFF_OUT)/dsk_top.mutants
+	signoff run signoff/dsk_top.toml --only mutants -j $(MUTANTS_JOBS) --out $(SIGNOFF_OUT)/dsk_top.mutants
+
+MUTANTS_JOBS ?= 6
 
 # The bump sites in the top's sign-off configuration against those of its final DEF, since the
 # outline moves them
@@ -429,12 +446,34 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 	LEVEL=dsk_part ODB=$(PART)/final.odb $(PNR) -exit checks/vt_share.tcl
 	LEVEL=dsk_top ODB=$(TOP)/final.odb $(PNR) -exit checks/vt_share.tcl
 
-ci: function mutants bench-cases
+# CI in three lanes side by side: the layout with its checks, the bench group with the bench cases,
+# and the mutants. Each lane's targets print as they end (-Otarget). The layout lane starts each
+# level's early run as soon as that level is placed, beside the stages that follow, because the
+# top's early run takes about an hour.
+ci:
+	$(MAKE) -Otarget -j3 ci-layout ci-function ci-mutants
+
+ci-function: function
+	$(MAKE) bench-cases
+
+ci-mutants: mutants
+
+ci-layout:
+	$(MAKE) $(PART)/placed.odb
+	$(MAKE) -Otarget -j3 early-part final-part synth-top
+	$(MAKE) $(TOP)/placed.odb
+	$(MAKE) -Otarget -j2 ci-early-top ci-routed
+
+ci-early-top:
+	$(MAKE) early-top
+	$(MAKE) early-fault
+
+ci-routed:
 	$(MAKE) final-part final-top
 	$(MAKE) reports-part reports-top
 	$(MAKE) check-flow check-flat check-flat-fault check-clocks check-clocks-fault check-mux check-mux-fault check-util check-util-fault check-bumps \
 	    check-phy-view check-phy-view-fault check-constraints-doc check-constraints-doc-fault equiv equiv-fault check-floorplan check-vt check-faults check-eco-fault check-scan \
-	    check-scan-fault check-scan-top check-scan-top-fault check-x early early-fault proof-mux proof-mux-fault
+	    check-scan-fault check-scan-top check-scan-top-fault check-x proof-mux proof-mux-fault
 
 clean:
 	rm -rf build/dsk_part build/dsk_top build/pins build/phy
