@@ -342,18 +342,22 @@ release-grade:
 # floorplan and scan targets
 SIGNOFF_OUT := build/signoff-ci
 
-# Cores of each sign-off run that CI starts; CI runs three of them beside the layout
-SIGNOFF_JOBS ?= 4
+# Cores of each sign-off run that CI starts beside the layout
+SIGNOFF_JOBS ?= 3
 
-# Coverage at the 6.4 Gb/s grade only: the RTL is the same at both grades, and the bench differs in
-# its clock period alone
+# The bench group of each level at each grade, four runs side by side. Coverage is taken at the top at
+# 6.4 Gb/s only: the top's bench holds every module of both levels, the RTL is the same at both grades,
+# and the bench differs in its clock period alone.
+FUNCTION_RUNS := dsk_top-6400 dsk_part-6400 dsk_top-5600 dsk_part-5600
+
 function: check-grades
 	signoff lock
-	for grade in 6400 5600; do \
-	    checks=lock,design,bench; if [ $$grade = 6400 ]; then checks=$$checks,coverage; fi; \
-	    signoff run signoff/dsk_top.toml -D grade=$$grade -j $(SIGNOFF_JOBS) --only $$checks --out $(SIGNOFF_OUT)/dsk_top-$$grade || exit 1; \
-	    signoff run signoff/dsk_part.toml -D grade=$$grade -j $(SIGNOFF_JOBS) --only $$checks --out $(SIGNOFF_OUT)/dsk_part-$$grade || exit 1; \
-	done
+	$(MAKE) -Otarget -j4 $(addprefix function-,$(FUNCTION_RUNS))
+
+function-%:
+	checks=lock,design,bench; if [ $* = dsk_top-6400 ]; then checks=$$checks,coverage; fi; \
+	    signoff run signoff/$(word 1,$(subst -, ,$*)).toml -D grade=$(word 2,$(subst -, ,$*)) -j $(SIGNOFF_JOBS) \
+	        --only $$checks --out $(SIGNOFF_OUT)/$*
 
 # An early run takes no pending row, so the top's report is held to signoff/pending here: it fails
 # on any item that the list does not name
@@ -449,14 +453,18 @@ check-vt: $(PART)/final.odb $(TOP)/final.odb
 # CI in three lanes side by side: the layout with its checks, the bench group with the bench cases,
 # and the mutants. Each lane's targets print as they end (-Otarget). The layout lane starts each
 # level's early run as soon as that level is placed, beside the stages that follow, because the
-# top's early run takes about an hour.
+# top's early run takes an hour or more.
 ci:
 	$(MAKE) -Otarget -j3 ci-layout ci-function ci-mutants
 
-ci-function: function
-	$(MAKE) bench-cases
+# The bench and mutant lanes yield the processor to the layout lane, whose top early run is the
+# longest step and runs its four audits on one core each
+ci-function:
+	nice -n 10 $(MAKE) function
+	nice -n 10 $(MAKE) bench-cases
 
-ci-mutants: mutants
+ci-mutants:
+	nice -n 10 $(MAKE) mutants
 
 ci-layout:
 	$(MAKE) $(PART)/placed.odb
