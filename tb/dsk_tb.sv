@@ -385,6 +385,33 @@ module dsk_tb;
   // far side takes the write and drops its ack.
   localparam int LANE_WINDOW = 14;
 
+  task automatic open_lanes(int part, int open_at);
+    fork
+      begin
+        while (ring_cycle < open_at) begin
+          @(negedge ring_clk);
+        end
+        lane_demand[part]++;
+        repeat (LANE_WINDOW) @(negedge ring_clk);
+        lane_demand[part]--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_lanes_closed();
+    bit open;
+    open = 1'b1;
+    while (open) begin
+      open = 1'b0;
+      foreach (lane_demand[part]) begin
+        open |= lane_demand[part] > 0;
+      end
+      if (open) begin
+        @(negedge ring_clk);
+      end
+    end
+  endtask
+
   task automatic write_batch(bit gated = 1'b0);
     int          next_free [16];
     int          ids [$];
@@ -404,18 +431,7 @@ module dsk_tb;
         if (next_free[pos] <= slot) begin
           if (gated && pos > 0) begin
             // The request reaches the node pos ring cycles after the first byte leaves the host
-            fork
-              automatic int part = pos - 1;
-              automatic int open_at = slot + pos + 2;
-              begin
-                while (ring_cycle < open_at) begin
-                  @(negedge ring_clk);
-                end
-                lane_demand[part]++;
-                repeat (LANE_WINDOW) @(negedge ring_clk);
-                lane_demand[part]--;
-              end
-            join_none
+            open_lanes(pos - 1, slot + pos + 2);
           end
           ids.push_back(host.post(4'(pos), RING_OP_WRITE, write_list[item].addr, write_list[item].data));
           sent.push_back(write_list[item]);
@@ -816,20 +832,10 @@ module dsk_tb;
   // together, in one phase.
   task automatic write_gated();
     logic [7:0] running;
-    bit         open;
     running = active;
     park(running);
     write_batch(1'b1);
-    open = 1'b1;
-    while (open) begin
-      open = 1'b0;
-      foreach (lane_demand[part]) begin
-        open |= lane_demand[part] > 0;
-      end
-      if (open) begin
-        @(negedge ring_clk);
-      end
-    end
+    wait_lanes_closed();
     unpark(running);
   endtask
 
@@ -922,7 +928,7 @@ module dsk_tb;
     logic [15:0] addr;
   } ring_read_t;
 
-  task automatic read_nodes(ring_read_t items [$], output logic [15:0] values [$]);
+  task automatic read_nodes(ring_read_t items [$], output logic [15:0] values [$], input bit gated = 1'b0);
     int left [$];
     int retries;
     values.delete();
@@ -949,6 +955,9 @@ module dsk_tb;
         end
       end
       foreach (wave[item]) begin
+        if (gated && items[wave[item]].pos > 0) begin
+          open_lanes(items[wave[item]].pos - 1, ring_cycle + host.tx_byte.size() + items[wave[item]].pos + 2);
+        end
         read_ids.push_back(host.post(4'(items[wave[item]].pos), RING_OP_READ, items[wave[item]].addr, 16'h0000));
       end
       if (RING_PACKET_BYTES*wave.size() < fetch_gap + RING_PACKET_BYTES) begin
@@ -1329,6 +1338,72 @@ module dsk_tb;
     end
   endtask
 
+  // A request that moves back after a completed change but before the PHY has counted its 8 cycles of
+  // cu_rate at its request (PHY black-box view). The return comes RETURN_TICKS lane cycles after the
+  // PHY first sees cu_rate at its request, once the sequencer has counted its own 4 cycles of
+  // agreement and has marked the high phy_halted as old. The PHY then keeps phy_halted high for the
+  // new request, and the sequencer must take it as an answer after 96 cycles and change back (Rate
+  // changes). So the change back cannot report its rate before those 96 cycles of the old leg and a
+  // reload of 152 cycles of the new one.
+  localparam int RETURN_TICKS = 4;
+
+  task automatic return_before_resume(int part);
+    int      returns;
+    int      halts;
+    int      limit;
+    bit      old_rate;
+    realtime returned;
+    realtime least;
+    wait_lane(part, agent[part].random.range(80, 240));
+    #(real'(agent[part].random.range(0, 1500)) / 1000.0);
+    returns = agent[part].late_returns;
+    halts = agent[part].halts_raised;
+    old_rate = rate_hi[part];
+    agent[part].returns_late = 1'b1;
+    rate_hi[part] = !old_rate;
+    limit = 0;
+    while (!(agent[part].phy_state == PHY_WAIT_RATE && agent[part].agree_count > 0) && limit < 4000) begin
+      phy_tick(part);
+      limit++;
+    end
+    repeat (RETURN_TICKS - 1) phy_tick(part);
+    rate_hi[part] = old_rate;
+    returned = $realtime;
+
+    // phy_halted stays high until cu_rate shows the old rate again
+    limit = 0;
+    while (cu_rate[part] !== old_rate && limit < 2000) begin
+      phy_tick(part);
+      check_count++;
+      if (phy_halted[part] !== 1'b1) begin
+        tb_error($sformatf("p%0d the PHY lowered phy_halted after a request that moved before its 8 cycles", part));
+        break;
+      end
+      limit++;
+    end
+    least = 96.0*(old_rate ? 2.0*lo_half : 2.0*hi_half) + real'(NPIN)*(old_rate ? 2.0*hi_half : 2.0*lo_half);
+    check_count++;
+    if (cu_rate[part] !== old_rate) begin
+      tb_error($sformatf("p%0d the change back to rate %0d never reported its rate after a request that moved before the PHY resumed",
+                         part, old_rate));
+    end else if ($realtime - returned < least) begin
+      tb_error($sformatf("p%0d the change back reported its rate %0.1f ns after the request, before the old phy_halted could answer it (%0.1f ns)",
+                         part, $realtime - returned, least));
+    end
+    if (agent[part].verbose) begin
+      tb_note($sformatf("p%0d change back to rate %0d reported %0.1f ns after the request moved", part, old_rate,
+                        $realtime - returned));
+    end
+    wait_running(part, "request moved before the PHY resumed");
+    tb_check(agent[part].late_returns == returns + 1 && agent[part].halts_raised == halts + 1,
+             $sformatf("p%0d request moved before the PHY resumed: %0d returns ended, %0d halts", part,
+                       agent[part].late_returns - returns, agent[part].halts_raised - halts));
+    tb_check(cu_rate[part] === old_rate && st_rate[part] === old_rate,
+             $sformatf("p%0d after the change back cu_rate %b st_rate %b, requested %b", part, cu_rate[part],
+                       st_rate[part], old_rate));
+    agent[part].returns_late = 1'b0;
+  endtask
+
   // A rate change that begins in the lead of a window, once cu_shoff shows the next offset: the open
   // window is discarded, and cu_shoff keeps the next offset while the sequencer is busy and returns
   // to the window's offset only when it is idle again (Sweep, "Rate changes inside a sweep")
@@ -1482,6 +1557,7 @@ module dsk_tb;
             withdraw_rate(p, 1'b0);
             switch_rates(p, 1);
           end
+          return_before_resume(p);
           if (p >= 3) begin
             retire_after_switches(p, (p == 3) ? 2 : 5);
           end
@@ -2208,6 +2284,84 @@ module dsk_tb;
     park(8'(1) << part);
   endtask
 
+  // Partitions 0 and 1 change to the low rate, where the drifting pins of group 0 sit four codes off
+  // centre (the high-rate walks moved only their high-rate codes), and sweep group 0 once with drift
+  // on. Ring writes to four low-rate codes then meet the step state that the walk left behind. Each
+  // write must change its own code alone: a change to the high rate and back sends all 152 codes of
+  // both rates, and every one is checked against the model.
+  localparam int LOW_WRITE_PINS [4] = '{2, 77, 113, 151};
+
+  task automatic low_walk_then_writes(int drifting [$], int failed_pins [2]);
+    for (int part = 0; part < 2; part++) begin
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          switch_rates(p, 1);
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    start_sweeps(8'h03, 1'b1);
+    wait_locked(8'h03);
+    stop_sweeps(8'h03, 0, OFFSETS - 1, 1'b1);
+    wait_lanes(8'h03, 2*NPIN);
+    // Pins 0 to 7 carry the beat number and are left out, as in the high-rate walks
+    for (int part = 0; part < 2; part++) begin
+      tb_check(agent[part].drift.pending_count() == 0,
+               $sformatf("p%0d %0d low-rate code updates never left", part, agent[part].drift.pending_count()));
+      for (int pin = 8; pin < MON_SLICES; pin++) begin
+        int moved;
+        bit shifted;
+        moved = agent[part].drift.code[0][pin] - CODE_RESET;
+        shifted = 1'b0;
+        foreach (drifting[item]) begin
+          shifted |= drifting[item] == pin;
+        end
+        if (shifted) begin
+          tb_check(moved == 1 || moved == -1,
+                   $sformatf("p%0d drifting pin %0d moved its low-rate code by %0d in one walk", part, pin, moved));
+        end else if (pin != failed_pins[0] && pin != failed_pins[1]) begin
+          tb_check(moved == 0, $sformatf("p%0d steady pin %0d moved its low-rate code by %0d", part, pin, moved));
+        end
+      end
+      foreach (LOW_WRITE_PINS[item]) begin
+        int pin;
+        int code;
+        pin = LOW_WRITE_PINS[item];
+        code = 30 + 20*item + part;
+        agent[part].drift.code[0][pin] = code;
+        agent[part].drift.pending[pin] = 1'b1;
+        write_list.push_back('{part + 1, REG_CODE_LO + 16'(pin), 16'(code)});
+      end
+    end
+    write_batch();
+    wait_lanes(8'h03, 2*NPIN);
+    for (int part = 0; part < 2; part++) begin
+      tb_check(agent[part].drift.pending_count() == 0,
+               $sformatf("p%0d %0d low-rate code writes sent no update", part, agent[part].drift.pending_count()));
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          switch_rates(p, 2);
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    wait_lanes(8'h03, 2*NPIN);
+    for (int part = 0; part < 2; part++) begin
+      tb_check(agent[part].drift.pending_count() == 0 && agent[part].rate_in_use == 1'b0,
+               $sformatf("p%0d codes not reloaded after the return to the low rate", part));
+    end
+  endtask
+
   task automatic test_drift();
     int drifting [$];
     int steady [$];
@@ -2225,6 +2379,13 @@ module dsk_tb;
       // Failed pins sit far off centre, which would step any other pin
       agent[part].eye_shift[failed_pins[0]] = 4;
       agent[part].eye_shift[failed_pins[1]] = -4;
+      // Low-rate eyes and skews for the walk at the low rate
+      for (int pin = 0; pin < NPIN; pin++) begin
+        agent[part].set_eye(1'b0, pin, 3, 12);
+        if (agent[part].skew_for(1'b0, pin) != 0) begin
+          write_list.push_back('{part + 1, REG_SKEW_LO + 16'(pin), 16'(agent[part].skew_for(1'b0, pin))});
+        end
+      end
     end
     for (int pin = 0; pin < MON_SLICES; pin++) begin
       // Pins 0 to 7 carry the beat number, whose upper nibbles rarely change
@@ -2313,6 +2474,7 @@ module dsk_tb;
     expect_read(1, REG_CODE_HI + 16'(drifting[0]), 16'(CODE_RESET + 3), "drifting pin's code");
     expect_read(1, REG_CODE_HI + 16'(failed_pins[0]), 16'(CODE_RESET), "failed pin's code");
     expect_read(1, REG_CODE_HI + 16'(steady[3]), 16'(CODE_RESET), "steady pin's code");
+    low_walk_then_writes(drifting, failed_pins);
     park(8'h03);
     while (active[LOW_DRIFT_PART]) begin
       @(negedge ring_clk);
@@ -2696,6 +2858,94 @@ module dsk_tb;
     write_batch();
   endtask
 
+  // Every SKEW_HI entry written and read back. Pins 32 apart, whose addresses differ in bit 5 alone,
+  // take values 4 apart, and every value lies in 1 to 8, so an entry that takes the writes of
+  // another pin, or none, reads wrong. The tables keep these values, and the agent's flights follow
+  // them so that the data stays aligned for the rest of the run.
+  function automatic int skew_walk_value(int pin);
+    return 1 + (pin % 8 + 4*((pin / 32) % 2)) % 8;
+  endfunction
+
+  task automatic walk_skew_hi(logic [7:0] parts);
+    ring_read_t  items [$];
+    ring_read_t  refused [$];
+    logic [15:0] values [$];
+    logic [15:0] again [$];
+    bit          repeated [$];
+    int          read_ids [$];
+    int          fetch_ids [$];
+    park(parts);
+    for (int part = 0; part < NPART; part++) begin
+      if (!parts[part]) begin
+        continue;
+      end
+      for (int pin = 0; pin < NPIN; pin++) begin
+        write_list.push_back('{part + 1, REG_SKEW_HI + 16'(pin), 16'(skew_walk_value(pin))});
+        agent[part].datapath.skew[1][pin] = skew_walk_value(pin);
+        agent[part].flight_ui[1][pin] = SKEW_MAX - skew_walk_value(pin);
+      end
+    end
+    write_batch(1'b1);
+
+    // Reads without a wait between pins: each node takes its read, then its fetch after the read's
+    // time at the node, then the next pin's read. Refused pairs are read again in waves.
+    for (int pin = 0; pin < NPIN; pin++) begin
+      int count;
+      count = 0;
+      for (int part = 0; part < NPART; part++) begin
+        if (parts[part]) begin
+          items.push_back('{part + 1, REG_SKEW_HI + 16'(pin)});
+          open_lanes(part, ring_cycle + host.tx_byte.size() + part + 3);
+          read_ids.push_back(host.post(4'(part + 1), RING_OP_READ, REG_SKEW_HI + 16'(pin), 16'h0000));
+          count++;
+        end
+      end
+      if (RING_PACKET_BYTES*count < fetch_gap + RING_PACKET_BYTES) begin
+        host.idle(fetch_gap + RING_PACKET_BYTES - RING_PACKET_BYTES*count);
+      end
+      for (int part = 0; part < NPART; part++) begin
+        if (parts[part]) begin
+          fetch_ids.push_back(host.post(4'(part + 1), RING_OP_FETCH, 16'h0000, 16'h3CC3));
+        end
+      end
+      while (host.tx_byte.size() > 40) begin
+        @(negedge ring_clk);
+      end
+    end
+    foreach (items[item]) begin
+      ring_wait(fetch_ids[item]);
+      ring_wait(read_ids[item]);
+      if (host.by_id[read_ids[item]].ack_back && host.by_id[fetch_ids[item]].ack_back
+          && !host.by_id[read_ids[item]].lost && !host.by_id[fetch_ids[item]].lost) begin
+        values.push_back(host.by_id[fetch_ids[item]].data_back);
+        repeated.push_back(1'b0);
+      end else begin
+        values.push_back(16'h0000);
+        repeated.push_back(1'b1);
+        refused.push_back(items[item]);
+      end
+      host.forget(read_ids[item]);
+      host.forget(fetch_ids[item]);
+    end
+    read_nodes(refused, again, 1'b1);
+    wait_lanes_closed();
+    foreach (items[item]) begin
+      int pin;
+      pin = int'(items[item].addr - REG_SKEW_HI);
+      if (repeated[item]) begin
+        values[item] = again.pop_front();
+      end
+      check_count++;
+      if (values[item] !== 16'(skew_walk_value(pin))) begin
+        tb_error($sformatf("p%0d SKEW_HI walk: pin %0d reads %0d, expected %0d", items[item].pos - 1, pin,
+                           values[item], skew_walk_value(pin)));
+      end
+    end
+    if (agent[0].verbose) begin
+      tb_note($sformatf("SKEW_HI walk: %0d of %0d reads repeated", refused.size(), items.size()));
+    end
+  endtask
+
   // Lane clocks of one partition stopped after the lane cycle that its agent counts as last
   task automatic lane_hold_after(int part, int last);
     while (agent[part].cycle < last - 1) begin
@@ -2910,6 +3160,9 @@ module dsk_tb;
         switch_rates(2*pair + 1, 1);
       end
       walk_registers(parts);
+      if (pair == 0) begin
+        walk_skew_hi(parts);
+      end
       park(parts);
     end
     unpark(8'hFF);
