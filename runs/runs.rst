@@ -472,6 +472,16 @@ means the figure was not taken in that run.
      - 0
      - 7,983 (partition)
      - ``rate-1.rst``
+   * - ci-1
+     - CI of commit ``441d788`` stopped at 10,800 s in the top's early run; ``.ci/run`` of
+       ``49a6f60`` in three lanes, CI PASS in 6,056 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci-1.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
