@@ -34,6 +34,7 @@ dsk_part-5600,power_mw,26.4711
 dsk_part-5600,setup_slack_ns,0.013545
 dsk_part-5600,synth_cells,42928
 dsk_part-5600,timed_endpoints,47129
+dsk_part-5600,wire_length_um,381164
 dsk_part-6400,bench_monitor_slices,38
 dsk_part-6400,bench_read_latency_cycles,5
 dsk_part-6400,bench_sweep_cycles,16384
