@@ -365,14 +365,17 @@ early: $(PART)/placed.def $(TOP)/placed.def
 	$(MAKE) early-part early-top
 
 # Each level's early run on its placed DEF as it stands, with no prerequisite, so that CI can start
-# it while the same level is routed
+# it while the same level is routed. The top's audits of its four modes take up to an hour each
+# and run side by side only with enough cores: at 3 they ran one after another.
+EARLY_JOBS ?= 8
+
 early-part:
 	@test -s $(PART)/placed.def || { echo "MISS $(PART)/placed.def is missing"; exit 1; }
-	signoff run signoff/dsk_part.toml --early $(PART)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dsk_part.early
+	signoff run signoff/dsk_part.toml --early $(PART)/placed.def -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/dsk_part.early
 
 early-top:
 	@test -s $(TOP)/placed.def || { echo "MISS $(TOP)/placed.def is missing"; exit 1; }
-	-signoff run signoff/dsk_top.toml --early $(TOP)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dsk_top.early
+	-signoff run signoff/dsk_top.toml --early $(TOP)/placed.def -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/dsk_top.early
 	$(PYTHON_EXE) checks/early_listed.py $(SIGNOFF_OUT)/dsk_top.early/report.json signoff/pending dsk_top
 
 # The same reading must fail on a copy of the top's report with one item of exceptions failed, which
