@@ -68,4 +68,12 @@ function THREADS=8`` in the same clone, beside the top's whole sign-off at ``-j 
 partition's audits, it took 1,540 s: the three runs without coverage ended after about 12.5
 minutes each, and the top's run with coverage after about 25. The machine's memory in use peaked at
 28.9 GB. With the bench cases the lane now ends at about 35 minutes, well before the top's early run.
-A whole ``.ci/run`` of ``18e4e49`` was not rehearsed.
+A second rehearsal, of commit ``2270955`` (the lanes of ``18e4e49``, with the early runs at the
+bench group's 3 cores), ran beside the top's 5.6 Gb/s sign-off audits and was stopped after 68
+minutes. The bench lane's four runs ended at 18 to 19 minutes and the top's with coverage at 37, the
+mutant lane at 42 (2,477 s), and the layout lane had placed the top at 21 minutes and was in its
+fault cases at 67. But the top's early run, at 3 cores, audited its modes one after another: its
+first audit (``func_hi`` at SS) began at 27 minutes and had not ended 41 minutes later. In the first
+rehearsal, at 4 cores, three audits ran side by side and the run took about 75 minutes. The early
+runs now take 8 cores of their own (``EARLY_JOBS``, commit ``6866860``). The top's early run alone at 8 cores, on the placed DEF of the second
+rehearsal, was started at the end of this record; its time is not in it.

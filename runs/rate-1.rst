@@ -206,3 +206,6 @@ What was not run
   the sign-off's twelve runs, so its gate-level, coverage and mutant checks do not run them.
 * The top's mutant check drew a new survivor in the old-``phy_halted`` wait (``dsk_rate_seq.sv:199``);
   no run was added for it in this session.
+
+The whole runs at 5.6 Gb/s and bench cases for the survivors followed on the same databases
+(``runs/rate-2.rst``).

@@ -482,6 +482,16 @@ means the figure was not taken in that run.
      - -
      - -
      - ``ci-1.rst``
+   * - rate-2
+     - whole sign-off of both levels at 5.6 Gb/s on the layout of ``3b65418``; bench cases for
+       four mutant survivors
+     - signoff +13.5 (partition), top +9.8 (whole run, FAIL on ``levels`` alone)
+     - -
+     - signoff +7.4 (partition), top +15.7
+     - none
+     - 0
+     - 7,983 (partition)
+     - ``rate-2.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.

@@ -72,14 +72,25 @@ dsk_top,sweep_slice_cycles,622592
 dsk_top,synth_cells,11530
 dsk_top,timed_endpoints,77616
 dsk_top,wire_length_um,430285
+dsk_top-5600,bench_monitor_slices,38
+dsk_top-5600,bench_read_latency_cycles,5
+dsk_top-5600,bench_sweep_cycles,16384
+dsk_top-5600,bench_traffic_end_ns,19613
+dsk_top-5600,bench_traffic_start_ns,7685
 dsk_top-5600,cell_area_um2,5173.9
 dsk_top-5600,core_area_um2,165540
 dsk_top-5600,die_area_um2,172468
+dsk_top-5600,excepted_endpoints,71776
+dsk_top-5600,exceptions,27
 dsk_top-5600,hold_slack_ns,0.015698
+dsk_top-5600,max_delays_ns,3.92
 dsk_top-5600,period_ns,0.714
-dsk_top-5600,power_mw,246.675
+dsk_top-5600,power_mw,458.444
 dsk_top-5600,setup_slack_ns,0.009786
+dsk_top-5600,sweep_slice_cycles,622592
 dsk_top-5600,synth_cells,11709
+dsk_top-5600,timed_endpoints,77616
+dsk_top-5600,wire_length_um,431677
 dsk_top-6400,bench_monitor_slices,38
 dsk_top-6400,bench_read_latency_cycles,5
 dsk_top-6400,bench_sweep_cycles,16384
