@@ -35,14 +35,13 @@ one of the sign-off's twelve runs (merge ``b347ec5``, ``tb/README.rst``, Mutants
      - ``ring``
 
 Each run failed on a copy of the RTL with the survivor's change made by hand and passed on the real
-RTL (commands and first failing lines in ``tb/README.rst``). The additions cost about 5.4 s of
-processor time, most of it in ``ring``. ``make bench-cases`` passed all 48 runs again.
+RTL (commands and first failing lines in ``tb/README.rst``). The copies change a whole module or
+table, and the sign-off's draws can be narrower, so they show that the case is reached, not that the
+draw is caught. The additions cost about 5.4 s of processor time, most of it in ``ring``, and ``make
+bench-cases`` passed all 48 runs again.
 
-Each run failed on a copy of the RTL with the survivor's change made by hand and passed on the real
-RTL. The copies change a whole module or table, and the sign-off's draws can be narrower, so they show
-that the case is reached, not that the draw is caught. The top's whole run at 5.6 Gb/s on this bench
-(below) caught 11 by ``rate_switch`` and control 111 by ``drift``. The sign-off's partition mutant check on this
-bench (``signoff run signoff/dsk_part.toml -D grade=6400 --only mutants -j 3 --out
+The top's whole run at 5.6 Gb/s on this bench (below) caught 11 by ``rate_switch`` and control 111
+by ``drift``. The sign-off's partition mutant check on this bench (``signoff run signoff/dsk_part.toml -D grade=6400 --only mutants -j 3 --out
 build/signoff-mut/dsk_part``, 1,770 s) caught 20 (by ``ring``) and left 97:
 
 .. code-block:: text
@@ -71,20 +70,19 @@ Commands, one at a time, on the databases of the layout built from commit ``3b65
 
 The partition's run started at commit ``441d788``, on the bench before the survivors' cases, and
 shared the machine with a rehearsal of CI (``runs/ci-1.rst``). The top's started at commit
-``b347ec5``, on the bench with them, once the partition's had passed, since the top's level check
-reads it.
+``b347ec5``, on the bench with them, while the partition's was still in its audits.
 
 * Partition: SIGNOFF PASS, 28 checks (``runs/signoff/dsk_part-5600.txt``), in 158 minutes. Setup
   +13.5 ps (``fl_data``), hold +7.4 ps (``scan_shift`` at FF), power 26.47 mW (goal 31.5), drop
   0.417% on ``VDD`` and 0.355% on ``VSS``, port skew 20.2 ps against 35.7 over all 1,842 port
   registers, mutants 28 of 30 and 18 of 20 (survivors 5, 12, 95 and 97). The timer's audits took
   most of the time: the last, ``scan_capture`` at SS, ran from the 103rd to the 156th minute.
-
 * Top: SIGNOFF FAIL on ``levels`` alone, 29 checks passed (``runs/signoff/dsk_top-5600.txt``), in
   166 minutes. The run takes the partition's report when it starts (a run of ``levels`` alone
-  passed once the partition's run had ended), and the partition's whole run was still under way then, so the check found only an older ``--only`` run and failed
-  with ``dsk_part: no run of its own has judged this GDS``, and power counted the partitions by their
-  Liberty alone (246.67 mW, which is no block figure). We started the top's run 39 minutes before
+  passed once the partition's run had ended), and the partition's whole run was still under way
+  then. So the check found no passing report and failed with ``dsk_part: no run of its own has
+  judged this GDS``, and power counted the partitions by their Liberty alone (246.67 mW, which is
+  no block figure). We started the top's run 39 minutes before
   the partition's had ended, reading wrongly that the check is made last. Every other check passed:
   setup +9.8 ps (``u_rx0.fl_rptr[3]`` into partition 0, ``func_hi`` at SS), hold +15.7 ps, drop
   0.82% on ``VDD`` and 0.93% on ``VSS``, bench (read latency 5 cycles, full sweep 622,592 cycles),
