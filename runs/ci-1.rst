@@ -26,7 +26,7 @@ the early runs need only the placed database of their level.
 Fix
 ---
 
-``make ci`` now runs three lanes side by side (commit ``49a6f60``, then ``18e4e49``):
+``make ci`` now runs three lanes side by side (commits ``49a6f60``, ``18e4e49`` and ``6866860``):
 
 * the layout lane builds both levels and starts each level's early run as soon as that level is
   placed, beside the routing, ECO stages and checks that follow;
@@ -68,12 +68,20 @@ function THREADS=8`` in the same clone, beside the top's whole sign-off at ``-j 
 partition's audits, it took 1,540 s: the three runs without coverage ended after about 12.5
 minutes each, and the top's run with coverage after about 25. The machine's memory in use peaked at
 28.9 GB. With the bench cases the lane now ends at about 35 minutes, well before the top's early run.
+
 A second rehearsal, of commit ``2270955`` (the lanes of ``18e4e49``, with the early runs at the
 bench group's 3 cores), ran beside the top's 5.6 Gb/s sign-off audits and was stopped after 68
 minutes. The bench lane's four runs ended at 18 to 19 minutes and the top's with coverage at 37, the
 mutant lane at 42 (2,477 s), and the layout lane had placed the top at 21 minutes and was in its
 fault cases at 67. But the top's early run, at 3 cores, audited its modes one after another: its
 first audit (``func_hi`` at SS) began at 27 minutes and had not ended 41 minutes later. In the first
-rehearsal, at 4 cores, three audits ran side by side and the run took about 75 minutes. The early
-runs now take 8 cores of their own (``EARLY_JOBS``, commit ``6866860``). The top's early run alone at 8 cores, on the placed DEF of the second
-rehearsal, was started at the end of this record; its time is not in it.
+rehearsal, at 4 cores, three audits had ended by the time the fourth began, and the run took about
+75 minutes. The early runs now take 8 cores of their own (``EARLY_JOBS``, commit ``6866860``).
+
+On the placed DEF of the second rehearsal, alone on the machine at 8 cores, the top's early run
+was auditing three modes side by side by its 8th minute. ``scan_shift`` at SS ended at its 13th minute
+and ``scan_capture`` began then. The two functional modes' audits had written about 11 MB of their
+results by then and then slowed to about 0.25 MB in 7 minutes, and were still running at
+the 21st minute, when this record was written. The run's total time is not in this record, so a CI
+time with these settings is an estimate: the top is placed at about 21 to 25 minutes, and its early
+run took 50 minutes in the CI run of ``441d788`` and about 75 in the first rehearsal.
