@@ -85,3 +85,11 @@ results by then and then slowed to about 0.25 MB in 7 minutes, and were still ru
 the 21st minute, when this record was written. The run's total time is not in this record, so a CI
 time with these settings is an estimate: the top is placed at about 21 to 25 minutes, and its early
 run took 50 minutes in the CI run of ``441d788`` and about 75 in the first rehearsal.
+
+Landing
+-------
+
+The CI run of the landing at commit ``174f183``, with the settings of ``6866860`` (three lanes, the
+early runs at 8 cores), passed in 4,771 s (about 80 minutes). CI keeps its output only for a run that
+fails, so the time of each lane in that run is not on record. The critical path is still the top's
+early run, which starts when the top is placed, at about 21 to 25 minutes.

@@ -474,7 +474,8 @@ means the figure was not taken in that run.
      - ``rate-1.rst``
    * - ci-1
      - CI of commit ``441d788`` stopped at 10,800 s in the top's early run; ``.ci/run`` of
-       ``49a6f60`` in three lanes, CI PASS in 6,056 s
+       ``49a6f60`` in three lanes, CI PASS in 6,056 s; CI of ``174f183`` (early runs at 8 cores)
+       passed in 4,771 s
      - -
      - -
      - -
