@@ -2362,6 +2362,102 @@ module dsk_tb;
     end
   endtask
 
+  // Low-rate walks stopped by a rate request. A stopped walk leaves its last pin in the step stage,
+  // and a later ring write to another low-rate code must still change that code alone. Partition 0
+  // stops the walk of the group that holds pin 106 at that pin, writes the low-rate code of pin 2 at
+  // the high rate, and the next change to the low rate sends every low-rate code. Where the walk
+  // stands does not show at the ports, so three sweeps place the request one lane cycle apart,
+  // around the cycle at which the walk reaches pin 106. No pin can reach the threshold, so none
+  // steps wherever a walk stops. Pin 106's low-rate code lies at least two from every other code,
+  // so that a code one away from any of them shows.
+  localparam int STOP_PIN = 106;
+  localparam int STOP_CODE = 100;
+  localparam int STOP_WRITE_PIN = 2;
+  // Lane cycles after the group's last word, beyond the pin's place in the group
+  localparam int STOP_DELAYS [3] = '{1, 0, 2};
+
+  task automatic stop_walks(int part);
+    int group;
+    int slice;
+    int close;
+    int limit;
+    int done;
+    group = STOP_PIN / MON_SLICES;
+    slice = STOP_PIN % MON_SLICES;
+    write_list.push_back('{part + 1, REG_DRIFT_THR, 16'hFFF});
+    write_list.push_back('{part + 1, REG_CODE_LO + 16'(STOP_PIN), 16'(STOP_CODE)});
+    agent[part].drift.threshold = 4095;
+    agent[part].drift.code[0][STOP_PIN] = STOP_CODE;
+    agent[part].drift.pending[STOP_PIN] = 1'b1;
+    write_batch();
+    wait_lane(part, 2*NPIN);
+    switch_rates(part, 1);
+
+    foreach (STOP_DELAYS[attempt]) begin
+      // Groups before it at the high rate, the group itself at the low rate
+      if (group == 0) begin
+        switch_rates(part, 1);
+      end
+      start_sweeps(8'(1) << part, 1'b1);
+      wait_locked(8'(1) << part);
+      if (group > 0) begin
+        // The change repeats a window of the group before at the low rate, so it comes late in
+        // that group to keep the sweep short
+        limit = 0;
+        while (!(agent[part].sweep_tracking && agent[part].sweep.group == group - 1
+                 && agent[part].sweep.offset == OFFSETS - 2) && limit < 40000) begin
+          @(negedge ring_clk);
+          limit++;
+        end
+        switch_rates(part, 1);
+      end
+
+      // Request after the group's last word
+      limit = 0;
+      while (!(agent[part].sweep.group == group && agent[part].sweep.offset == OFFSETS - 1
+               && agent[part].sweep.count > 100) && limit < 40000) begin
+        phy_tick(part);
+        limit++;
+      end
+      while (agent[part].sweep.group == group && agent[part].sweep.offset == OFFSETS - 1 && limit < 40000) begin
+        phy_tick(part);
+        limit++;
+      end
+      if (limit == 40000) begin
+        tb_error($sformatf("p%0d group %0d never closed at the low rate", part, group));
+        return;
+      end
+      close = agent[part].commit_queue[agent[part].commit_queue.size() - 1].close_cycle;
+      while (agent[part].cycle < close + slice + STOP_DELAYS[attempt]) begin
+        phy_tick(part);
+      end
+      done = agent[part].switches_done;
+      rate_hi[part] = 1'b1;
+      tb_note($sformatf("p%0d high rate asked %0d lane cycles after the word that closed group %0d", part,
+                        agent[part].cycle - close, group));
+      limit = 0;
+      while (agent[part].switches_done == done && limit < 4000) begin
+        @(negedge ring_clk);
+        limit++;
+      end
+      if (agent[part].switches_done == done) begin
+        tb_error($sformatf("p%0d change after a stopped walk never completed", part));
+        return;
+      end
+
+      // Kept for the next change to the low rate
+      agent[part].drift.code[0][STOP_WRITE_PIN] = 40 + attempt;
+      write_list.push_back('{part + 1, REG_CODE_LO + 16'(STOP_WRITE_PIN), 16'(40 + attempt)});
+      write_batch();
+      stop_sweeps(8'(1) << part, -1, 0, 1'b1);
+    end
+
+    switch_rates(part, 1);
+    wait_lane(part, 2*NPIN);
+    tb_check(agent[part].drift.pending_count() == 0 && agent[part].rate_in_use == 1'b0,
+             $sformatf("p%0d codes not reloaded after the stopped walks", part));
+  endtask
+
   task automatic test_drift();
     int drifting [$];
     int steady [$];
@@ -2475,7 +2571,9 @@ module dsk_tb;
     expect_read(1, REG_CODE_HI + 16'(failed_pins[0]), 16'(CODE_RESET), "failed pin's code");
     expect_read(1, REG_CODE_HI + 16'(steady[3]), 16'(CODE_RESET), "steady pin's code");
     low_walk_then_writes(drifting, failed_pins);
-    park(8'h03);
+    park(8'h02);
+    stop_walks(0);
+    park(8'h01);
     while (active[LOW_DRIFT_PART]) begin
       @(negedge ring_clk);
     end
