@@ -104,6 +104,7 @@ module dsk_tb;
   ring_host  host;
   string     test_name;
   int        seed;
+  int        request_delay;
   bit        lane_clocks_on;
   bit        part_clock_on [NPART];
   realtime   hi_half;
@@ -138,9 +139,13 @@ module dsk_tb;
     fetch_gap = 9;
     random = new(longint'(seed) * 64'd7919 + 64'd17);
     host = new();
+    if (!$value$plusargs("phy_request_delay=%d", request_delay)) begin
+      request_delay = 2;
+    end
     for (int part = 0; part < NPART; part++) begin
       agent[part] = new(part, longint'(seed));
       agent[part].verbose = $test$plusargs("verbose");
+      agent[part].request_delay = request_delay;
     end
   end
 
@@ -3379,7 +3384,7 @@ module dsk_tb;
     int limit;
     limit = 0;
     while (!(agent[part].phy_state == PHY_RUN && agent[part].rate_in_use == rate_hi[part]
-             && agent[part].request_sync[1] == rate_hi[part]) && limit < RESUME_LIMIT) begin
+             && agent[part].phy_request == rate_hi[part]) && limit < RESUME_LIMIT) begin
       @(negedge ring_clk);
       limit++;
     end

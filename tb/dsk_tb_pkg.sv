@@ -199,7 +199,11 @@ package dsk_tb_pkg;
     bit          phy_on_hi;
     bit          rate_in_use;
     bit          rate_target;
-    logic [1:0]  request_sync;
+    logic [3:0]  request_sync;
+    // Stages of the PHY's own request synchronizer, 0 to 3. The agent takes rate_hi at its own clock
+    // edge, so 0 and 1 stage behave alike.
+    int          request_delay;
+    bit          phy_request;
     int          react_left;
     int          react_max;
     int          late_halt_percent;
@@ -391,7 +395,9 @@ package dsk_tb_pkg;
       phy_on_hi = 1'b1;
       rate_in_use = 1'b1;
       rate_target = 1'b1;
-      request_sync = 2'b11;
+      request_sync = 4'b1111;
+      request_delay = 2;
+      phy_request = 1'b1;
       react_max = 5;
       late_halt_percent = 0;
       late_gap_left = 0;
@@ -1397,9 +1403,10 @@ package dsk_tb_pkg;
     localparam int AGREE_CYCLES = 8;
 
     function void phy_rate_control(bit rate_request, bit cu_rate);
-      request_sync = {request_sync[0], rate_request};
+      request_sync = {request_sync[2:0], rate_request};
+      phy_request = (request_delay == 0) ? rate_request : request_sync[request_delay - 1];
       if ((phy_state == PHY_STOPPING || phy_state == PHY_HALTED || phy_state == PHY_WAIT_RATE)
-          && request_sync[1] != rate_target) begin
+          && phy_request != rate_target) begin
         retarget();
       end
       case (phy_state)
@@ -1410,8 +1417,8 @@ package dsk_tb_pkg;
               pause_for_switch = 1'b0;
             end
           end
-          if (request_sync[1] != rate_target && !in_reset) begin
-            rate_target = request_sync[1];
+          if (phy_request != rate_target && !in_reset) begin
+            rate_target = phy_request;
             react_left = random.range(0, react_max);
             phy_state = PHY_STOPPING;
             rate_change_begin();
@@ -1548,14 +1555,14 @@ package dsk_tb_pkg;
 
     // The PHY's request moved before it was committed
     function void retarget();
-      if (request_sync[1] == rate_in_use) begin
+      if (phy_request == rate_in_use) begin
         withdraw_change();
       end else begin
         // The request left the rate in use again
         if (verbose) begin
           tb_note($sformatf("%s rate request renewed in cycle %0d", name, cycle));
         end
-        rate_target = request_sync[1];
+        rate_target = phy_request;
         change_withdrawn = 1'b0;
         if (!change_loose) begin
           drift.reload_all();
