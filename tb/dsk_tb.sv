@@ -273,6 +273,8 @@ module dsk_tb;
     always @(negedge lclk_hi[part]) begin
       if (agent[part] != null && !agents_frozen && agent[part].phy_on_hi) begin
         lane_tick(part, 1'b1);
+      end else if (agent[part] != null && !agents_frozen) begin
+        agent[part].observe_loose(cu_vld[part], cu_pin[part], cu_code[part]);
       end
     end
 

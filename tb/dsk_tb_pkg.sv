@@ -223,6 +223,7 @@ package dsk_tb_pkg;
     int          shoff_holds_checked;
     bit          pending_saved [NPIN];
     int          agree_count;
+    bit          report_waits;
     int          halts_raised;
     int          resume_delay_min;
     int          resume_delay_max;
@@ -404,6 +405,7 @@ package dsk_tb_pkg;
       late_burst_left = 0;
       late_halts = 0;
       agree_count = 0;
+      report_waits = 1'b0;
       halts_raised = 0;
       resume_delay_min = 0;
       resume_delay_max = -1;
@@ -1139,6 +1141,10 @@ package dsk_tb_pkg;
                            drift.code[rate_target][pin]));
       end
       drift.pending[pin] = 1'b0;
+      if (returns_late) begin
+        loose_updates++;
+        loose_last[pin] = int'(cu_code);
+      end
       phy_code[rate_target][pin] = int'(cu_code);
     endfunction
 
@@ -1173,6 +1179,16 @@ package dsk_tb_pkg;
       if (int'(cu_code) != drift.code[0][pin] && int'(cu_code) != drift.code[1][pin]) begin
         tb_error($sformatf("%s code update of pin %0d carries %0d, which is neither rate's code (%0d, %0d)",
                            name, pin, cu_code, drift.code[0][pin], drift.code[1][pin]));
+      end
+    endfunction
+
+    // The PHY must take every update that the block sends. While it waits at the low rate in a
+    // loose change the block may be reloading at the high one, so the bench also samples the port
+    // on the high-rate edges between the PHY's own (an update seen twice in a row counts once).
+    function void observe_loose(bit cu_vld, logic [7:0] cu_pin, logic [6:0] cu_code);
+      if (change_loose && !phy_on_hi && outputs_defined()
+          && (phy_state == PHY_HALTED || phy_state == PHY_WAIT_RATE)) begin
+        check_loose_update(cu_vld, cu_pin, cu_code);
       end
     endfunction
 
@@ -1464,6 +1480,14 @@ package dsk_tb_pkg;
         PHY_WAIT_RATE: begin
           agree_count = (cu_rate === rate_target) ? agree_count + 1 : 0;
           if (agree_count == 1) begin
+            report_waits = 1'b1;
+            resume_left = resume_delay();
+          end
+          // A move of rate_hi that the PHY has not yet taken in can meet a cu_rate that already shows
+          // the rate other than the block's newer request, which is the PHY's older one. The new rate
+          // counts as reported only once the PHY's request has caught up with its input.
+          if (agree_count > 0 && report_waits && rate_request == rate_target) begin
+            report_waits = 1'b0;
             if (shoff_hold_armed) begin
               // The sequencer is idle only from the cycle after DONE, so cu_shoff still shows the
               // offset that it showed when the change began
@@ -1476,7 +1500,6 @@ package dsk_tb_pkg;
               end
             end
             rate_change_reported();
-            resume_left = resume_delay();
           end
           if (agree_count == AGREE_CYCLES) begin
             phy_state = PHY_RESUMING;
@@ -1544,6 +1567,13 @@ package dsk_tb_pkg;
       end
       code_old_rate_until = cycle + 8;
       drift.reload_all();
+      // The reload that a returned request ends on may have begun before the return
+      if (returns_late) begin
+        loose_updates = 0;
+        foreach (loose_last[pin]) begin
+          loose_last[pin] = -1;
+        end
+      end
       if (sweep_tracking) begin
         sweep_before_change = new();
         sweep_before_change.copy_from(sweep);
@@ -1588,12 +1618,8 @@ package dsk_tb_pkg;
       phy_on_hi = rate_in_use;
       if (returns_late && !change_loose) begin
         change_loose = 1'b1;
-        loose_updates = 0;
         loose_prev_vld = 1'b0;
         pointer_known = 1'b0;
-        foreach (loose_last[pin]) begin
-          loose_last[pin] = -1;
-        end
       end
       if (!change_loose) begin
         foreach (pending_saved[pin]) begin
