@@ -243,6 +243,17 @@ module dsk_tb;
     ring_din_frm = 1'b0;
   end
 
+  // Minimum hold of each rate_hi level
+  localparam int RATE_HOLD_CYCLES = 8;
+
+  bit      rate_moved [NPART];
+  realtime rate_moved_at [NPART];
+  bit      rate_hold_waived [NPART];
+
+  function automatic realtime rate_hold_ns();
+    return real'(RATE_HOLD_CYCLES) * 2.0 * lo_half;
+  endfunction
+
   // PHY and scoreboard of each partition, on the lane clock that the PHY uses
   realtime halt_at [NPART];
 
@@ -282,6 +293,18 @@ module dsk_tb;
       if (agent[part] != null && !agents_frozen && !agent[part].phy_on_hi) begin
         lane_tick(part, 1'b0);
       end
+    end
+
+    // The controller holds each level of rate_hi for at least 8 low-rate lane cycles (Rate changes).
+    // The rule is on the functional modes, so the random inputs of test_mode are left out.
+    always @(rate_hi[part]) begin
+      if (rate_moved[part] && !test_mode && !rate_hold_waived[part]
+          && $realtime - rate_moved_at[part] < rate_hold_ns() - 0.001) begin
+        tb_error($sformatf("p%0d rate_hi moved %0.3f ns after its last move, the minimum hold is %0.3f ns", part,
+                           $realtime - rate_moved_at[part], rate_hold_ns()));
+      end
+      rate_moved[part] = 1'b1;
+      rate_moved_at[part] = $realtime;
     end
 
     // No valid word may pass the clock switch
@@ -1343,7 +1366,11 @@ module dsk_tb;
     end else begin
       repeat (3) phy_cycle(part);
     end
+    // These returns were written before the minimum hold of rate_hi. The one right after the request
+    // always breaks it, and one after a quick halt can, so the hold check is waived for the return.
+    rate_hold_waived[part] = 1'b1;
     rate_hi[part] = ~rate_hi[part];
+    #0 rate_hold_waived[part] = 1'b0;
     limit = 0;
     while (agent[part].withdrawals == done && limit < 4000) begin
       @(negedge ring_clk);
@@ -3844,6 +3871,89 @@ module dsk_tb;
     checks_required = 20000;
   endtask
 
+  // A request that moves at the minimum hold. The first move comes a set number of low-rate cycles
+  // after the request, plus a random part of one, so that over the cases it falls in every state of
+  // the change. Each further move follows the last by the minimum hold plus a random part of a
+  // high-rate cycle.
+  task automatic toggle_rate(int part, int first_hold, int moves, int delay);
+    realtime low_cycle;
+    low_cycle = 2.0*lo_half;
+    wait_lane(part, agent[part].random.range(80, 240));
+    agent[part].request_delay = delay;
+    #(real'(agent[part].random.range(0, 1500)) / 1000.0);
+    rate_hi[part] = ~rate_hi[part];
+    #(real'(first_hold)*low_cycle + real'(agent[part].random.range(0, 999))*low_cycle/1000.0);
+    for (int move = 0; move < moves; move++) begin
+      rate_hi[part] = ~rate_hi[part];
+      if (move < moves - 1) begin
+        #(rate_hold_ns() + real'(agent[part].random.range(0, 999))*2.0*hi_half/1000.0);
+      end
+    end
+    if (agent[part].verbose) begin
+      tb_note($sformatf("p%0d %0d moves after %0d low-rate cycles, PHY delay %0d, request ends at %0d", part, moves,
+                        first_hold, delay, rate_hi[part]));
+    end
+    wait_running(part, $sformatf("request moved %0d times from %0d low-rate cycles", moves, first_hold));
+    check_count++;
+    if (cu_rate[part] !== rate_hi[part] || st_rate[part] !== rate_hi[part]) begin
+      tb_error($sformatf("p%0d after %0d moves from %0d low-rate cycles: cu_rate %b st_rate %b, requested %b", part,
+                         moves, first_hold, cu_rate[part], st_rate[part], rate_hi[part]));
+    end
+  endtask
+
+  // Requests that move at the minimum hold through every state of a change, in partitions 0 to 3
+  // under read traffic, with the PHY's request synchronizer at 2 and 3 stages in turn. A PHY of 0 or 1
+  // stage (+phy_request_delay) fails on this RTL, see the testbench README (Misses).
+  localparam int TOGGLE_CASES = 16;
+
+  task automatic test_rate_toggle();
+    int first_holds [TOGGLE_CASES];
+    bit delay_fixed;
+    delay_fixed = $test$plusargs("phy_request_delay=");
+    first_holds = '{8, 9, 10, 11, 12, 13, 14, 16, 20, 30, 60, 100, 140, 155, 165, 175};
+    bring_up(24, 8, 1'b1);
+    park(8'hF0);
+    for (int part = 0; part < 4; part++) begin
+      agent[part].beat_check = 1'b1;
+      agent[part].parity_error_percent = 2;
+      agent[part].late_halt_percent = 40;
+      agent[part].returns_late = 1'b1;
+      agent[part].resume_delay_min = 0;
+      agent[part].resume_delay_max = 64;
+      distinct_low_codes(part);
+    end
+    write_batch();
+    all_traffic(TRAFFIC_CONTINUOUS);
+    for (int part = 0; part < 4; part++) begin
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          for (int item = 0; item < TOGGLE_CASES; item++) begin
+            toggle_rate(p, first_holds[(item + 4*p) % TOGGLE_CASES], agent[p].random.range(2, 22),
+                        delay_fixed ? request_delay : 2 + (item + p) % 2);
+          end
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    quiesce(active);
+    for (int part = 0; part < 4; part++) begin
+      tb_check(agent[part].beat_queue.size() == 0,
+               $sformatf("p%0d %0d beats never reached dq_", part, agent[part].beat_queue.size()));
+      tb_check(cu_rate[part] === rate_hi[part] && st_rate[part] === rate_hi[part],
+               $sformatf("p%0d ends at cu_rate %b st_rate %b, requested %b", part, cu_rate[part], st_rate[part],
+                         rate_hi[part]));
+      tb_note($sformatf("p%0d %0d changes, %0d returned requests, %0d withdrawn, %0d halts, %0d beats, %0d code updates",
+                        part, agent[part].switches_done, agent[part].late_returns, agent[part].withdrawals,
+                        agent[part].halts_raised, agent[part].beats_received, agent[part].cu_updates));
+    end
+    checks_required = 40000;
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -3866,6 +3976,7 @@ module dsk_tb;
       "halt_answer": test_halt_answer();
       "drift_cut": test_drift_cut();
       "dwell_write": test_dwell_write();
+      "rate_toggle": test_rate_toggle();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
