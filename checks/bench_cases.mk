@@ -2,7 +2,7 @@
 # The slice counts come from a copy of the package under CASES_DIR, so rtl/ is never touched.
 # BENCH_RTL names another folder of the same RTL files to run them on instead.
 
-BENCH_CASES := rate_return halt_answer drift_cut dwell_write rate_switch offset_lead drift dwell_max
+BENCH_CASES := rate_return halt_answer drift_cut dwell_write rate_toggle rate_switch offset_lead drift dwell_max
 BENCH_SLICES := 38 76 152
 BENCH_PERIODS := 0.625 0.714
 BENCH_RTL ?= rtl
