@@ -257,16 +257,7 @@ module dsk_tb;
   // PHY and scoreboard of each partition, on the lane clock that the PHY uses
   realtime halt_at [NPART];
 
-  // A PHY that moves to the high rate in a tick on a low-rate edge must not tick again on the
-  // high-rate edge next to it. The two edges can lie a few ps apart, because the high-rate half
-  // period is rounded to the time precision.
-  realtime ticked_at [NPART] = '{default: -1.0};
-
   function automatic void lane_tick(int part, bit on_hi);
-    if ($realtime - ticked_at[part] < hi_half) begin
-      return;
-    end
-    ticked_at[part] = $realtime;
     agent[part].tick(on_hi, lane_rst_n[part], rate_hi[part], dq_data[part], dq_vld[part], st_perr[part],
                      st_hold[part], st_rate[part], st_busy[part], cu_vld[part], cu_pin[part], cu_code[part],
                      cu_shoff[part], cu_rate[part]);
