@@ -286,7 +286,7 @@ module dsk_tb;
       end
     end
 
-    // The controller holds each level of rate_hi for at least 8 low-rate lane cycles (Rate changes).
+    // The controller holds each level of rate_hi for at least 8 low-rate lane cycles.
     // The rule is on the functional modes, so the random inputs of test_mode are left out.
     always @(rate_hi[part]) begin
       if (rate_moved[part] && !test_mode && !rate_hold_waived[part]
