@@ -430,10 +430,6 @@ the high rate), which the PHY sees as well. The exchange runs as follows.
 #. The PHY, once ``cu_rate_pN`` has equalled its request for 8 lane cycles, lowers
    ``phy_halted_pN`` within 64 lane cycles and resumes at the new rate.
 
-The controller must hold each level of ``rate_hi_pN`` for at least 8 cycles of the low-rate lane
-clock (11.4 ns at 5.6 Gb/s, 10.0 ns at 6.4 Gb/s), including a request that moves again before the
-change is done.
-
 A change from the high to the low rate takes about 230 ns at 5.6 Gb/s without the PHY's own part.
 Every step counts lane cycles, so at 6.4 Gb/s it takes the same number of cycles and some 12% less
 time. A request that returns to the rate in use before the switch ends the change, ``cu_rate_pN``

@@ -144,8 +144,7 @@ North edge
      - 1
      - in
      - async
-     - Rate request, 1 for high. Bounded to 700 ps, no hold check. Each level must be held for at
-       least 8 cycles of the low-rate lane clock, also while a change is under way.
+     - Rate request, 1 for high. Bounded to 700 ps, no hold check.
    * - ``fl_data``
      - 24
      - out

@@ -689,12 +689,6 @@ port register), and the PHY, which needs 8 equal cycles, stays halted. ``st_rate
 rate in use. After DONE the sequencer sees the request differ from the new rate and changes back as
 a normal change, and the PHY's ``phy_halted``, still high, answers it.
 
-The controller holds each level of ``rate_hi`` for at least 8 cycles of the low-rate lane clock
-(11.4 ns at 5.6 Gb/s, 10.0 ns at 6.4 Gb/s). A request that moved every cycle could show the PHY a
-``cu_rate`` equal to its request in every cycle, where its synchronizer is one cycle shorter or longer
-than ours, and it would resume on a clock that is being switched. With each level held for 5 cycles or
-more the two synchronizers disagree only in the few cycles after a move, never for 8 in a row.
-
 The PHY lowers ``phy_halted`` up to 64 cycles after it has counted its 8 cycles, so a request that
 follows a change closely can meet a ``phy_halted`` that is still high from that change. The
 sequencer counts the consecutive cycles in which ``cu_rate`` equals the synchronized request. The
