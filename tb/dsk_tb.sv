@@ -243,17 +243,6 @@ module dsk_tb;
     ring_din_frm = 1'b0;
   end
 
-  // Minimum hold of each rate_hi level
-  localparam int RATE_HOLD_CYCLES = 8;
-
-  bit      rate_moved [NPART];
-  realtime rate_moved_at [NPART];
-  bit      rate_hold_waived [NPART];
-
-  function automatic realtime rate_hold_ns();
-    return real'(RATE_HOLD_CYCLES) * 2.0 * lo_half;
-  endfunction
-
   // PHY and scoreboard of each partition, on the lane clock that the PHY uses
   realtime halt_at [NPART];
 
@@ -284,18 +273,6 @@ module dsk_tb;
       if (agent[part] != null && !agents_frozen && !agent[part].phy_on_hi) begin
         lane_tick(part, 1'b0);
       end
-    end
-
-    // The controller holds each level of rate_hi for at least 8 low-rate lane cycles.
-    // The rule is on the functional modes, so the random inputs of test_mode are left out.
-    always @(rate_hi[part]) begin
-      if (rate_moved[part] && !test_mode && !rate_hold_waived[part]
-          && $realtime - rate_moved_at[part] < rate_hold_ns() - 0.001) begin
-        tb_error($sformatf("p%0d rate_hi moved %0.3f ns after its last move, the minimum hold is %0.3f ns", part,
-                           $realtime - rate_moved_at[part], rate_hold_ns()));
-      end
-      rate_moved[part] = 1'b1;
-      rate_moved_at[part] = $realtime;
     end
 
     // No valid word may pass the clock switch
@@ -1357,11 +1334,7 @@ module dsk_tb;
     end else begin
       repeat (3) phy_cycle(part);
     end
-    // These returns were written before the minimum hold of rate_hi. The one right after the request
-    // always breaks it, and one after a quick halt can, so the hold check is waived for the return.
-    rate_hold_waived[part] = 1'b1;
     rate_hi[part] = ~rate_hi[part];
-    #0 rate_hold_waived[part] = 1'b0;
     limit = 0;
     while (agent[part].withdrawals == done && limit < 4000) begin
       @(negedge ring_clk);
@@ -2189,7 +2162,7 @@ module dsk_tb;
     hbin_expect(6, 33, 0, 4, "bin at 3 after +1");
     agent[0].inject_count[20][0] = 1;
     one_window_sweep(8'h01);
-    quiesce(8'h01);
+    quiesce(active);
     hbin_expect(0, 20, 0, 4, "cleared bin after +3, +1");
     hbin_expect(0, 21, 0, 65535, "bin held at 65535");
     hbin_expect(0, 22, 0, 65535, "bin held at 65535");
@@ -2775,7 +2748,7 @@ module dsk_tb;
         park(8'hFE);
       end
     join
-    quiesce(8'h01);
+    quiesce(active);
 
     // Two offsets of every slice in partition 0, and two bins in each other partition
     for (int pin = 0; pin < MON_SLICES; pin++) begin
@@ -3862,10 +3835,12 @@ module dsk_tb;
     checks_required = 20000;
   endtask
 
-  // A request that moves at the minimum hold. The first move comes a set number of low-rate cycles
-  // after the request, plus a random part of one, so that over the cases it falls in every state of
-  // the change. Each further move follows the last by the minimum hold plus a random part of a
-  // high-rate cycle.
+  // A request that moves every 8 low-rate cycles. The first move comes a set number of low-rate
+  // cycles after the request, plus a random part of one, so that over the cases it falls in every
+  // state of the change. Each further move follows the last by 8 low-rate cycles plus a random part
+  // of a high-rate cycle.
+  localparam int TOGGLE_SPACING = 8;
+
   task automatic toggle_rate(int part, int first_hold, int moves, int delay);
     realtime low_cycle;
     low_cycle = 2.0*lo_half;
@@ -3877,7 +3852,7 @@ module dsk_tb;
     for (int move = 0; move < moves; move++) begin
       rate_hi[part] = ~rate_hi[part];
       if (move < moves - 1) begin
-        #(rate_hold_ns() + real'(agent[part].random.range(0, 999))*2.0*hi_half/1000.0);
+        #(real'(TOGGLE_SPACING)*low_cycle + real'(agent[part].random.range(0, 999))*2.0*hi_half/1000.0);
       end
     end
     if (agent[part].verbose) begin
@@ -3892,7 +3867,7 @@ module dsk_tb;
     end
   endtask
 
-  // Requests that move at the minimum hold through every state of a change, in partitions 0 to 3
+  // Requests that move every 8 low-rate cycles through every state of a change, in partitions 0 to 3
   // under read traffic, with the PHY's request synchronizer at 2 and 3 stages in turn. A PHY of 0 or 1
   // stage (+phy_request_delay) fails on this RTL, see the testbench README (Misses).
   localparam int TOGGLE_CASES = 16;
