@@ -3920,6 +3920,75 @@ module dsk_tb;
     checks_required = 40000;
   endtask
 
+  // A request in partition 0 that moves in every lane cycle of the new leg for FLUTTER_MOVES cycles,
+  // from the rise of phy_halted or from 12 old-leg cycles after it (SWITCH), and then rests at the old
+  // or the new rate
+  localparam int FLUTTER_MOVES = 40;
+
+  task automatic flutter_rate(bit from_switch, bit settle_new);
+    bit      old_rate;
+    realtime old_period;
+    realtime start;
+    int      limit;
+    wait_lane(0, agent[0].random.range(80, 240));
+    old_rate = rate_hi[0];
+    old_period = old_rate ? 2.0*hi_half : 2.0*lo_half;
+    rate_hi[0] = !old_rate;
+    limit = 0;
+    while (!agent[0].halted_out && limit < 400) begin
+      phy_tick(0);
+      limit++;
+    end
+    if (from_switch) begin
+      start = halt_at[0] + 12.0*old_period;
+      if (start > $realtime) begin
+        #(start - $realtime);
+      end
+    end
+    for (int move = 0; move < FLUTTER_MOVES; move++) begin
+      if (old_rate) begin
+        @(negedge lclk_lo[0]);
+      end else begin
+        @(negedge lclk_hi[0]);
+      end
+      #(0.05) rate_hi[0] = ~rate_hi[0];
+    end
+    rate_hi[0] = old_rate ^ settle_new;
+    if (agent[0].verbose) begin
+      tb_note($sformatf("p0 request rests at rate %0d after %0d moves", rate_hi[0], FLUTTER_MOVES));
+    end
+    wait_running(0, $sformatf("request moved every cycle from %s", from_switch ? "SWITCH" : "the halt"));
+    check_count++;
+    if (cu_rate[0] !== rate_hi[0] || st_rate[0] !== rate_hi[0]) begin
+      tb_error($sformatf("p0 after a request that moved every cycle: cu_rate %b st_rate %b, requested %b",
+                         cu_rate[0], st_rate[0], rate_hi[0]));
+    end
+  endtask
+
+  // Requests that move in every lane cycle through SWITCH and RELOAD, in partition 0 under read
+  // traffic. This RTL fails it, see the testbench README (Misses).
+  localparam int FLUTTER_CHANGES = 8;
+
+  task automatic test_rate_flutter();
+    bring_up(24, 8, 1'b1);
+    park(8'hFE);
+    agent[0].beat_check = 1'b1;
+    agent[0].parity_error_percent = 2;
+    agent[0].returns_late = 1'b1;
+    distinct_low_codes(0);
+    write_batch();
+    all_traffic(TRAFFIC_CONTINUOUS);
+    for (int change = 0; change < FLUTTER_CHANGES; change++) begin
+      flutter_rate(change < FLUTTER_CHANGES/2, change % 2 == 0);
+    end
+    quiesce(active);
+    tb_check(agent[0].beat_queue.size() == 0, $sformatf("p0 %0d beats never reached dq_", agent[0].beat_queue.size()));
+    tb_note($sformatf("p0 %0d changes, %0d returned requests, %0d withdrawn, %0d halts, %0d beats, %0d code updates",
+                      agent[0].switches_done, agent[0].late_returns, agent[0].withdrawals, agent[0].halts_raised,
+                      agent[0].beats_received, agent[0].cu_updates));
+    checks_required = 100000;
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -3943,6 +4012,7 @@ module dsk_tb;
       "drift_cut": test_drift_cut();
       "dwell_write": test_dwell_write();
       "rate_toggle": test_rate_toggle();
+      "rate_flutter": test_rate_flutter();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
