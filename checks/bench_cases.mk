@@ -6,6 +6,10 @@ BENCH_CASES := rate_return halt_answer drift_cut dwell_write rate_toggle rate_sw
 BENCH_SLICES := 38 76 152
 BENCH_PERIODS := 0.625 0.714
 BENCH_RTL ?= rtl
+
+# Listed misses, as run:period:slices[:plusarg...], each at a period and slice count where it was seen
+# failing. They are open defects of the rate change, kept as runs that must fail (testbench README, Misses).
+BENCH_MISSES := rate_toggle:0.625:38:+phy_request_delay=1 rate_flutter:0.625:38
 CASES_DIR ?= build/bench-cases
 
 # Two simulator threads a run, so THREADS / 2 runs side by side
@@ -15,6 +19,12 @@ BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 case_rtl = $(patsubst $(BENCH_RTL)/dsk_pkg.sv,$(CASES_DIR)/s$(1)/dsk_pkg.sv,$(patsubst rtl/%,$(BENCH_RTL)/%,$(TOP_RTL)))
 CASE_LOGS := $(foreach slices,$(BENCH_SLICES),$(foreach period,$(BENCH_PERIODS),\
 	$(foreach test,$(BENCH_CASES),$(CASES_DIR)/s$(slices)/$(test)-$(period).log)))
+
+miss_field = $(word $(2),$(subst :, ,$(1)))
+miss_args = $(wordlist 4,99,$(subst :, ,$(1)))
+miss_log = $(CASES_DIR)/s$(call miss_field,$(1),3)/miss-$(call miss_field,$(1),1)$(subst =,,$(subst +,-,$(call miss_args,$(1))))-$(call miss_field,$(1),2).log
+MISS_LOGS := $(foreach miss,$(BENCH_MISSES),$(call miss_log,$(miss)))
+CASE_SLICES := $(sort $(BENCH_SLICES) $(foreach miss,$(BENCH_MISSES),$(call miss_field,$(miss),3)))
 
 .PRECIOUS: $(CASES_DIR)/s%/dsk_pkg.sv
 
@@ -34,19 +44,37 @@ endef
 $(foreach slices,$(BENCH_SLICES),$(foreach period,$(BENCH_PERIODS),$(foreach test,$(BENCH_CASES),\
 	$(eval $(call case_run,$(slices),$(test),$(period))))))
 
+# A listed miss is judged from its log, so its recipe never stops the other runs
+define miss_run
+$(call miss_log,$(1)): $(CASES_DIR)/s$(call miss_field,$(1),3)/files.f FORCE
+	@$$(call simulate_bench,$$<,dsk_tb,+test=$(call miss_field,$(1),1) +period_ns=$(call miss_field,$(1),2) $(call miss_args,$(1)),1,2) > $$@ 2>&1; true
+endef
+$(foreach miss,$(BENCH_MISSES),$(eval $(call miss_run,$(miss))))
+
 # Every run must end with its pass line. The table gives each run's last line and the figures that
-# the runs print (read latency, rate change times, full sweep length).
+# the runs print (read latency, rate change times, full sweep length). A listed miss must end with the
+# bench's own fail line, and a watchdog or a missing verdict counts against it as much as a pass does.
 bench-cases:
 	@mkdir -p $(CASES_DIR)
-	@rm -f $(CASE_LOGS)
-	@for slices in $(BENCH_SLICES); do $(MAKE) --no-print-directory $(CASES_DIR)/s$$slices/files.f || exit 1; done
-	-@$(MAKE) --no-print-directory -k -j$(CASES_JOBS) $(CASE_LOGS) > $(CASES_DIR)/make.log 2>&1
+	@rm -f $(CASE_LOGS) $(MISS_LOGS)
+	@for slices in $(CASE_SLICES); do $(MAKE) --no-print-directory $(CASES_DIR)/s$$slices/files.f || exit 1; done
+	-@$(MAKE) --no-print-directory -k -j$(CASES_JOBS) $(CASE_LOGS) $(MISS_LOGS) > $(CASES_DIR)/make.log 2>&1
 	@failed=0; for log in $(CASE_LOGS); do \
 	    last=$$(tail -1 $$log 2>/dev/null | cut -c1-150); \
 	    figures=$$(grep -hoE '^FIGURE [a-z_]+ [0-9.]+|(sweep_cycles|read_latency_cycles) [0-9]+' $$log 2>/dev/null | sed 's/^FIGURE //' | tr '\n' ' '); \
 	    printf '%-44s %s %s\n' "$$log" "$$last" "$$figures"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
-	echo "bench cases: $$failed of $(words $(CASE_LOGS)) runs failed (BENCH_RTL=$(BENCH_RTL))"; [ $$failed -eq 0 ]
+	listed=0; unlisted=0; for log in $(MISS_LOGS); do \
+	    last=$$(tail -1 $$log 2>/dev/null | cut -c1-150); \
+	    case "$$last" in \
+	        "BENCH FAIL:"*watchdog*) verdict="LISTED MISS DID NOT FAIL AS LISTED"; unlisted=$$((unlisted + 1));; \
+	        "BENCH FAIL:"*) verdict="listed miss"; listed=$$((listed + 1));; \
+	        *) verdict="LISTED MISS DID NOT FAIL AS LISTED"; unlisted=$$((unlisted + 1));; \
+	    esac; \
+	    printf '%-60s %s: %s\n' "$$log" "$$verdict" "$${last:-no log}"; \
+	done; \
+	echo "bench cases: $$failed of $(words $(CASE_LOGS)) runs failed, $$listed of $(words $(MISS_LOGS)) listed misses failed as listed (BENCH_RTL=$(BENCH_RTL))"; \
+	[ $$failed -eq 0 ] && [ $$unlisted -eq 0 ]
 
 .PHONY: bench-cases
