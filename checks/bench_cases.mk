@@ -10,6 +10,10 @@ BENCH_RTL ?= rtl
 # Listed misses, as run:period:slices[:plusarg...], each at a period and slice count where it was seen
 # failing. They are open defects of the rate change, kept as runs that must fail (testbench README, Misses).
 BENCH_MISSES := rate_toggle:0.625:38:+phy_request_delay=1 rate_flutter:0.625:38
+
+# Both misses were seen to fail first on the rate that st_rate shows against cu_rate, once the PHY
+# had resumed before the change was done. Any other first error is a new failure.
+MISS_FIRST := first: p[0-9] st_rate [01] differs from cu_rate [01]$$
 CASES_DIR ?= build/bench-cases
 
 # Two simulator threads a run, so THREADS / 2 runs side by side
@@ -67,12 +71,13 @@ bench-cases:
 	done; \
 	listed=0; unlisted=0; for log in $(MISS_LOGS); do \
 	    last=$$(tail -1 $$log 2>/dev/null | cut -c1-150); \
-	    case "$$last" in \
-	        "BENCH FAIL:"*watchdog*) verdict="LISTED MISS DID NOT FAIL AS LISTED"; unlisted=$$((unlisted + 1));; \
-	        "BENCH FAIL:"*) verdict="listed miss"; listed=$$((listed + 1));; \
-	        *) verdict="LISTED MISS DID NOT FAIL AS LISTED"; unlisted=$$((unlisted + 1));; \
-	    esac; \
-	    printf '%-60s %s: %s\n' "$$log" "$$verdict" "$${last:-no log}"; \
+	    last="$${last:-no log}"; \
+	    if printf '%s\n' "$$last" | grep -Eq '^BENCH FAIL: [0-9]+ errors, $(MISS_FIRST)'; then \
+	        verdict="listed miss"; listed=$$((listed + 1)); \
+	    else \
+	        verdict="LISTED MISS DID NOT FAIL AS LISTED"; unlisted=$$((unlisted + 1)); \
+	    fi; \
+	    printf '%-60s %s: %s\n' "$$log" "$$verdict" "$$last"; \
 	done; \
 	echo "bench cases: $$failed of $(words $(CASE_LOGS)) runs failed, $$listed of $(words $(MISS_LOGS)) listed misses failed as listed (BENCH_RTL=$(BENCH_RTL))"; \
 	[ $$failed -eq 0 ] && [ $$unlisted -eq 0 ]
