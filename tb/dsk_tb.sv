@@ -104,6 +104,7 @@ module dsk_tb;
   ring_host  host;
   string     test_name;
   int        seed;
+  int        request_delay;
   bit        lane_clocks_on;
   bit        part_clock_on [NPART];
   realtime   hi_half;
@@ -138,9 +139,13 @@ module dsk_tb;
     fetch_gap = 9;
     random = new(longint'(seed) * 64'd7919 + 64'd17);
     host = new();
+    if (!$value$plusargs("phy_request_delay=%d", request_delay)) begin
+      request_delay = 2;
+    end
     for (int part = 0; part < NPART; part++) begin
       agent[part] = new(part, longint'(seed));
       agent[part].verbose = $test$plusargs("verbose");
+      agent[part].request_delay = request_delay;
     end
   end
 
@@ -259,6 +264,8 @@ module dsk_tb;
     always @(negedge lclk_hi[part]) begin
       if (agent[part] != null && !agents_frozen && agent[part].phy_on_hi) begin
         lane_tick(part, 1'b1);
+      end else if (agent[part] != null && !agents_frozen) begin
+        agent[part].observe_loose(cu_vld[part], cu_pin[part], cu_code[part]);
       end
     end
 
@@ -2155,7 +2162,7 @@ module dsk_tb;
     hbin_expect(6, 33, 0, 4, "bin at 3 after +1");
     agent[0].inject_count[20][0] = 1;
     one_window_sweep(8'h01);
-    quiesce(8'h01);
+    quiesce(active);
     hbin_expect(0, 20, 0, 4, "cleared bin after +3, +1");
     hbin_expect(0, 21, 0, 65535, "bin held at 65535");
     hbin_expect(0, 22, 0, 65535, "bin held at 65535");
@@ -2362,6 +2369,102 @@ module dsk_tb;
     end
   endtask
 
+  // Low-rate walks stopped by a rate request. A stopped walk leaves its last pin in the step stage,
+  // and a later ring write to another low-rate code must still change that code alone. Partition 0
+  // stops the walk of the group that holds pin 106 at that pin, writes the low-rate code of pin 2 at
+  // the high rate, and the next change to the low rate sends every low-rate code. Where the walk
+  // stands does not show at the ports, so three sweeps place the request one lane cycle apart,
+  // around the cycle at which the walk reaches pin 106. No pin can reach the threshold, so none
+  // steps wherever a walk stops. Pin 106's low-rate code lies at least two from every other code,
+  // so that a code one away from any of them shows.
+  localparam int STOP_PIN = 106;
+  localparam int STOP_CODE = 100;
+  localparam int STOP_WRITE_PIN = 2;
+  // Lane cycles after the group's last word, beyond the pin's place in the group
+  localparam int STOP_DELAYS [3] = '{1, 0, 2};
+
+  task automatic stop_walks(int part);
+    int group;
+    int slice;
+    int close;
+    int limit;
+    int done;
+    group = STOP_PIN / MON_SLICES;
+    slice = STOP_PIN % MON_SLICES;
+    write_list.push_back('{part + 1, REG_DRIFT_THR, 16'hFFF});
+    write_list.push_back('{part + 1, REG_CODE_LO + 16'(STOP_PIN), 16'(STOP_CODE)});
+    agent[part].drift.threshold = 4095;
+    agent[part].drift.code[0][STOP_PIN] = STOP_CODE;
+    agent[part].drift.pending[STOP_PIN] = 1'b1;
+    write_batch();
+    wait_lane(part, 2*NPIN);
+    switch_rates(part, 1);
+
+    foreach (STOP_DELAYS[attempt]) begin
+      // Groups before it at the high rate, the group itself at the low rate
+      if (group == 0) begin
+        switch_rates(part, 1);
+      end
+      start_sweeps(8'(1) << part, 1'b1);
+      wait_locked(8'(1) << part);
+      if (group > 0) begin
+        // The change repeats a window of the group before at the low rate, so it comes late in
+        // that group to keep the sweep short
+        limit = 0;
+        while (!(agent[part].sweep_tracking && agent[part].sweep.group == group - 1
+                 && agent[part].sweep.offset == OFFSETS - 2) && limit < 40000) begin
+          @(negedge ring_clk);
+          limit++;
+        end
+        switch_rates(part, 1);
+      end
+
+      // Request after the group's last word
+      limit = 0;
+      while (!(agent[part].sweep.group == group && agent[part].sweep.offset == OFFSETS - 1
+               && agent[part].sweep.count > 100) && limit < 40000) begin
+        phy_tick(part);
+        limit++;
+      end
+      while (agent[part].sweep.group == group && agent[part].sweep.offset == OFFSETS - 1 && limit < 40000) begin
+        phy_tick(part);
+        limit++;
+      end
+      if (limit == 40000) begin
+        tb_error($sformatf("p%0d group %0d never closed at the low rate", part, group));
+        return;
+      end
+      close = agent[part].commit_queue[agent[part].commit_queue.size() - 1].close_cycle;
+      while (agent[part].cycle < close + slice + STOP_DELAYS[attempt]) begin
+        phy_tick(part);
+      end
+      done = agent[part].switches_done;
+      rate_hi[part] = 1'b1;
+      tb_note($sformatf("p%0d high rate asked %0d lane cycles after the word that closed group %0d", part,
+                        agent[part].cycle - close, group));
+      limit = 0;
+      while (agent[part].switches_done == done && limit < 4000) begin
+        @(negedge ring_clk);
+        limit++;
+      end
+      if (agent[part].switches_done == done) begin
+        tb_error($sformatf("p%0d change after a stopped walk never completed", part));
+        return;
+      end
+
+      // Kept for the next change to the low rate
+      agent[part].drift.code[0][STOP_WRITE_PIN] = 40 + attempt;
+      write_list.push_back('{part + 1, REG_CODE_LO + 16'(STOP_WRITE_PIN), 16'(40 + attempt)});
+      write_batch();
+      stop_sweeps(8'(1) << part, -1, 0, 1'b1);
+    end
+
+    switch_rates(part, 1);
+    wait_lane(part, 2*NPIN);
+    tb_check(agent[part].drift.pending_count() == 0 && agent[part].rate_in_use == 1'b0,
+             $sformatf("p%0d codes not reloaded after the stopped walks", part));
+  endtask
+
   task automatic test_drift();
     int drifting [$];
     int steady [$];
@@ -2475,7 +2578,9 @@ module dsk_tb;
     expect_read(1, REG_CODE_HI + 16'(failed_pins[0]), 16'(CODE_RESET), "failed pin's code");
     expect_read(1, REG_CODE_HI + 16'(steady[3]), 16'(CODE_RESET), "steady pin's code");
     low_walk_then_writes(drifting, failed_pins);
-    park(8'h03);
+    park(8'h02);
+    stop_walks(0);
+    park(8'h01);
     while (active[LOW_DRIFT_PART]) begin
       @(negedge ring_clk);
     end
@@ -2643,7 +2748,7 @@ module dsk_tb;
         park(8'hFE);
       end
     join
-    quiesce(8'h01);
+    quiesce(active);
 
     // Two offsets of every slice in partition 0, and two bins in each other partition
     for (int pin = 0; pin < MON_SLICES; pin++) begin
@@ -3281,7 +3386,7 @@ module dsk_tb;
     int limit;
     limit = 0;
     while (!(agent[part].phy_state == PHY_RUN && agent[part].rate_in_use == rate_hi[part]
-             && agent[part].request_sync[1] == rate_hi[part]) && limit < RESUME_LIMIT) begin
+             && agent[part].phy_request == rate_hi[part]) && limit < RESUME_LIMIT) begin
       @(negedge ring_clk);
       limit++;
     end
@@ -3730,6 +3835,160 @@ module dsk_tb;
     checks_required = 20000;
   endtask
 
+  // A request that moves every 8 low-rate cycles. The first move comes a set number of low-rate
+  // cycles after the request, plus a random part of one, so that over the cases it falls in every
+  // state of the change. Each further move follows the last by 8 low-rate cycles plus a random part
+  // of a high-rate cycle.
+  localparam int TOGGLE_SPACING = 8;
+
+  task automatic toggle_rate(int part, int first_hold, int moves, int delay);
+    realtime low_cycle;
+    low_cycle = 2.0*lo_half;
+    wait_lane(part, agent[part].random.range(80, 240));
+    agent[part].request_delay = delay;
+    #(real'(agent[part].random.range(0, 1500)) / 1000.0);
+    rate_hi[part] = ~rate_hi[part];
+    #(real'(first_hold)*low_cycle + real'(agent[part].random.range(0, 999))*low_cycle/1000.0);
+    for (int move = 0; move < moves; move++) begin
+      rate_hi[part] = ~rate_hi[part];
+      if (move < moves - 1) begin
+        #(real'(TOGGLE_SPACING)*low_cycle + real'(agent[part].random.range(0, 999))*2.0*hi_half/1000.0);
+      end
+    end
+    if (agent[part].verbose) begin
+      tb_note($sformatf("p%0d %0d moves after %0d low-rate cycles, PHY delay %0d, request ends at %0d", part, moves,
+                        first_hold, delay, rate_hi[part]));
+    end
+    wait_running(part, $sformatf("request moved %0d times from %0d low-rate cycles", moves, first_hold));
+    check_count++;
+    if (cu_rate[part] !== rate_hi[part] || st_rate[part] !== rate_hi[part]) begin
+      tb_error($sformatf("p%0d after %0d moves from %0d low-rate cycles: cu_rate %b st_rate %b, requested %b", part,
+                         moves, first_hold, cu_rate[part], st_rate[part], rate_hi[part]));
+    end
+  endtask
+
+  // Requests that move every 8 low-rate cycles through every state of a change, in partitions 0 to 3
+  // under read traffic, with the PHY's request synchronizer at 2 and 3 stages in turn. A PHY of 0 or 1
+  // stage (+phy_request_delay) fails on this RTL, see the testbench README (Misses).
+  localparam int TOGGLE_CASES = 16;
+
+  task automatic test_rate_toggle();
+    int first_holds [TOGGLE_CASES];
+    bit delay_fixed;
+    delay_fixed = $test$plusargs("phy_request_delay=");
+    first_holds = '{8, 9, 10, 11, 12, 13, 14, 16, 20, 30, 60, 100, 140, 155, 165, 175};
+    bring_up(24, 8, 1'b1);
+    park(8'hF0);
+    for (int part = 0; part < 4; part++) begin
+      agent[part].beat_check = 1'b1;
+      agent[part].parity_error_percent = 2;
+      agent[part].late_halt_percent = 40;
+      agent[part].returns_late = 1'b1;
+      agent[part].resume_delay_min = 0;
+      agent[part].resume_delay_max = 64;
+      distinct_low_codes(part);
+    end
+    write_batch();
+    all_traffic(TRAFFIC_CONTINUOUS);
+    for (int part = 0; part < 4; part++) begin
+      switch_jobs++;
+      fork
+        automatic int p = part;
+        begin
+          for (int item = 0; item < TOGGLE_CASES; item++) begin
+            toggle_rate(p, first_holds[(item + 4*p) % TOGGLE_CASES], agent[p].random.range(2, 22),
+                        delay_fixed ? request_delay : 2 + (item + p) % 2);
+          end
+          switch_jobs--;
+        end
+      join_none
+    end
+    while (switch_jobs > 0) begin
+      @(negedge ring_clk);
+    end
+    quiesce(active);
+    for (int part = 0; part < 4; part++) begin
+      tb_check(agent[part].beat_queue.size() == 0,
+               $sformatf("p%0d %0d beats never reached dq_", part, agent[part].beat_queue.size()));
+      tb_check(cu_rate[part] === rate_hi[part] && st_rate[part] === rate_hi[part],
+               $sformatf("p%0d ends at cu_rate %b st_rate %b, requested %b", part, cu_rate[part], st_rate[part],
+                         rate_hi[part]));
+      tb_note($sformatf("p%0d %0d changes, %0d returned requests, %0d withdrawn, %0d halts, %0d beats, %0d code updates",
+                        part, agent[part].switches_done, agent[part].late_returns, agent[part].withdrawals,
+                        agent[part].halts_raised, agent[part].beats_received, agent[part].cu_updates));
+    end
+    checks_required = 40000;
+  endtask
+
+  // A request in partition 0 that moves in every lane cycle of the new leg for FLUTTER_MOVES cycles,
+  // from the rise of phy_halted or from 12 old-leg cycles after it (SWITCH), and then rests at the old
+  // or the new rate
+  localparam int FLUTTER_MOVES = 40;
+
+  task automatic flutter_rate(bit from_switch, bit settle_new);
+    bit      old_rate;
+    realtime old_period;
+    realtime start;
+    int      limit;
+    wait_lane(0, agent[0].random.range(80, 240));
+    old_rate = rate_hi[0];
+    old_period = old_rate ? 2.0*hi_half : 2.0*lo_half;
+    rate_hi[0] = !old_rate;
+    limit = 0;
+    while (!agent[0].halted_out && limit < 400) begin
+      phy_tick(0);
+      limit++;
+    end
+    if (from_switch) begin
+      start = halt_at[0] + 12.0*old_period;
+      if (start > $realtime) begin
+        #(start - $realtime);
+      end
+    end
+    for (int move = 0; move < FLUTTER_MOVES; move++) begin
+      if (old_rate) begin
+        @(negedge lclk_lo[0]);
+      end else begin
+        @(negedge lclk_hi[0]);
+      end
+      #(0.05) rate_hi[0] = ~rate_hi[0];
+    end
+    rate_hi[0] = old_rate ^ settle_new;
+    if (agent[0].verbose) begin
+      tb_note($sformatf("p0 request rests at rate %0d after %0d moves", rate_hi[0], FLUTTER_MOVES));
+    end
+    wait_running(0, $sformatf("request moved every cycle from %s", from_switch ? "SWITCH" : "the halt"));
+    check_count++;
+    if (cu_rate[0] !== rate_hi[0] || st_rate[0] !== rate_hi[0]) begin
+      tb_error($sformatf("p0 after a request that moved every cycle: cu_rate %b st_rate %b, requested %b",
+                         cu_rate[0], st_rate[0], rate_hi[0]));
+    end
+  endtask
+
+  // Requests that move in every lane cycle through SWITCH and RELOAD, in partition 0 under read
+  // traffic. This RTL fails it, see the testbench README (Misses).
+  localparam int FLUTTER_CHANGES = 8;
+
+  task automatic test_rate_flutter();
+    bring_up(24, 8, 1'b1);
+    park(8'hFE);
+    agent[0].beat_check = 1'b1;
+    agent[0].parity_error_percent = 2;
+    agent[0].returns_late = 1'b1;
+    distinct_low_codes(0);
+    write_batch();
+    all_traffic(TRAFFIC_CONTINUOUS);
+    for (int change = 0; change < FLUTTER_CHANGES; change++) begin
+      flutter_rate(change < FLUTTER_CHANGES/2, change % 2 == 0);
+    end
+    quiesce(active);
+    tb_check(agent[0].beat_queue.size() == 0, $sformatf("p0 %0d beats never reached dq_", agent[0].beat_queue.size()));
+    tb_note($sformatf("p0 %0d changes, %0d returned requests, %0d withdrawn, %0d halts, %0d beats, %0d code updates",
+                      agent[0].switches_done, agent[0].late_returns, agent[0].withdrawals, agent[0].halts_raised,
+                      agent[0].beats_received, agent[0].cu_updates));
+    checks_required = 100000;
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -3752,6 +4011,8 @@ module dsk_tb;
       "halt_answer": test_halt_answer();
       "drift_cut": test_drift_cut();
       "dwell_write": test_dwell_write();
+      "rate_toggle": test_rate_toggle();
+      "rate_flutter": test_rate_flutter();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
