@@ -52,10 +52,13 @@ run on the design as committed with this table.
      - serious
      - The rate sequencer drains the pipeline and ``cu_`` before switching, and reports the rate in use
        on ``cu_rate`` and ``st_rate``. The PHY resumes only after ``cu_rate`` has equalled its request
-       for 8 cycles. From the switch to DONE ``cu_rate`` shows the rate other than the request, so a
-       request that returns then is served by a change back and the PHY stays halted throughout.
-     - ``+test=rate_switch``, ``+test=rate_return``
-     - passes (sign-off bench, all twelve runs; ``make bench-cases``, 48 runs)
+       for 8 cycles of the low-rate lane clock, longer than a return takes to show on ``cu_rate``
+       across the clock gap, and the controller holds each level of ``rate_hi`` for 3 high-rate
+       cycles or more. From the switch to DONE ``cu_rate`` shows the rate other than the request, so
+       a request that returns then is served by a change back and the PHY stays halted throughout.
+     - ``+test=rate_switch``, ``+test=rate_return``, ``+test=rate_toggle`` (PHY synchronizer of 0
+       to 3 stages), ``+test=rate_flutter`` (moves at the shortest hold)
+     - passes (sign-off bench, all twelve runs; ``make bench-cases``, 60 runs)
    * - DR-5
      - One skew and code table for both rates. A 1070 ps flight skew is 6 UI high and 3 UI low, so after
        a switch three of four UI per word came from the previous cycle until the tables were reloaded.
@@ -124,7 +127,7 @@ run on the design as committed with this table.
        count starts only after it, and only on a ``phy_halted`` that is not left over from the change
        before (the specification, Rate changes).
      - ``+test=rate_switch``, ``+test=halt_answer``
-     - passes (sign-off bench, all twelve runs; ``make bench-cases``, 48 runs)
+     - passes (sign-off bench, all twelve runs; ``make bench-cases``, 60 runs)
    * - R2-2
      - One ``phy_vld`` cannot qualify pins that arrive up to two cycles apart, and its meaning was open,
        so the PHY, RTL and model could each treat late pins and ``dq_vld`` differently.

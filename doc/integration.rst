@@ -427,8 +427,13 @@ the high rate), which the PHY sees as well. The exchange runs as follows.
 #. The block waits for eight quiet lane cycles, switches its clock mux to the other leg and sends
    the new rate's 152 delay codes on ``cu_``.
 #. The block shows the new rate on ``cu_rate_pN`` and ``st_rate_pN``.
-#. The PHY, once ``cu_rate_pN`` has equalled its request for 8 lane cycles, lowers
-   ``phy_halted_pN`` within 64 lane cycles and resumes at the new rate.
+#. The PHY, once ``cu_rate_pN`` has equalled its request for 8 cycles of the low-rate lane clock,
+   lowers ``phy_halted_pN`` within 64 lane cycles and resumes at the new rate. A move of its request
+   starts its count again.
+
+The controller holds each level of ``rate_hi_pN`` for at least 3 cycles of the high-rate lane clock
+(2.1 ns at 5.6 Gb/s, 1.9 ns at 6.4 Gb/s), also while a change is under way, so that the PHY's
+synchronizer and the block's take every level (specification, Rate changes).
 
 A change from the high to the low rate takes about 230 ns at 5.6 Gb/s without the PHY's own part.
 Every step counts lane cycles, so at 6.4 Gb/s it takes the same number of cycles and some 12% less

@@ -144,7 +144,8 @@ North edge
      - 1
      - in
      - async
-     - Rate request, 1 for high. Bounded to 700 ps, no hold check.
+     - Rate request, 1 for high. Bounded to 700 ps, no hold check. The controller holds each level
+       for at least 3 cycles of the high-rate lane clock, also while a change is under way.
    * - ``fl_data``
      - 24
      - out
@@ -319,7 +320,7 @@ edge.
      - 1
      - in
      - async
-     - Bounded to 700 ps.
+     - Bounded to 700 ps. Each level held for at least 3 cycles of the high-rate lane clock.
    * - ``scan_in_pN``, ``scan_out_pN``
      - 16
      - in, out
@@ -640,7 +641,8 @@ Where requests meet
    * - A rate request that returns to the rate in use
      - In WAIT_HALT or DRAIN the change ends there without touching the clocks. From SWITCH on the
        change runs through, ``cu_rate`` shows the rate other than the request, and the sequencer
-       then changes back. The PHY stays halted until the change back is done.
+       then changes back. The PHY stays halted until the change back is done. This holds for a
+       request that moves any number of times, each level held for at least 3 high-rate cycles.
    * - A rate request while ``phy_halted`` is still high from the previous change
      - If ``cu_rate`` had equalled the request for 4 cycles with ``phy_halted`` high, the PHY may be
        about to resume. The sequencer then waits in WAIT_HALT until ``phy_halted`` has been low and

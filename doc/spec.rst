@@ -674,7 +674,8 @@ The drain count starts only after ``phy_halted``, because a quiet ``phy_vld`` al
 that the PHY has stopped. The PHY may still hold samples for a request that it has not yet seen. Eight
 cycles cover the pipeline depth of 5, the two cycles by which the latest pin trails ``phy_vld`` and
 one more, so ``dq_`` has drained with ``dq_vld`` low before the old leg closes. The PHY resumes only
-after ``cu_rate`` has shown its request for 8 cycles (see `PHY black-box view`_). Dwell and count
+after ``cu_rate`` has shown its request for 8 cycles of the low-rate lane clock (see `PHY black-box
+view`_). Dwell and count
 logic advance only on valid cycles, so no lane cycle is lost, repeated or counted twice.
 
 A request that returns to the rate in use while the sequencer is in WAIT_HALT or DRAIN ends the
@@ -684,20 +685,35 @@ reset, when the request synchronizer still reads 0 while the rate in use is alre
 
 Once the sequencer has left DRAIN for SWITCH the change runs through to the new rate. Until DONE
 ``cu_rate`` shows the rate other than the synchronized request, so a request that returns to the old
-rate meets a ``cu_rate`` that differs from it within about 4 cycles (two synchronizer stages and the
-port register), and the PHY, which needs 8 equal cycles, stays halted. ``st_rate`` keeps showing the
-rate in use. After DONE the sequencer sees the request differ from the new rate and changes back as
-a normal change, and the PHY's ``phy_halted``, still high, answers it.
+rate meets a ``cu_rate`` that differs from it within 3 cycles while the lane clock runs (two
+synchronizer stages and the port register). A return early in SWITCH can meet the stopped clock
+between the legs (`Lane reset in a rate switch`_): the old leg's last cycle and a gap of up to three
+cycles of the new leg pass before the synchronizer samples again, so ``cu_rate`` then differs from
+the request at most one old-leg cycle and five new-leg cycles after the move, a metastable first
+stage included (7.9 ns in a change to the low rate at 5.6 Gb/s, 6.9 ns at 6.4 Gb/s). The PHY needs
+8 equal cycles of the low-rate clock (11.4 ns and 10.0 ns), so it stays halted. ``st_rate`` keeps
+showing the rate in use. After DONE the sequencer sees the request differ from the new rate and
+changes back as a normal change, and the PHY's ``phy_halted``, still high, answers it.
 
-The PHY lowers ``phy_halted`` up to 64 cycles after it has counted its 8 cycles, so a request that
-follows a change closely can meet a ``phy_halted`` that is still high from that change. The
-sequencer counts the consecutive cycles in which ``cu_rate`` equals the synchronized request. The
-PHY's count can run at most 4 cycles ahead of this one, because the two synchronizers sample the
-request up to 3 cycles apart and ``cu_rate`` leaves a register. A ``phy_halted`` that is high in a
-cycle in which the count has reached 4 is therefore old, since the PHY may be about to lower it, and
-it answers no request. It counts as an answer again once it has been seen low, because the next rise
-is the PHY's answer, or after 96 cycles high throughout (8 and 64 with a margin), because a PHY whose
-request moved before it had counted 8 cycles keeps it high. A lane reset clears this state, so a
+The controller holds each level of ``rate_hi`` for at least 3 cycles of the high-rate lane clock
+(2.1 ns at 5.6 Gb/s, 1.9 ns at 6.4 Gb/s), also while a change is under way. Both synchronizers,
+the PHY's and ours, then take every level, since each samples at least once every low-rate cycle,
+and the PHY starts its count again at each move of its request. ``cu_rate`` can then equal the
+PHY's request only while our synchronizer has not yet taken the latest move, never for 8 low-rate
+cycles. A shorter level could be taken by one synchronizer and missed by the other, and a request
+that moved in every lane cycle could show the PHY, whose samples fall between ours, a ``cu_rate``
+equal to its request for as long as it moved, so that it resumed while the codes were reloading.
+
+The PHY lowers ``phy_halted`` up to 64 cycles after it has counted its 8 low-rate cycles, so a
+request that follows a change closely can meet a ``phy_halted`` that is still high from that change.
+The sequencer counts the consecutive cycles in which ``cu_rate`` equals the synchronized request. The
+PHY's count can start at most 4 cycles before this one, because the two synchronizers sample the
+request up to 3 cycles apart and ``cu_rate`` leaves a register, and it takes at least 8 cycles at
+either rate. A ``phy_halted`` that is high in a cycle in which the count has reached 4 is therefore
+old, since the PHY may be about to lower it, and it answers no request. It counts as an answer again once it has been seen low, because the next rise
+is the PHY's answer, or after 96 cycles high throughout (the PHY's count of up to 16 high-rate
+cycles and its 64, with a margin), because a PHY whose request moved before it had counted 8 cycles
+keeps it high. A lane reset clears this state, so a
 ``phy_halted`` that the PHY still holds after the reset answers the request under way.
 
 As an example, a change from the high to the low rate takes about 3 cycles to see the request, the
@@ -1150,8 +1166,10 @@ The block expects the following of the PHY, and the PHY model of the bench behav
 * The PHY takes ``rate_hi`` through a synchronizer of its own of at most 3 lane cycles. On a rate
   request it delivers all outstanding samples, stops, and raises ``phy_halted``, which has the same
   timing as ``phy_vld``.
-* While halted, it counts the consecutive lane cycles in which ``cu_rate`` equals its request. Once
-  it has counted 8, it lowers ``phy_halted`` within 64 lane cycles and resumes at that rate, even if
+* While halted, it counts the consecutive cycles of the low-rate lane clock in which ``cu_rate``
+  equals its request, and a move of its request starts the count again. Once it has counted 8
+  (11.4 ns at 5.6 Gb/s, 10.0 ns at 6.4 Gb/s), it lowers ``phy_halted`` within 64 lane cycles and
+  resumes at that rate, even if
   its request has moved again meanwhile, and it then halts again for the new request. So a request
   that is withdrawn before the change starts lets it resume at the old rate.
 * A PHY whose request moves before it has counted 8 cycles keeps ``phy_halted`` high and waits on.
