@@ -2,17 +2,18 @@
 # The slice counts come from a copy of the package under CASES_DIR, so rtl/ is never touched.
 # BENCH_RTL names another folder of the same RTL files to run them on instead.
 
-BENCH_CASES := rate_return halt_answer drift_cut dwell_write rate_toggle rate_switch offset_lead drift dwell_max
+BENCH_CASES := rate_return halt_answer drift_cut dwell_write rate_toggle rate_flutter rate_switch offset_lead drift dwell_max
 BENCH_SLICES := 38 76 152
 BENCH_PERIODS := 0.625 0.714
 BENCH_RTL ?= rtl
 
 # Listed misses, as run:period:slices[:plusarg...], each at a period and slice count where it was seen
-# failing. They are open defects of the rate change, kept as runs that must fail (testbench README, Misses).
-BENCH_MISSES := rate_toggle:0.625:38:+phy_request_delay=1 rate_flutter:0.625:38
+# failing: open defects kept as runs that must fail (testbench README, Misses). None is listed now.
+BENCH_MISSES :=
 
-# Both misses were seen to fail first on the rate that st_rate shows against cu_rate, once the PHY
-# had resumed before the change was done. Any other first error is a new failure.
+# The first error with which a listed miss must fail. The misses listed last failed first on the rate
+# that st_rate shows against cu_rate, once the PHY had resumed before the change was done; any other
+# first error is a new failure.
 MISS_FIRST := first: p[0-9] st_rate [01] differs from cu_rate [01]$$
 CASES_DIR ?= build/bench-cases
 

@@ -99,6 +99,9 @@ module dsk_tb;
 
   `undef DSK_PART_PORTS
 
+  // The least time for which the controller holds a level of rate_hi, in high-rate lane cycles
+  localparam int RATE_HOLD_HI = 3;
+
   // Bench state
   lane_agent agent [NPART];
   ring_host  host;
@@ -272,6 +275,24 @@ module dsk_tb;
     always @(negedge lclk_lo[part]) begin
       if (agent[part] != null && !agents_frozen && !agent[part].phy_on_hi) begin
         lane_tick(part, 1'b0);
+      end
+    end
+
+    // The controller holds each level of rate_hi for at least RATE_HOLD_HI cycles of the high-rate
+    // lane clock (Rate changes). The bench's own moves outside test mode are held to it, 2 ps allowed
+    // for the rounding of the clock's half period to the simulator's precision.
+    realtime rate_moved_at = -1.0e9;
+
+    always @(rate_hi[part]) begin
+      if (test_mode === 1'b1) begin
+        // The scan checks drive the input at random in test mode, where no rate changes
+        rate_moved_at = -1.0e9;
+      end else if ($realtime - rate_moved_at < real'(RATE_HOLD_HI)*2.0*hi_half - 0.002) begin
+        tb_error($sformatf("p%0d rate_hi moved %0.3f ns after its last move, under the %0d high-rate cycles (%0.3f ns) that the controller holds it",
+                           part, $realtime - rate_moved_at, RATE_HOLD_HI, real'(RATE_HOLD_HI)*2.0*hi_half));
+      end
+      if (test_mode !== 1'b1) begin
+        rate_moved_at = $realtime;
       end
     end
 
@@ -3868,8 +3889,8 @@ module dsk_tb;
   endtask
 
   // Requests that move every 8 low-rate cycles through every state of a change, in partitions 0 to 3
-  // under read traffic, with the PHY's request synchronizer at 2 and 3 stages in turn. A PHY of 0 or 1
-  // stage (+phy_request_delay) fails on this RTL, see the testbench README (Misses).
+  // under read traffic, with the PHY's request synchronizer at 0 to 3 stages in turn (one number of
+  // stages for all with +phy_request_delay).
   localparam int TOGGLE_CASES = 16;
 
   task automatic test_rate_toggle();
@@ -3897,7 +3918,7 @@ module dsk_tb;
         begin
           for (int item = 0; item < TOGGLE_CASES; item++) begin
             toggle_rate(p, first_holds[(item + 4*p) % TOGGLE_CASES], agent[p].random.range(2, 22),
-                        delay_fixed ? request_delay : 2 + (item + p) % 2);
+                        delay_fixed ? request_delay : (item + p) % 4);
           end
           switch_jobs--;
         end
@@ -3916,14 +3937,19 @@ module dsk_tb;
       tb_note($sformatf("p%0d %0d changes, %0d returned requests, %0d withdrawn, %0d halts, %0d beats, %0d code updates",
                         part, agent[part].switches_done, agent[part].late_returns, agent[part].withdrawals,
                         agent[part].halts_raised, agent[part].beats_received, agent[part].cu_updates));
+      tb_note($sformatf("p%0d longest agreement of the PHY that cu_rate ended: %0.3f of the count that commits", part,
+                        agent[part].agree_broken_peak));
     end
     checks_required = 40000;
   endtask
 
-  // A request in partition 0 that moves in every lane cycle of the new leg for FLUTTER_MOVES cycles,
-  // from the rise of phy_halted or from 12 old-leg cycles after it (SWITCH), and then rests at the old
-  // or the new rate
+  // A request in partition 0 that moves FLUTTER_MOVES times at the shortest hold that the
+  // controller may give it, RATE_HOLD_HI high-rate cycles plus a random part of one (+flutter_hold
+  // sets another hold in high-rate cycles, to see the bench's hold check fail), from the rise of
+  // phy_halted or from 12 old-leg cycles after it (SWITCH), and then rests at the old or the new rate
   localparam int FLUTTER_MOVES = 40;
+
+  int flutter_hold = RATE_HOLD_HI;
 
   task automatic flutter_rate(bit from_switch, bit settle_new);
     bit      old_rate;
@@ -3946,30 +3972,29 @@ module dsk_tb;
       end
     end
     for (int move = 0; move < FLUTTER_MOVES; move++) begin
-      if (old_rate) begin
-        @(negedge lclk_lo[0]);
-      end else begin
-        @(negedge lclk_hi[0]);
-      end
-      #(0.05) rate_hi[0] = ~rate_hi[0];
+      rate_hi[0] = ~rate_hi[0];
+      #(real'(flutter_hold)*2.0*hi_half + real'(agent[0].random.range(0, 999))*2.0*hi_half/1000.0);
     end
-    rate_hi[0] = old_rate ^ settle_new;
+    if (rate_hi[0] != (old_rate ^ settle_new)) begin
+      rate_hi[0] = old_rate ^ settle_new;
+    end
     if (agent[0].verbose) begin
       tb_note($sformatf("p0 request rests at rate %0d after %0d moves", rate_hi[0], FLUTTER_MOVES));
     end
-    wait_running(0, $sformatf("request moved every cycle from %s", from_switch ? "SWITCH" : "the halt"));
+    wait_running(0, $sformatf("request moved at the shortest hold from %s", from_switch ? "SWITCH" : "the halt"));
     check_count++;
     if (cu_rate[0] !== rate_hi[0] || st_rate[0] !== rate_hi[0]) begin
-      tb_error($sformatf("p0 after a request that moved every cycle: cu_rate %b st_rate %b, requested %b",
+      tb_error($sformatf("p0 after a request that moved at the shortest hold: cu_rate %b st_rate %b, requested %b",
                          cu_rate[0], st_rate[0], rate_hi[0]));
     end
   endtask
 
-  // Requests that move in every lane cycle through SWITCH and RELOAD, in partition 0 under read
-  // traffic. This RTL fails it, see the testbench README (Misses).
+  // Requests that move at the shortest hold through SWITCH and RELOAD, in partition 0 under read
+  // traffic
   localparam int FLUTTER_CHANGES = 8;
 
   task automatic test_rate_flutter();
+    void'($value$plusargs("flutter_hold=%d", flutter_hold));
     bring_up(24, 8, 1'b1);
     park(8'hFE);
     agent[0].beat_check = 1'b1;
@@ -3986,6 +4011,8 @@ module dsk_tb;
     tb_note($sformatf("p0 %0d changes, %0d returned requests, %0d withdrawn, %0d halts, %0d beats, %0d code updates",
                       agent[0].switches_done, agent[0].late_returns, agent[0].withdrawals, agent[0].halts_raised,
                       agent[0].beats_received, agent[0].cu_updates));
+    tb_note($sformatf("p0 longest agreement of the PHY that cu_rate ended: %0.3f of the count that commits",
+                      agent[0].agree_broken_peak));
     checks_required = 100000;
   endtask
 

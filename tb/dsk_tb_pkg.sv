@@ -223,6 +223,7 @@ package dsk_tb_pkg;
     int          shoff_holds_checked;
     bit          pending_saved [NPIN];
     int          agree_count;
+    real         agree_broken_peak;
     bit          report_waits;
     int          halts_raised;
     int          resume_delay_min;
@@ -1327,8 +1328,11 @@ package dsk_tb_pkg;
       end
     endfunction
 
-    // A snapshot is written and read within this many lane cycles of its window's close
-    localparam int FLUSH_SPAN = 200;
+    // A snapshot is written and read within this many lane cycles of its window's close: its
+    // MON_SLICES words at one read a ctl_clk cycle (0.952 ns, up to 1.6 high-rate cycles at
+    // 0.625 ns) and 40 cycles for the snapshot's start and the synchronizers, and never less than
+    // 200. At 152 slices the words of a snapshot were seen still unsent 213 cycles after its close.
+    localparam int FLUSH_SPAN = (MON_SLICES * 8 / 5 + 40 > 200) ? MON_SLICES * 8 / 5 + 40 : 200;
 
     function bit window_uncertain(window_record record);
       for (int item = 0; item < uncertain_from.size(); item++) begin
@@ -1413,10 +1417,16 @@ package dsk_tb_pkg;
 
     // PHY side of a rate change (PHY black-box view). While halted the PHY follows its own
     // synchronized request, and it resumes only after cu_rate has equalled that request for
-    // AGREE_CYCLES lane cycles in a row. Once it has counted them it is committed: it lowers
+    // AGREE_LOW_CYCLES cycles of the low-rate lane clock in a row, that is as long again in cycles
+    // of the high-rate clock, on which the model runs while its request is the high rate. A move of
+    // its request starts the count again. Once it has counted them it is committed: it lowers
     // phy_halted after a delay of its own and resumes at that rate even if the request has moved
     // again, and then halts for the new request.
-    localparam int AGREE_CYCLES = 8;
+    localparam int AGREE_LOW_CYCLES = 8;
+
+    function int agree_cycles();
+      return phy_on_hi ? 2*AGREE_LOW_CYCLES : AGREE_LOW_CYCLES;
+    endfunction
 
     function void phy_rate_control(bit rate_request, bit cu_rate);
       request_sync = {request_sync[2:0], rate_request};
@@ -1478,6 +1488,10 @@ package dsk_tb_pkg;
           end
         end
         PHY_WAIT_RATE: begin
+          // The longest agreement that a move of cu_rate ended, as a share of the count that commits
+          if (cu_rate !== rate_target && real'(agree_count) / real'(agree_cycles()) > agree_broken_peak) begin
+            agree_broken_peak = real'(agree_count) / real'(agree_cycles());
+          end
           agree_count = (cu_rate === rate_target) ? agree_count + 1 : 0;
           if (agree_count == 1) begin
             report_waits = 1'b1;
@@ -1501,7 +1515,7 @@ package dsk_tb_pkg;
             end
             rate_change_reported();
           end
-          if (agree_count == AGREE_CYCLES) begin
+          if (agree_count == agree_cycles()) begin
             phy_state = PHY_RESUMING;
             rate_change_done();
             if (resume_left == 0) begin
