@@ -93,3 +93,9 @@ The CI run of the landing at commit ``174f183``, with the settings of ``6866860`
 early runs at 8 cores), passed in 4,771 s (about 80 minutes). CI keeps its output only for a run that
 fails, so the time of each lane in that run is not on record. The critical path is still the top's
 early run, which starts when the top is placed, at about 21 to 25 minutes.
+
+The next landing, at commit ``a623ce6``, failed CI after 29 s, in its first step: the documents
+check stopped on ``tb/README.rst:408: (ERROR/3) Malformed table. Text in column margin in table
+line 68.`` The ``rate_flutter`` row's count of checks began one column early. Commit ``084e593``
+moved it back, and every document that CI parses was parsed again with ``--halt=2`` before the next
+landing. A local rehearsal of the whole CI had not been run on ``a623ce6``.
