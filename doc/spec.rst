@@ -697,10 +697,12 @@ changes back as a normal change, and the PHY's ``phy_halted``, still high, answe
 
 The controller holds each level of ``rate_hi`` for at least 3 cycles of the high-rate lane clock
 (2.1 ns at 5.6 Gb/s, 1.9 ns at 6.4 Gb/s), also while a change is under way. Both synchronizers,
-the PHY's and ours, then take every level, since each samples at least once every low-rate cycle,
-and the PHY starts its count again at each move of its request. ``cu_rate`` can then equal the
-PHY's request only while our synchronizer has not yet taken the latest move, never for 8 low-rate
-cycles. A shorter level could be taken by one synchronizer and missed by the other, and a request
+the PHY's and ours, then take every level while their clocks run, since each samples at least once
+every low-rate cycle, and the PHY starts its count again at each move of its request. ``cu_rate``
+can then equal the PHY's request only while our synchronizer has not yet taken the latest move,
+which lasts at most the time given above for a move that meets the clock gap (a level that the gap
+hides from our synchronizer altogether is shorter still), never 8 low-rate cycles. A shorter level
+could be taken by one synchronizer and missed by the other, and a request
 that moved in every lane cycle could show the PHY, whose samples fall between ours, a ``cu_rate``
 equal to its request for as long as it moved, so that it resumed while the codes were reloading.
 
