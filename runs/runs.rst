@@ -493,6 +493,16 @@ means the figure was not taken in that run.
      - 0
      - 7,983 (partition)
      - ``rate-2.rst``
+   * - rate-3
+     - whole sign-off of the top at 5.6 Gb/s; the rate-change contract and bench (no RTL change);
+       whole sign-off of the partition at 6.4 Gb/s on that bench
+     - signoff +9.8 (top at 5.6 Gb/s), +5.8 (partition at 6.4 Gb/s)
+     - -
+     - signoff +15.7 (top), +7.4 (partition)
+     - none
+     - 0
+     - 7,983 (partition)
+     - ``rate-3.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
