@@ -153,13 +153,22 @@ $(PART)/routed.odb: $(PART)/route.stamp $(PART)/cts.odb
 	$(call repair_steps,dsk_part,$(PART)/cts.odb,global,groute,$(PART)/route_ready.odb)
 	LEVEL=dsk_part $(call pnr,flow/route.tcl,$(PART)/route.log)
 
-$(PART)/eco.odb: $(PART)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl
+$(PART)/eco.stamp: FORCE $(PART)/routed.odb
+	$(call stamp,$(PART)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl)
+
+$(PART)/eco.odb: $(PART)/eco.stamp $(PART)/routed.odb
 	$(call eco_steps,dsk_part,$(PART)/routed.odb,$@)
 
-$(PART)/final.def: $(PART)/eco.odb flow/finish.tcl
+$(PART)/finish.stamp: FORCE $(PART)/eco.odb
+	$(call stamp,$(PART)/eco.odb flow/finish.tcl)
+
+$(PART)/final.def: $(PART)/finish.stamp $(PART)/eco.odb
 	LEVEL=dsk_part $(call pnr,flow/finish.tcl,$(PART)/finish.log)
 
-$(PART)/final.gds: $(PART)/final.def flow/gds.py
+$(PART)/gds.stamp: FORCE $(PART)/final.def
+	$(call stamp,$(PART)/final.def flow/gds.py)
+
+$(PART)/final.gds: $(PART)/gds.stamp $(PART)/final.def
 	$(PYTHON_EXE) flow/gds.py dsk_part $(PART)/final.def $@ > $(PART)/gds.log 2>&1
 
 route-part: $(PART)/routed.odb
@@ -180,7 +189,10 @@ synth-top: $(TOP)/synth/dsk_top.v
 # Partition abstract for the top: outline, pins and blockages from the placed partition
 PART_VIEWS := $(PART)/views/dsk_part.lef $(foreach c,ss tt ff,$(PART)/views/dsk_part_$(c).lib)
 
-$(PART_VIEWS) &: $(PART)/eco.odb flow/abstract.tcl flow/view_checks.tcl constraints/dsk_part/views.sdc constraints/grade.sdc
+$(PART)/views.stamp: FORCE $(PART)/eco.odb
+	$(call stamp,$(PART)/eco.odb flow/abstract.tcl flow/view_checks.tcl constraints/dsk_part/views.sdc constraints/grade.sdc)
+
+$(PART_VIEWS) &: $(PART)/views.stamp $(PART)/eco.odb
 	@mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	    STAGE=eco CORNER=$$corner LEVEL=dsk_part $(call pnr,flow/abstract.tcl,$(PART)/abstract_$$corner.log) || exit 1; \
@@ -219,13 +231,22 @@ $(TOP)/routed.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	$(call repair_steps,dsk_top,$(TOP)/cts.odb,global,groute,$(TOP)/route_ready.odb)
 	LEVEL=dsk_top $(call pnr,flow/route.tcl,$(TOP)/route.log)
 
-$(TOP)/eco.odb: $(TOP)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl
+$(TOP)/eco.stamp: FORCE $(TOP)/routed.odb
+	$(call stamp,$(TOP)/routed.odb flow/eco.tcl flow/eco_stage.sh flow/hold_check.tcl flow/scan.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp $(TOP)/routed.odb
 	$(call eco_steps,dsk_top,$(TOP)/routed.odb,$@)
 
-$(TOP)/final.def: $(TOP)/eco.odb flow/finish.tcl
+$(TOP)/finish.stamp: FORCE $(TOP)/eco.odb
+	$(call stamp,$(TOP)/eco.odb flow/finish.tcl)
+
+$(TOP)/final.def: $(TOP)/finish.stamp $(TOP)/eco.odb
 	LEVEL=dsk_top $(call pnr,flow/finish.tcl,$(TOP)/finish.log)
 
-$(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds flow/gds.py
+$(TOP)/gds.stamp: FORCE $(TOP)/final.def $(PART)/final.gds
+	$(call stamp,$(TOP)/final.def $(PART)/final.gds flow/gds.py)
+
+$(TOP)/final.gds: $(TOP)/gds.stamp $(TOP)/final.def $(PART)/final.gds
 	$(PYTHON_EXE) flow/gds.py dsk_top $(TOP)/final.def $@ $(PART)/final.gds > $(TOP)/gds.log 2>&1
 
 cts-top: $(TOP)/cts.odb
@@ -277,10 +298,16 @@ include flow/handoff.mk
 include flow/power.mk
 
 # Flat timing of the paths between the levels, each mode at SS and FF, on the final databases
-$(PART)/final.spef: $(PART)/final.def flow/spef.tcl
+$(PART)/spef.stamp: FORCE $(PART)/final.def
+	$(call stamp,$(PART)/final.def flow/spef.tcl)
+
+$(PART)/final.spef: $(PART)/spef.stamp $(PART)/final.def
 	LEVEL=dsk_part $(call pnr,flow/spef.tcl,$(PART)/spef.log)
 
-$(TOP)/final.spef: $(TOP)/final.def flow/spef.tcl
+$(TOP)/spef.stamp: FORCE $(TOP)/final.def
+	$(call stamp,$(TOP)/final.def flow/spef.tcl)
+
+$(TOP)/final.spef: $(TOP)/spef.stamp $(TOP)/final.def
 	LEVEL=dsk_top $(call pnr,flow/spef.tcl,$(TOP)/spef.log)
 
 FLAT_INPUTS = PART_NETLIST=$(PART)/final.v TOP_NETLIST=$(TOP)/final.v PART_SPEF=$(PART)/final.spef \
@@ -294,13 +321,16 @@ include checks/formal.mk
 include flow/timing.mk
 include checks/bench_cases.mk
 
+# Flat timing at both grades; the 6.4 Gb/s logs stay in flat/, where the timing summary reads them
 check-flat: $(PART)/final.spef $(TOP)/final.spef
-	@mkdir -p $(TOP)/flat
-	for mode in $(MODES); do for corner in SS FF; do \
-	    $(FLAT_INPUTS) SIGNOFF_MODE=$$mode CORNER=$$corner \
-	        $(call pnr,checks/flat_timing.tcl,$(TOP)/flat/$${mode}_$$corner.log); status=$$?; \
-	    grep -h '^flat \|^FLAT' $(TOP)/flat/$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
-	done; done
+	for grade in $(GRADES); do \
+	    dir=$(TOP)/flat; [ $$grade = 6400 ] || dir=$(TOP)/flat-$$grade; mkdir -p $$dir; \
+	    for mode in $(MODES); do for corner in SS FF; do \
+	        $(FLAT_INPUTS) GRADE=$$grade SIGNOFF_MODE=$$mode CORNER=$$corner \
+	            $(call pnr,checks/flat_timing.tcl,$$dir/$${mode}_$$corner.log); status=$$?; \
+	        echo "grade $$grade"; grep -h '^flat \|^FLAT' $$dir/$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	    done; done; \
+	done
 
 # The flat check must fail with ctl_clk cut to 300 ps
 check-flat-fault: $(PART)/final.spef $(TOP)/final.spef
