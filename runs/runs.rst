@@ -503,6 +503,16 @@ means the figure was not taken in that run.
      - 0
      - 7,983 (partition)
      - ``rate-3.rst``
+   * - rate-4
+     - whole sign-off of the top at 6.4 Gb/s and of the partition at 5.6 Gb/s on the final bench;
+       flat timing at 5.6 Gb/s; content stamps for the last stages
+     - signoff +9.8 (top at 6.4 Gb/s), +13.5 (partition at 5.6 Gb/s); flat +33.7 at 5.6 Gb/s
+     - -
+     - signoff +15.7 (top), +7.4 (partition); flat +27.4
+     - none
+     - 0
+     - 7,983 (partition)
+     - ``rate-4.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
