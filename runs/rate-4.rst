@@ -39,6 +39,17 @@ partition's whole run at 6.4 Gb/s took 9,612 s at 8 cores (``runs/rate-3.rst``);
 audits ended in the 63rd minute. Whether the core count or the grade made the difference was not
 traced.
 
+Partition release run at 5.6 Gb/s
+---------------------------------
+
+With the stopped top run's cores free, the partition's release bars at 5.6 Gb/s were run into a
+folder of their own, so that the whole run that the top's level check reads stayed in place::
+
+    signoff run signoff/dsk_part.toml -D grade=5600 -j 14 --release --out build/release-5600/dsk_part
+
+SIGNOFF PASS, 29 checks, in 4,766 s (``runs/signoff/dsk_part-5600-release.txt``), record 20 of 20
+figures within 2%, with the figures of the whole run above.
+
 Flat timing at 5.6 Gb/s
 -----------------------
 
@@ -95,9 +106,11 @@ before, since no recipe changed.
 What was not run
 ----------------
 
-* The top's whole run at 5.6 Gb/s on this bench was started after the partition's, at 14 cores,
-  and had not ended when this record was committed. The top's whole run at that grade on record is
-  the one of ``runs/rate-3.rst``, on the bench before the rate-change contract.
-* No release run at either grade.
+* The top's whole run at 5.6 Gb/s on this bench. One was started after the partition's, at 14
+  cores, and stopped after a minute, since at about 9,400 s it could not end inside the session.
+  Its start emptied ``build/signoff-5600/dsk_top``; the excerpt of the run before stays in
+  ``runs/signoff/dsk_top-5600.txt``. The top's whole run at that grade on record is the one of
+  ``runs/rate-3.rst``, on the bench before the rate-change contract.
+* No release run of the top at either grade, and none of the partition at 6.4 Gb/s.
 * The hand-off views, pin orders and PHY view rules still rebuild on dates. They are products
   that no stage reads, and were not rebuilt in this session.
