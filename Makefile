@@ -364,9 +364,12 @@ signoff-grade:
 # figures with runs/signoff.csv and refuses to record in the same run, so the record comes first, from
 # make signoff SIGNOFF_RECORD=--record or a run with --only and --record of the checks whose figures
 # moved.
+# Into folders of their own, so that the whole runs in build/signoff-GRADE stay; the top's level
+# check reads the partition's release report beside it
+RELEASE_DIR = build/release-$(SIGNOFF_GRADE)
 release-grade:
-	signoff run signoff/dsk_part.toml -D grade=$(SIGNOFF_GRADE) --release --out $(SIGNOFF_DIR)/dsk_part
-	signoff run signoff/dsk_top.toml -D grade=$(SIGNOFF_GRADE) --release --out $(SIGNOFF_DIR)/dsk_top
+	signoff run signoff/dsk_part.toml -D grade=$(SIGNOFF_GRADE) --release --out $(RELEASE_DIR)/dsk_part
+	signoff run signoff/dsk_top.toml -D grade=$(SIGNOFF_GRADE) --release --out $(RELEASE_DIR)/dsk_top
 
 # Checks that CI runs: the sign-off's function group, its early checks on each placed level, and the
 # floorplan and scan targets

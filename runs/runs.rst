@@ -513,6 +513,16 @@ means the figure was not taken in that run.
      - 0
      - 7,983 (partition)
      - ``rate-4.rst``
+   * - rate-5
+     - release runs on the final bench: the top at 5.6 Gb/s (its first run at that grade on this
+       bench) and the partition at 6.4 Gb/s
+     - signoff +9.8 (top at 5.6 Gb/s), +5.8 (partition at 6.4 Gb/s)
+     - -
+     - signoff +15.7 (top), +7.4 (partition)
+     - none
+     - 0
+     - 7,983 (partition)
+     - ``rate-5.rst``
 
 The sign-off's own figures for the committed layouts are in ``runs/signoff.csv``, which the
 sign-off writes with ``--record``, and short excerpts of its reports are in ``runs/signoff/``.
